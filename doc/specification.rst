@@ -1,0 +1,440 @@
+.. ===========================================================================
+.. specification.rst : Coburg-ME datasheet and implementation plan
+.. ===========================================================================
+
+=========================================
+Coburg-ME joint MVD search engine
+=========================================
+
+1 Design
+========
+
+Coburg-ME scores joint motion-vector-difference candidates for bi-predicted
+8x8 luma blocks. The encoder signals one vector difference, MVD0, for the
+first reference. The second, MVD1, is derived from it by the ratio of the
+temporal distances, and both snap to a precision that follows their
+magnitude. For each job (one block, its source pixels and a search centre)
+the engine scores up to 16 candidate pairs against two reference windows and
+returns the cheapest pair.
+
+The design has two levels. The top, ``coburg_me``, holds the job intake, the
+candidate generator, the reference window buffer in eight SRAM macros, the
+broadcast feeder, the cost compare, the result queue and the APB registers.
+It drives eight copies of the hardened scoring tile ``me_tile``, each of which
+scores one candidate pair per batch. The kit is ASAP7, and the compute clock
+runs at 1,188 MHz.
+
+A batch is eight candidate pairs. A batch of 16 rows takes 32 cycles, so the
+engine scores eight pairs every 32 cycles, about 9 pairs per 8x8 block at
+8K60.
+
+The port list, the formats, the registers and the ordering rules are given in
+the interface document. This document gives the function, the clocking, the
+structure and the physical plan.
+
+2 Function
+==========
+
+The reference model (``model/coburg_model.py``) implements this section, and
+the RTL matches it bit for bit. All vectors are in 1/8 pel unless stated.
+
+2.1 Snapping
+------------
+
+A vector component v snaps to a step that its magnitude selects, rounding half
+away from zero. The step table is given below.
+
+=================  ==============  ==========
+|v| (1/8 pel)      Range (pel)     Step
+=================  ==============  ==========
+0 to 15            below 2         1
+16 to 63           2 to below 8    2
+64 to 255          8 to below 32   4
+256 and above      32 and above    8
+=================  ==============  ==========
+
+snap(v) = sign(v) x floor((|v| + step/2) / step) x step for steps of 2 and
+more, and v for a step of 1. The magnitude before snapping selects the step.
+
+2.2 Candidates
+--------------
+
+Each component of the descriptor's centre first snaps to c. The component's
+step s_c is then the step of |c|. Candidate n (n = 0 to 15) of a job has
+
+   MVD0 = snap(c + e_n x s_c)
+
+for each component, where e_n is the signed entry of PATTERN[n] for that
+component. Batch 0 holds candidates 0 to 7, and batch 1 (if the job has two)
+candidates 8 to 15. Candidate i of a batch is scored by the tile whose
+``tile_index`` is i.
+
+2.3 Scaling
+-----------
+
+The reciprocal table holds R[n] = floor((2^15 + n) / (2n)), which is 2^14 / n
+rounded half up, for n = 1 to 31. For each component of the snapped MVD0,
+
+   p = MVD0 x td1 x R[|td0|]
+
+   q = sign(p) x floor((|p| + 2^13) / 2^14)
+
+   MVD1 = snap(q) if td0 > 0, and snap(-q) if td0 < 0.
+
+MVD1 is always derived from the snapped MVD0 (design review, DR2). A 32-bit
+signed product holds p.
+
+2.4 Vectors and footprints
+--------------------------
+
+For reference k (0 or 1), with block position (pk_x, pk_y) from the
+descriptor, the motion vector in 1/16 pel is MVk = 16 Pk + 2 MVDk. Its integer
+part ik = floor(MVk / 16) and its phase phk = MVk mod 16 (always even). The
+footprint of the 6-tap filter is 13 x 13 pixels, with its top left corner at
+(sx_k, sy_k) = (ik_x - 2, ik_y - 2).
+
+A candidate is in the loaded window when, in both references,
+0 <= sx_k, sx_k + 12 <= 127, 0 <= sy_k and sy_k + 12 <= 63.
+
+2.5 Batch window
+----------------
+
+Each batch reads one window per reference. Its origin is taken from the
+candidates of the batch that lie in the loaded window, per reference and axis:
+
+   ox_k = 8 x floor(min sx_k / 8)
+
+   oy_k = min sy_k
+
+   n = min(32, max(16, 13 + max(spread_0, spread_1))), spread_k = max sy_k - oy_k
+
+The batch reads rows oy_k to oy_k + n - 1 of window k, 32 columns from ox_k. A
+candidate is scored when it lies in the loaded window and, in both
+references, sx_k - ox_k <= 19 and sy_k - oy_k <= n - 13. Footprints whose
+starts lie within 12 columns of each other always fit. A batch with no
+candidate in the loaded window is empty and reads nothing.
+
+2.6 Interpolation
+-----------------
+
+Each reference is interpolated by a separable 6-tap, 16-phase filter. The
+coefficients F[ph][t] (t = 0 to 5, applied to pixels at offsets -2 to +3) sum
+to 128 and are given below.
+
+=====  ====  ====  ====  ====  ====  ====
+Phase  t0    t1    t2    t3    t4    t5
+=====  ====  ====  ====  ====  ====  ====
+0      0     0     128   0     0     0
+1      2     -6    126   8     -2    0
+2      2     -10   122   18    -4    0
+3      2     -12   116   28    -8    2
+4      2     -14   110   38    -10   2
+5      2     -14   102   48    -12   2
+6      2     -16   94    58    -12   2
+7      2     -14   84    66    -12   2
+8      2     -14   76    76    -14   2
+9      2     -12   66    84    -14   2
+10     2     -12   58    94    -16   2
+11     2     -14   48    102   -14   2
+12     2     -14   38    110   -10   2
+13     2     -12   28    116   -8    2
+14     0     -10   18    122   -4    2
+15     0     -6    8     126   -2    2
+=====  ====  ====  ====  ====  ====  ====
+
+With W_k the window k pixels (8 bits), the horizontal pass gives, for
+footprint rows r = 0 to 12 and block columns x = 0 to 7,
+
+   h_k[r][x] = (sum_t F[ph_kx][t] x W_k[sy_k + r][sx_k + x + t] + 4) >> 3
+
+and the vertical pass, for block rows y = 0 to 7,
+
+   v_k[y][x] = (sum_t F[ph_ky][t] x h_k[y + t][x] + 64) >> 7
+
+where >> is an arithmetic shift (floor). h lies in -893 to 4973 and fits 14
+signed bits. The vertical sum fits 21 signed bits, and v lies in -2176 to
+6256, 14 signed bits. v is the prediction at 16 times pixel scale.
+
+2.7 Compound average and SATD
+-----------------------------
+
+The two predictions are averaged and clipped to 8 bits:
+
+   a[y][x] = clip((v_0[y][x] + v_1[y][x] + 16) >> 5, 0, 255)
+
+The residual is d = src - a, 9 signed bits. With H the 8x8 Hadamard matrix in
+natural order, H[u][i] = (-1)^popcount(u AND i), the coefficients are
+C = H d H^T, and
+
+   SATD = (sum over u, v of |C[u][v]| + 2) >> 2
+
+Row coefficients fit 12 signed bits and C fits 15 signed bits. The sum of
+magnitudes is at most 130,560, so SATD fits 15 bits.
+
+2.8 Cost
+--------
+
+The rate class of the snapped MVD0 is m = |x| + |y| taken as a bit length,
+class = min(15, bitlen(m)), with bitlen(0) = 0. With s = 6,
+
+   cost = SATD + ((lambda x RATE[class] + 32) >> 6)
+
+lambda is 12 bits and RATE entries 8 bits, so the rate term fits 16 bits and
+the cost at most 49,000, below the all-ones value of 65,535.
+
+2.9 Selection and status
+------------------------
+
+The job's result is the scored candidate with the lowest cost. A tie goes to
+the lower candidate index, across batches too. A job with no scored candidate
+returns status 'none'. A job with an invalid descriptor (interface, section
+2.1) returns status 'invalid' and reads no row. Both keep their place in job
+order and apply their release flag.
+
+The LAMBDA, RATE and PATTERN values of a job are those in force when its
+descriptor is accepted. A register write never changes them for an accepted
+job (interface, section 3.2).
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The design has two clocks, asynchronous to each other.
+
+======  ============  =========  ============================================
+Clock   Frequency     Period     Domain
+======  ============  =========  ============================================
+clk     1,188 MHz     842 ps     engine, window buffer, registers, tiles
+pclk    100 MHz       10 ns      APB side of the register bridge
+======  ============  =========  ============================================
+
+The 1,188 MHz clock is half the 8K60 video timing pixel clock. Only the APB
+bridge crosses between the domains, through two-stage synchronisers behind
+the ``sync_2ff`` wrapper.
+
+3.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are asynchronous inputs, each synchronised into its
+own domain by two flops. Every flop that needs a reset takes the synchronised
+reset synchronously, because ASAP7 has no scan flop with an asynchronous
+reset. The clk domain's synchronised reset drives the tiles' ``rst_n`` through
+one further register in the top, which the reset distribution may replicate.
+
+Each reset is also synchronised into the other domain, to control the bridge
+handshake below. The minimum lengths and the outcome of each reset alone and
+together are given in the interface document (section 5).
+
+3.3 Register bridge
+-------------------
+
+The bridge carries one access at a time with a request toggle ``req`` in the
+pclk domain and an acknowledge toggle ``ack`` in the clk domain. The pclk side
+registers the address, direction and write data, then inverts ``req``. The clk
+side sees the synchronised ``req`` differ from ``ack``, performs the access,
+registers the read data and error flag, then inverts ``ack``. The pclk side
+completes the access when the synchronised ``ack`` equals ``req``, taking the
+held response. The address and data are stable while they are sampled in the
+other domain, so only the toggles are synchronised.
+
+The toggles are never reset to a constant on one side alone, since that would
+repeat or lose an access (DR4). The rules below keep them in step.
+
+========================  =====================================================
+State                     Rule
+========================  =====================================================
+clk domain in reset       ``ack`` follows the synchronised ``req``, and the
+                          response is held at PSLVERR = 1, PRDATA = 0
+pclk domain in reset      ``req`` follows the synchronised ``ack``
+both in reset             the clk side sees presetn (synchronised into clk)
+                          and holds ``ack`` at 0, and ``req`` follows it, so
+                          the two toggles cannot rotate through the
+                          synchronisers (SR5)
+presetn seen in clk       a write that waits for jobs is cancelled, ``ack``
+                          does not move, and requests are ignored until the
+                          reset is released
+========================  =====================================================
+
+3.4 Modes
+---------
+
+Sign-off has two modes. In ``func`` the clocks run as in section 3.1 and
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at
+100 MHz. Every flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R``
+cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the test enable.
+Chains are stitched by location after placement and by clock domain. Each
+tile has four chains on its own scan ports. At the top, chains 0 to 3 run
+through the top's clk flops and then through the eight tiles in turn, and
+chain 4 holds the pclk flops. No chain ends on a synchroniser's first stage.
+
+4 Structure
+===========
+
+4.1 Top units
+-------------
+
+The top contains the units below, one module per file.
+
+===============  =============================================================
+Unit             Function
+===============  =============================================================
+job_intake       skid buffer, framing and one pending job
+candidate_gen    per batch the eight MVD0s, both scalers, the scored mask, the
+                 batch windows and the row count
+window_ctrl      strip scoreboard, write pointer, read and write slots, SRAM
+                 addresses, logical to physical mapping
+ref_buffer       eight sram_256x64 wrappers, capture registers, word rotation
+feeder           512-bit broadcast, context beats, repeater registers
+cost_compare     pipelined minimum over the tiles and over a job's batches
+result_queue     four-entry result queue with credits, res_* interface
+apb_bridge       toggle handshake between pclk and clk
+csr              CTRL, STATUS, LAMBDA, ID, RATE and PATTERN
+===============  =============================================================
+
+4.2 Reference window buffer
+---------------------------
+
+Each window is 128 x 64 pixels in four ``fakeram_256x64`` macros. Column group
+g (8 pixels) lies in macro g mod 4 at address 4 x row + g div 4. A strip of 32
+columns is one word in each macro, so a reference beat writes the four macros
+of its window in one cycle. A 32-pixel read at an 8-aligned column x0 takes one
+word from each macro and rotates the four words by (x0 / 8) mod 4.
+
+Window coordinates in a descriptor are logical. Logical column 0 is the first
+column of the oldest strip, and logical column L lies in physical column
+(L + 32 x oldest) mod 128. A footprint outside logical columns 0 to 127 never
+reads across the seam of the circular buffer (DR3).
+
+4.3 Batch schedule and latency
+------------------------------
+
+The bus carries one row per reference every ROW_CYCLES = 8 / FILTER_PIXELS
+cycles, in even slots, and context beats in the odd slots. At a filter width
+of 4 a batch of n rows takes 2n cycles, and the
+next batch follows at once when its strips are full. The latency from the SRAM
+read to the tile input register is three cycles, within the limit of six.
+
+=====  =====================================================
+Edge   Register
+=====  =====================================================
+e0     address into the SRAMs
+e1     capture register beside the macros
+e2     repeater register in the spine
+e3     tile input register
+=====  =====================================================
+
+4.4 Tile
+--------
+
+Each tile takes its context, then its rows, and returns one result per batch.
+
+============  ================================================================
+Stage         Function
+============  ================================================================
+context       C0 and C1 double-buffered, promoted at row 0
+scaler        MVD1, snapping, vectors, phases and footprint offsets
+select        13 pixels per reference out of 32, once per row
+interp_h      6-tap horizontal, FILTER_PIXELS outputs a cycle, one per
+              reference
+interp_v      six-row window, 6-tap vertical, FILTER_PIXELS outputs a cycle,
+              one per reference
+average       compound average and clip, with row buffers to align the two
+              references
+satd          residual, 8-point Hadamard on rows, column accumulation,
+              absolute sum
+cost          lambda x rate, rounding, sum, result register
+============  ================================================================
+
+FILTER_PIXELS is a constant of the shared package ``me_pkg``. At 4 a row
+takes two cycles and a 16-row batch 32. At 2 a row takes four cycles and a
+batch 64. It is set after the first synthesis to the value whose tile count
+lies nearest 26,000 cells, and the runs record gives both counts.
+
+5 Floorplan
+===========
+
+The die is a rectangle of 4:3. The first sizes below use 0.14 um2 a cell and
+are redone after the first synthesis. ASAP7 rows are 0.270 um high on a site
+of 0.054 um.
+
+========================  ====================================================
+Item                      Size
+========================  ====================================================
+tile cells                26,000, about 3,640 um2
+tile outline at 58%       74.0 x 84.8 um (1,371 sites by 314 rows)
+top cells                 15,000, about 2,100 um2, and 8 SRAMs of 16.72 x 42 um
+die                       296 x 222 um
+band                      296 x 46 um along the north edge
+spine                     about 6.4 um between the two tile rows
+keep-out                  35 x 35 um at the north-east corner, no cells and no
+                          routing below M6
+========================  ====================================================
+
+The tiles stand in two rows of four below the band and abut within a row. The
+height is 46 + 84.8 + 6.4 + 84.8 = 222 um. The north row is placed R0 and the
+south row MX, so that the bus, clock and result pins of every tile face the
+spine.
+
+The SRAM bank sits at the west end of the band as four pairs, each pair one
+window 0 and one window 1 macro of the same column group. The west macro of a
+pair is mirrored (MY), so that the pins of both face a shared channel of about
+10 um that holds their address, write data and capture registers. A thin strip
+at the band's west edge holds the port registers. Intake, candidate
+generation, window control, registers and cost compare fill the band between
+the bank and the keep-out.
+
+Reference and job ports are on the west edge at the band, result ports on the
+east edge below the keep-out, and the APB ports on the south edge. Tiles route
+M1 to M5 and the top M1 to M7. M8 and M9 carry the top's grid.
+
+Top utilisation is the top's cells and SRAMs over the core less the tile
+outlines and the keep-out, 54% at the start.
+
+6 Power, test and Vt
+====================
+
+Static IR drop is 2% per rail. The top takes 1.5% from the M9 feed points to
+the tile pins. The tile's 0.5% is split in two halves: 0.25% inside the tile,
+with its M5 straps fed along their length, and 0.25% along an M5 strap between
+two of the top's via stacks. Same-net M8 straps over the tiles are therefore
+at most 25 um apart (DR15, SR4). Each SRAM is
+taken at 3 mW. The feed points are a regular array of bumps on M9.
+
+The first closure keeps SLVT at or below 25% of cells at every level. An ECO
+on the closed databases then swaps cells to RVT by slack until RVT is at least
+30% in each tile and in the top. Leakage at TT, 25 C is reported per level
+before and after.
+
+7 Verification plan
+===================
+
+The model's unit tests cover the snapping, scaling and window rules,
+including the cases of DR2 and DR11. The model writes the bench's vectors into
+``tests/cases``. The top-level bench checks every result word bit for bit in
+these runs.
+
+==================  ==========================================================
+Run                 Content
+==================  ==========================================================
+workload            back-to-back jobs with refill alongside, prints FIGURE
+                    batch_cycles and FIGURE filter_pixels
+two_batch           two-batch jobs, ties across batches, td1/td0 = -2 with a
+                    1 pel pattern (DR1)
+window_edges        footprints at logical columns near 0 and 127 before and
+                    after releases (DR3), rows near 0 and 63, empty batches,
+                    'none' and 'invalid' jobs (DR12), batch origins (case 3)
+backpressure        res_ready held low and released at random
+params_flush        LAMBDA, RATE and PATTERN writes in traffic, a write
+                    between a descriptor and its source beats (DR13), FLUSH
+                    with a part-written strip and waiting jobs (DR6, case 1)
+reset_clk           rst_n alone in mid-traffic, after odd and even numbers of
+                    accesses, with an access in the first cycle after (DR4)
+reset_apb           presetn alone during a held register write (case 2),
+                    with an access in the first cycle after
+reset_both          both resets at the minimum length from a random start
+                    state and in each cycle of an APB transfer (case 5)
+framing             framing errors on both interfaces, and rst_n mid-strip
+                    and mid-job with the senders going on (DR5)
+==================  ==========================================================
