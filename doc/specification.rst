@@ -135,11 +135,11 @@ Phase  t0    t1    t2    t3    t4    t5
 8      2     -14   76    76    -14   2
 9      2     -12   66    84    -14   2
 10     2     -12   58    94    -16   2
-11     2     -14   48    102   -14   2
-12     2     -14   38    110   -10   2
-13     2     -12   28    116   -8    2
-14     0     -10   18    122   -4    2
-15     0     -6    8     126   -2    2
+11     2     -12   48    102   -14   2
+12     2     -10   38    110   -14   2
+13     2     -8    28    116   -12   2
+14     0     -4    18    122   -10   2
+15     0     -2    8     126   -6    2
 =====  ====  ====  ====  ====  ====  ====
 
 With W_k the window k pixels (8 bits), the horizontal pass gives, for
@@ -151,8 +151,8 @@ and the vertical pass, for block rows y = 0 to 7,
 
    v_k[y][x] = (sum_t F[ph_ky][t] x h_k[y + t][x] + 64) >> 7
 
-where >> is an arithmetic shift (floor). h lies in -893 to 4973 and fits 14
-signed bits. The vertical sum fits 21 signed bits, and v lies in -2176 to
+where >> is an arithmetic shift (floor). h lies in -892 to 4973 and fits 14
+signed bits. The vertical sum fits 21 signed bits, and v lies in -2175 to
 6256, 14 signed bits. v is the prediction at 16 times pixel scale.
 
 2.7 Compound average and SATD
@@ -179,8 +179,8 @@ class = min(15, bitlen(m)), with bitlen(0) = 0. With s = 6,
 
    cost = SATD + ((lambda x RATE[class] + 32) >> 6)
 
-lambda is 12 bits and RATE entries 8 bits, so the rate term fits 16 bits and
-the cost at most 49,000, below the all-ones value of 65,535.
+lambda is 12 bits and RATE entries 8 bits, so the rate term is at most
+16,316 and the cost at most 48,956, below the all-ones value of 65,535.
 
 2.9 Selection and status
 ------------------------

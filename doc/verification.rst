@@ -45,7 +45,10 @@ Op     Action
 0x01   job beat: job_first = arg[0], job_data = data[127:0]
 0x02   APB write of data[31:0] to paddr = data[43:32], expected PSLVERR in
        arg[0]. The bench first waits until every earlier job beat has been
-       accepted, then performs the write and waits for its completion.
+       accepted, then starts the write. It waits for the write to complete
+       before the next descriptor or APB op, but goes on with the source
+       beats of a job whose descriptor came before the write, because a
+       held write can land only after that job.
 0x03   APB read of paddr = data[43:32], expected PRDATA in data[31:0] and
        PSLVERR in arg[0]. The bench first waits until every earlier job beat
        has been accepted and every earlier expected result has arrived.
@@ -74,7 +77,9 @@ Op     Action
 0x03   wait until the control stream has completed data[7:0] writes of 1 to
        CTRL.FLUSH in all
 0x04   segment marker: the records that follow belong to the segment after
-       reset number arg. When that reset occurs the driver skips to here.
+       reset number arg (resets are numbered from 1 in control stream
+       order). The driver waits here until that reset has occurred, and at
+       that reset it skips to here.
 0xFF   end
 =====  ====================================================================
 

@@ -1,0 +1,733 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_vectors.py : bench vector files for every testbench run
+# ============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+import coburg_model as m
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+FRAME_FILLS = 16
+TILE        = 16
+MIN_RESET   = 8
+
+
+# ----------------------------------------------------------------------------
+# Picture content
+# ----------------------------------------------------------------------------
+
+def make_frame(rng, columns):
+    frame = [[0] * columns for _ in range(m.WINDOW_ROWS)]
+    for top in range(0, m.WINDOW_ROWS, TILE):
+        for left in range(0, columns, TILE):
+            kind = rng.random()
+            base = rng.randrange(256)
+            slope_x = rng.uniform(-3, 3)
+            slope_y = rng.uniform(-3, 3)
+            for y in range(top, top + TILE):
+                for x in range(left, left + TILE):
+                    if kind < 0.5:
+                        value = rng.randrange(256)
+                    elif kind < 0.8:
+                        value = round(base + slope_x * (x - left) + slope_y * (y - top))
+                    else:
+                        value = base
+                    frame[y][x] = min(255, max(0, value))
+    return frame
+
+
+def source_near(rng, frame, x, y, style):
+    if style == "flat":
+        value = rng.randrange(256)
+        return [[value] * 8 for _ in range(8)]
+    if style == "random":
+        return [[rng.randrange(256) for _ in range(8)] for _ in range(8)]
+    noise = 0 if style == "copy" else 6
+    return [[min(255, max(0, frame[y + j][x + i] + rng.randint(-noise, noise)))
+             for i in range(8)] for j in range(8)]
+
+
+def entry(dx, dy):
+    return ((dy & 15) << 4) | (dx & 15)
+
+
+def pattern_words(entries):
+    words = [entry(dx, dy) for dx, dy in entries]
+    return words + [0] * (16 - len(words))
+
+
+# ----------------------------------------------------------------------------
+# Run builder
+# ----------------------------------------------------------------------------
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.control = []
+        self.reference = []
+        self.tag = 0
+        self.syncs = 0
+        self.resets = 0
+        self.flushes = 0
+        self.accesses = 0
+        self.registers = m.Registers()
+        self.new_epoch()
+
+    def new_epoch(self):
+        columns = m.STRIP_COLUMNS * FRAME_FILLS
+        self.frames = [make_frame(self.rng, columns) for _ in (0, 1)]
+        self.fills_sent = 0
+        self.releases = 0
+
+    # Reference stream
+
+    def send_fill(self, beats=m.STRIP_BEATS):
+        left = m.STRIP_COLUMNS * self.fills_sent
+        for beat in range(beats):
+            window, row = divmod(beat, m.WINDOW_ROWS)
+            pixels = self.frames[window][row][left:left + m.STRIP_COLUMNS]
+            self.reference.append(m.Record(m.REF_BEAT, int(beat == 0), m.pack_pixels(pixels)))
+        if beats == m.STRIP_BEATS:
+            self.fills_sent += 1
+
+    def top_up(self):
+        while self.fills_sent < self.releases + m.STRIPS:
+            self.send_fill()
+
+    def raw_beats(self, firsts):
+        for first in firsts:
+            pixels = [self.rng.randrange(256) for _ in range(m.STRIP_COLUMNS)]
+            self.reference.append(m.Record(m.REF_BEAT, first, m.pack_pixels(pixels)))
+
+    def sync(self):
+        self.syncs += 1
+        self.reference.append(m.Record(m.REF_SYNC, self.syncs))
+        return self.syncs
+
+    def wait(self, point):
+        self.control.append(m.Record(m.CTL_WAIT, point))
+
+    # Registers
+
+    def write(self, address, data):
+        self.control.append(m.Record(m.CTL_WRITE, 0, (address << 32) | (data & 0xFFFFFFFF)))
+        self.accesses += 1
+        self.registers = m.write_register(self.registers, address, data)
+
+    def read(self, address):
+        self.control.append(m.Record(m.CTL_READ, 0, address << 32))
+        self.accesses += 1
+
+    def program(self, lambda_value, rates, patterns):
+        self.write(m.LAMBDA, lambda_value)
+        for n, rate in enumerate(rates):
+            self.write(m.RATE + 4 * n, rate)
+        for n, word in enumerate(patterns):
+            self.write(m.PATTERN + 4 * n, word)
+
+    def random_program(self, patterns, lambda_value=None):
+        rates = sorted(self.rng.randrange(256) for _ in range(16))
+        if lambda_value is None:
+            lambda_value = self.rng.randrange(16, 200)
+        self.program(lambda_value, rates, patterns)
+        self.read(m.ID)
+        self.read(m.LAMBDA)
+        self.read(m.RATE + 4 * self.rng.randrange(16))
+        self.read(m.PATTERN + 4 * self.rng.randrange(len(patterns)))
+
+    def flush(self, partial_beats=0):
+        if partial_beats:
+            self.send_fill(partial_beats)
+        self.write(m.CTRL, 1)
+        self.flushes += 1
+        self.reference.append(m.Record(m.REF_FLUSH, 0, self.flushes))
+        self.new_epoch()
+
+    # Jobs
+
+    def descriptor(self, p0, p1, centre=(0, 0), td0=1, td1=-1, batches=1, release=False):
+        self.tag = (self.tag + 1) & 15
+        return m.Descriptor(p0, p1, centre, td0, td1, batches, self.tag, release)
+
+    def plan(self, descriptor):
+        if not descriptor.is_valid():
+            return [], []
+        return m.plan_job(descriptor, self.registers.pattern)
+
+    def fits(self, descriptor, strips):
+        _, batches = self.plan(descriptor)
+        touched = set()
+        for window in batches:
+            touched |= window.strips()
+        return touched <= set(strips)
+
+    def job(self, descriptor, style=None, beats=5, completed=True):
+        if style is None:
+            style = self.rng.choice(("near", "near", "copy", "flat", "random"))
+        x = m.STRIP_COLUMNS * self.releases + descriptor.p0[0]
+        x = min(max(x, 0), m.STRIP_COLUMNS * FRAME_FILLS - 8)
+        y = min(descriptor.p0[1], m.WINDOW_ROWS - 8)
+        block = source_near(self.rng, self.frames[0], x, y, style)
+        records = [m.Record(m.CTL_JOB, 1, descriptor.pack())]
+        records += [m.Record(m.CTL_JOB, 0, beat) for beat in m.pack_source(block)]
+        self.control.extend(records[:beats])
+        if completed and descriptor.release:
+            self.releases += 1
+        return records[beats:]
+
+    def random_job(self, strips=(0, 1, 2, 3), release=False, batches=1, centre_limit=15,
+                   ratio=None, style=None):
+        descriptor = self.pick_job(strips, release, batches, centre_limit, ratio)
+        self.job(descriptor, style)
+        return descriptor
+
+    def pick_job(self, strips=(0, 1, 2, 3), release=False, batches=1, centre_limit=15,
+                 ratio=None):
+        for _ in range(1000):
+            td0 = self.rng.choice([n for n in range(-8, 9) if n])
+            td1 = -td0 if ratio is None else ratio * td0
+            if not 1 <= abs(td1) <= 31:
+                continue
+            centre = (self.rng.randint(-centre_limit, centre_limit),
+                      self.rng.randint(-centre_limit, centre_limit))
+            low = m.STRIP_COLUMNS * min(strips) + 4
+            high = m.STRIP_COLUMNS * (max(strips) + 1) - 10
+            p0 = (self.rng.randint(low, high), self.rng.randint(4, 50))
+            p1 = (self.rng.randint(low, high), self.rng.randint(4, 50))
+            descriptor = self.descriptor(p0, p1, centre, td0, td1, batches, release)
+            candidates, _ = self.plan(descriptor)
+            if self.fits(descriptor, strips) and any(c.scored for c in candidates):
+                return descriptor
+        raise RuntimeError(f"{self.name}: no job fits strips {strips}")
+
+    # Segments and bench controls
+
+    def reset(self, kind, delay, length=MIN_RESET):
+        self.control.append(m.Record(m.CTL_RESET, kind, (length << 16) | delay))
+        self.resets += 1
+        self.reference.append(m.Record(m.REF_MARK, self.resets))
+        if kind != m.RESET_APB:
+            self.registers = m.Registers()
+            self.new_epoch()
+        if kind == m.RESET_BOTH:
+            self.accesses = 0
+
+    def hold(self, on):
+        self.control.append(m.Record(m.CTL_HOLD, int(on)))
+
+    def cancel(self, address, data, before, length=MIN_RESET):
+        word = (length << 48) | (before << 44) | (address << 32) | data
+        self.control.append(m.Record(m.CTL_CANCEL, 0, word))
+
+    # Output
+
+    def finish(self):
+        self.control.append(m.Record(m.OP_END))
+        self.reference.append(m.Record(m.OP_END))
+        eager = m.run_streams(self.control, self.reference, eager=True)
+        lazy = m.run_streams(self.control, self.reference, eager=False)
+        if eager.results != lazy.results or eager.expected != lazy.expected:
+            raise RuntimeError(f"{self.name}: expectations depend on stream timing")
+
+        for index, (value, error) in eager.expected.items():
+            record = self.control[index]
+            if record.op == m.CTL_READ:
+                self.control[index] = record._replace(arg=error, data=record.data | value)
+            else:
+                self.control[index] = record._replace(arg=error)
+
+        self.outcome = eager
+        header = f"// generated by model/gen_vectors.py, run {self.name}, seed {self.seed}; do not edit\n"
+        files = {
+            "ctl": [m.format_wide(r) for r in self.control],
+            "ref": [m.format_wide(r) for r in self.reference],
+            "res": [m.format_result(r) for r in eager.results],
+        }
+        for kind, lines in files.items():
+            path = CASES / f"{self.name}.{kind}.hex"
+            path.write_text(header + "\n".join(lines) + "\n")
+        return eager
+
+
+# ----------------------------------------------------------------------------
+# Coverage of the finished runs
+# ----------------------------------------------------------------------------
+
+def scored_jobs(outcome):
+    return [(job, result) for job, result in outcome.engine.job_log
+            if result.result.status == m.STATUS_SCORED]
+
+
+def statuses(outcome):
+    counts = [0, 0, 0]
+    for _, result in outcome.engine.job_log:
+        counts[result.result.status] += 1
+    return counts
+
+
+def cross_batch_ties(outcome):
+    count = 0
+    for _, result in scored_jobs(outcome):
+        best = result.result
+        if best.index < 8 and any(c.scored and c.index >= 8 and c.cost == best.cost
+                                  for c in result.candidates):
+            count += 1
+    return count
+
+
+def out_of_window_sides(outcome):
+    sides = set()
+    for _, result in outcome.engine.job_log:
+        for c in result.candidates:
+            for k, footprint in enumerate(c.footprints):
+                if footprint.x < 0:
+                    sides.add(("left", k))
+                if footprint.x > m.WINDOW_COLUMNS - m.FOOTPRINT:
+                    sides.add(("right", k))
+                if footprint.y < 0:
+                    sides.add(("top", k))
+                if footprint.y > m.WINDOW_ROWS - m.FOOTPRINT:
+                    sides.add(("bottom", k))
+    return sides
+
+
+def scored_edges(outcome):
+    edges = set()
+    for job, result in outcome.engine.job_log:
+        after = job.base > 0
+        for c in result.candidates:
+            if not c.scored:
+                continue
+            for footprint in c.footprints:
+                if footprint.x == 0:
+                    edges.add(("column 0", after))
+                if footprint.x + m.FOOTPRINT - 1 == m.WINDOW_COLUMNS - 1:
+                    edges.add(("column 127", after))
+                if footprint.y == 0:
+                    edges.add(("row 0", after))
+                if footprint.y + m.FOOTPRINT - 1 == m.WINDOW_ROWS - 1:
+                    edges.add(("row 63", after))
+    return edges
+
+
+def require(condition, run, what):
+    if not condition:
+        raise RuntimeError(f"{run.name}: {what} not covered")
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+SMALL_PATTERN = [(0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (2, 1), (-2, -1), (1, -2)]
+
+
+def run_workload():
+    run = Run("workload", 1)
+    run.random_program(pattern_words(SMALL_PATTERN), lambda_value=40)
+    run.read(m.ID)
+    run.read(m.STATUS)
+    run.top_up()
+    for number in range(64):
+        run.random_job(strips=(0, 1), release=number % 8 == 7, centre_limit=5)
+        if number % 8 == 7:
+            run.top_up()
+    run.read(m.STATUS)
+    run.read(m.LAMBDA)
+    outcome = run.finish()
+
+    windows = [w for job, result in outcome.engine.job_log for w in result.batches]
+    require(len(windows) == 64 and all(w.rows == 16 for w in windows), run, "16-row batches")
+    require(all(all(w.scored) for w in windows), run, "eight scored pairs in every batch")
+    return run, "64 one-batch jobs of 16 rows back to back, td1 = -td0, refill alongside"
+
+
+def run_two_batch():
+    run = Run("two_batch", 2)
+    ring = [(dx, dy) for dy in (-4, 0, 4) for dx in (-4, 0, 4) if (dx, dy) != (0, 0)]
+    run.random_program(pattern_words(ring + [(0, 0)] + ring[:7]), lambda_value=24)
+    run.read(m.PATTERN + 4 * 8)
+    run.top_up()
+
+    # 1 pel ring at td1 = -2 td0 (DR1)
+    for number in range(10):
+        for _ in range(1000):
+            centre = tuple(run.rng.choice((1, -1)) * run.rng.randint(16, 56) for _ in (0, 1))
+            p0 = (run.rng.randint(20, 60), run.rng.randint(10, 40))
+            p1 = (run.rng.randint(20, 60), run.rng.randint(14, 36))
+            td0 = run.rng.choice((1, 2, 3, -1, -2))
+            descriptor = run.descriptor(p0, p1, centre, td0, -2 * td0, 2, number == 5)
+            candidates, batches = run.plan(descriptor)
+            if (run.fits(descriptor, range(3)) and all(c.scored for c in candidates[:8])
+                    and batches[0].rows > 16):
+                break
+        run.job(descriptor, run.rng.choice(("flat", "near", "copy")))
+    run.top_up()
+
+    # Random pairs, later batch sometimes cheaper
+    second = [(run.rng.randint(-3, 3), run.rng.randint(-3, 3)) for _ in range(12)]
+    run.program(32, [4 * n for n in range(16)], pattern_words(SMALL_PATTERN[:4] + second))
+    for number in range(14):
+        ratio = run.rng.choice((-2, -1, 1, 2, None))
+        run.random_job(strips=(0, 1, 2), release=number % 5 == 4, batches=2, ratio=ratio,
+                       centre_limit=40)
+        if number % 5 == 4:
+            run.top_up()
+    run.read(m.STATUS)
+    outcome = run.finish()
+
+    dr1 = [r for j, r in outcome.engine.job_log[:10]]
+    require(all(r.batches[0].rows == 17 and all(c.scored for c in r.candidates[:8])
+                for r in dr1), run, "DR1 rings scored at 17 rows")
+    require(cross_batch_ties(outcome) >= 2, run, "ties across batches")
+    require(any(r.result.index >= 8 for _, r in scored_jobs(outcome)), run, "winner in batch 1")
+    return run, "two-batch jobs, DR1 rings at td1 = -2 td0, ties across batches"
+
+
+def run_window_edges():
+    run = Run("window_edges", 3)
+    edge = [(0, 0), (-8, 0), (7, 0), (0, -8), (0, 7), (-8, -8), (7, 7), (4, -4)]
+    upward = [(0, -8), (-8, -8), (7, -8), (-4, -1), (3, -2), (0, -1), (5, -5), (-1, -3)]
+    run.random_program(pattern_words(edge + upward))
+    run.top_up()
+
+    # Column and row edges before and after releases (DR3)
+    def edge_jobs(release_last):
+        spots = [
+            ((2, 30), (60, 30), 1), ((118, 20), (60, 20), 1), ((60, 2), (60, 30), 1),
+            ((60, 54), (60, 30), 1), ((60, 30), (2, 30), -1), ((60, 30), (118, 20), -1),
+            ((60, 30), (60, 2), -1), ((60, 30), (60, 54), -1), ((3, 3), (117, 53), 1),
+        ]
+        for number, (p0, p1, td1) in enumerate(spots):
+            release = release_last and number == len(spots) - 1
+            run.job(run.descriptor(p0, p1, (0, 0), 1, td1, 1, release))
+
+    edge_jobs(release_last=True)
+    run.top_up()
+    edge_jobs(release_last=False)
+
+    # Status none, empty batch and invalid descriptors (DR12)
+    run.job(run.descriptor((40, 0), (40, 30), (0, 0), 1, -1, 1, True))
+    run.job(run.descriptor((60, 2), (60, 30), (0, 0), 1, 1, 2, False))
+    run.job(run.descriptor((40, 20), (40, 20), (0, 0), 0, -1, 1, True))
+    run.job(run.descriptor((40, 20), (40, 20), (0, 0), 1, -32, 1, False))
+    run.job(run.descriptor((40, 20), (40, 20), (0, 0), 1, -1, 0, False))
+    run.job(run.descriptor((40, 20), (40, 20), (0, 0), 1, -1, 3, True))
+    run.top_up()
+    edge_jobs(release_last=False)
+
+    # Origin from footprints at columns 7 and 25 of reference 1
+    xs = [-4, 5, -3, 0, 2, 3, 4, 1]
+    run.program(8, [0] * 16, pattern_words([(dx, 0) for dx in xs]))
+    run.job(run.descriptor((60, 20), (97, 20), (-320, 0), 1, 2, 1, False), "random")
+
+    # Origin 16 from one footprint at column -5 and seven at column 20
+    offsets = [(5, 0)] + [(-5, dy) for dy in (-3, -2, -1, 0, 1, 2, 3)]
+    run.program(8, [0] * 16, pattern_words(offsets))
+    run.job(run.descriptor((0, 20), (90, 24), (256, 0), 2, -5, 1, False), "random")
+    run.read(m.STATUS)
+    outcome = run.finish()
+
+    log = outcome.engine.job_log
+    require(statuses(outcome)[m.STATUS_NONE] >= 1, run, "status none")
+    require(statuses(outcome)[m.STATUS_INVALID] == 4, run, "four invalid descriptors")
+    require(any(len(r.batches) == 2 and r.batches[1].empty and not r.batches[0].empty
+                for _, r in log), run, "empty second batch")
+    sides = out_of_window_sides(outcome)
+    require(all((side, k) in sides for side in ("left", "right", "top", "bottom") for k in (0, 1)),
+            run, f"out-of-window sides {sorted(sides)}")
+    edges = scored_edges(outcome)
+    require(all((e, a) in edges for e in ("column 0", "column 127", "row 0", "row 63")
+                for a in (False, True)), run, f"scored edges {sorted(edges)}")
+    origin_a, origin_b = log[-2][1], log[-1][1]
+    require(origin_a.batches[0].origin_x[1] == 0
+            and [c.footprints[1].x for c in origin_a.candidates][:2] == [7, 25]
+            and origin_a.batches[0].scored[:2] == (True, False), run, "origin case 7 and 25")
+    require([c.footprints[1].x for c in origin_b.candidates] == [-5] + [20] * 7
+            and origin_b.batches[0].origin_x[1] == 16
+            and origin_b.batches[0].scored == (False,) + (True,) * 7, run, "origin case 16")
+    return run, "logical edges before and after releases, none, invalid, empty batch, origins"
+
+
+def run_backpressure():
+    run = Run("backpressure", 4)
+    run.random_program(pattern_words(SMALL_PATTERN + SMALL_PATTERN[::-1]))
+    run.top_up()
+    for burst, held in enumerate((3, 5, 1, 4, 5)):
+        for number in range(4):
+            run.random_job(strips=(0, 1, 2), batches=run.rng.choice((1, 2)))
+        run.read(m.LAMBDA)
+        run.hold(True)
+        for number in range(held):
+            release = number == held - 1 and burst % 2 == 0
+            run.random_job(strips=(0, 1, 2), release=release, batches=run.rng.choice((1, 2)))
+        run.hold(False)
+        run.top_up()
+    run.read(m.STATUS)
+    outcome = run.finish()
+    require(len(outcome.engine.job_log) == 38, run, "38 jobs")
+    return run, "res_ready held low for bursts of 1 to 5 jobs, then released"
+
+
+def run_params_flush():
+    run = Run("params_flush", 5)
+    run.random_program(pattern_words(SMALL_PATTERN))
+    run.read(m.ID)
+    run.read(m.ID | 3)
+    run.read(m.CTRL)
+    run.read(0x010)
+    run.read(0x0C0)
+    run.write(m.ID, 1)
+    run.write(m.STATUS, 1)
+    run.write(0xFFC, 1)
+    run.write(m.CTRL, 0)
+    run.top_up()
+
+    # Writes in traffic
+    for step in range(4):
+        for _ in range(3):
+            run.random_job(strips=(0, 1, 2), batches=run.rng.choice((1, 2)))
+        if step == 0:
+            run.write(m.LAMBDA, 0xFFFFF000 | run.rng.randrange(4096))
+        elif step == 1:
+            run.write(m.RATE + 4 * run.rng.randrange(16), 0x100 | run.rng.randrange(256))
+        elif step == 2:
+            run.write(m.PATTERN + 4 * 3, entry(3, -3))
+    run.read(m.LAMBDA)
+    run.read(m.RATE + 4 * 5)
+    run.read(m.PATTERN + 4 * 3)
+    run.read(m.STATUS)
+
+    # FLUSH with a part-written strip and jobs waiting for a strip (DR6)
+    run.random_job(strips=(0,), release=True)
+    run.send_fill()
+    run.random_job(strips=(0,), release=True)
+    for _ in range(3):
+        run.random_job(strips=(2,))
+    run.flush(partial_beats=40)
+    run.top_up()
+    for number in range(6):
+        run.random_job(strips=(0, 1, 2), release=number == 2, batches=2)
+    run.top_up()
+    run.write(m.LAMBDA, 4095)
+    for number in range(3):
+        run.random_job(strips=(0, 1, 2, 3))
+
+    # RATE write between a descriptor and its source beats (DR13)
+    descriptor = run.pick_job(strips=(0, 1), release=True)
+    rest = run.job(descriptor, "near", beats=1)
+    run.write(m.RATE, 200)
+    run.control.extend(rest)
+    run.random_job(strips=(0, 1))
+    run.read(m.RATE)
+    run.read(m.LAMBDA)
+    outcome = run.finish()
+
+    log = outcome.engine.job_log
+    flushed = [job for job, _ in log if job.base == 0]
+    require(outcome.engine.flushes == 1 and len(flushed) >= 9, run, "jobs on both sides of FLUSH")
+    lambdas = [job.registers.lambda_value for job, _ in log]
+    require(len(set(lambdas)) >= 3, run, "three LAMBDA values")
+    rates = [job.registers.rate[0] for job, _ in log[-2:]]
+    require(rates[0] != 200 and rates[1] == 200, run, "old RATE for the job around the write")
+    return run, "register writes in traffic, FLUSH with waiting jobs, write inside a job"
+
+
+def run_reset_clk():
+    run = Run("reset_clk", 6)
+    parities = []
+    for segment in range(3):
+        if segment:
+            run.read(m.ID)
+            run.read(m.LAMBDA)
+            run.read(m.PATTERN + 4)
+            run.read(m.STATUS)
+        run.random_program(pattern_words(SMALL_PATTERN))
+        run.top_up()
+        for number in range(6):
+            run.random_job(strips=(0, 1, 2), release=number == 2, batches=run.rng.choice((1, 2)))
+        if segment == 2:
+            run.top_up()
+            run.read(m.STATUS)
+            break
+
+        # Odd access count before the first reset, even before the second (DR4)
+        if run.accesses % 2 == segment:
+            run.read(m.ID)
+        parities.append(run.accesses % 2)
+        run.send_fill()
+        for number in range(3):
+            run.random_job(strips=(0, 1, 2))
+        run.reset(m.RESET_CLK, delay=(40, 3)[segment], length=(MIN_RESET, 11)[segment])
+    run.finish()
+    require(parities == [1, 0], run, "odd and even access counts")
+    return run, "rst_n alone in traffic after odd and even access counts, access right after"
+
+
+def run_reset_apb():
+    run = Run("reset_apb", 7)
+    run.random_program(pattern_words(SMALL_PATTERN), lambda_value=100)
+    run.top_up()
+    for number in range(4):
+        run.random_job(strips=(0, 1), release=number == 1)
+    run.top_up()
+
+    # Held LAMBDA write cancelled by presetn
+    run.read(m.STATUS)
+    run.hold(True)
+    for _ in range(2):
+        run.random_job(strips=(0, 1))
+    run.cancel(m.LAMBDA, 555, before=3)
+    run.hold(False)
+    run.read(m.LAMBDA)
+    for _ in range(3):
+        run.random_job(strips=(0, 1))
+
+    # Held FLUSH cancelled the same way, so the strips stay
+    run.read(m.LAMBDA)
+    run.hold(True)
+    run.random_job(strips=(0, 1))
+    run.cancel(m.CTRL, 1, before=6, length=12)
+    run.hold(False)
+    for number in range(3):
+        run.random_job(strips=(0, 1, 2), release=number == 0)
+    run.top_up()
+
+    # presetn alone on a quiet engine
+    point = run.sync()
+    run.wait(point)
+    run.read(m.STATUS)
+    run.reset(m.RESET_APB, delay=0)
+    run.read(m.LAMBDA)
+    run.read(m.ID)
+    for number in range(4):
+        run.random_job(strips=(0, 1, 2), release=number == 3)
+    run.top_up()
+    run.write(m.LAMBDA, 7)
+    for _ in range(3):
+        run.random_job(strips=(0, 1, 2))
+    run.read(m.STATUS)
+    outcome = run.finish()
+    lambdas = [job.registers.lambda_value for job, _ in outcome.engine.job_log]
+    require(lambdas.count(100) == len(lambdas) - 3 and lambdas[-3:] == [7] * 3,
+            run, "cancelled write without effect")
+    return run, "presetn cancelling held LAMBDA and FLUSH writes, presetn alone, access right after"
+
+
+def run_reset_both():
+    run = Run("reset_both", 8)
+    endings = [("job", 0), ("job", 2), ("write", 0), ("write", 1), ("read", 3), ("job", 7)]
+    lengths = [MIN_RESET, MIN_RESET, MIN_RESET, 9, MIN_RESET, 12]
+    for segment, ((last, delay), length) in enumerate(zip(endings, lengths)):
+        run.read(m.ID)
+        run.random_program(pattern_words(SMALL_PATTERN))
+        run.send_fill()
+        run.send_fill()
+        for number in range(run.rng.randint(2, 4)):
+            run.random_job(strips=(0,), release=number == 0)
+        run.send_fill()
+        run.send_fill()
+        if last == "write":
+            run.write(m.LAMBDA, run.rng.randrange(4096))
+        elif last == "read":
+            run.read(m.STATUS)
+        else:
+            run.random_job(strips=(0, 1))
+        run.reset(m.RESET_BOTH, delay=delay, length=length)
+    run.read(m.ID)
+    run.read(m.LAMBDA)
+    run.random_program(pattern_words(SMALL_PATTERN))
+    run.top_up()
+    for _ in range(3):
+        run.random_job(strips=(0, 1, 2))
+    run.read(m.STATUS)
+    run.finish()
+    return run, "both resets at 8 to 12 pclk periods after job beats, writes and reads"
+
+
+def run_framing():
+    run = Run("framing", 9)
+    run.raw_beats([0] * 5)
+    run.control.append(m.Record(m.CTL_JOB, 0, 0x1234))
+    run.random_program(pattern_words(SMALL_PATTERN))
+
+    # Errors on both interfaces in normal operation
+    run.send_fill()
+    run.raw_beats([0] * 10)
+    run.send_fill(30)
+    run.send_fill()
+    run.send_fill()
+    point = run.sync()
+    run.random_job(strips=(0, 1))
+    run.control += [m.Record(m.CTL_JOB, 0, 0xAB), m.Record(m.CTL_JOB, 0, 0xCD)]
+    descriptor = run.pick_job(strips=(0, 1))
+    run.job(descriptor, "near", beats=3, completed=False)
+    run.random_job(strips=(0, 1), release=True)
+    run.wait(point)
+    run.read(m.STATUS)
+
+    # rst_n mid-strip and mid-job, senders going on (DR5)
+    run.send_fill()
+    run.send_fill(41)
+    point = run.sync()
+    run.wait(point)
+    descriptor = run.descriptor((40, 20), (40, 20))
+    rest = run.job(descriptor, "random", beats=3, completed=False)
+    run.reset(m.RESET_CLK, delay=5)
+    run.control.extend(rest)
+    run.raw_beats([0] * (m.STRIP_BEATS - 41))
+    point = run.sync()
+    run.wait(point)
+    run.read(m.STATUS)
+    run.random_program(pattern_words(SMALL_PATTERN))
+    run.top_up()
+    for number in range(4):
+        run.random_job(strips=(0, 1, 2), release=number == 1)
+
+    # Counters saturate at 255
+    run.raw_beats([1] * 300)
+    run.send_fill()
+    run.top_up()
+    point = run.sync()
+    for _ in range(300):
+        run.control.append(m.Record(m.CTL_JOB, 1, run.rng.getrandbits(69)))
+    run.random_job(strips=(0, 1, 2))
+    run.wait(point)
+    run.read(m.STATUS)
+    for number in range(5):
+        run.random_job(strips=(0, 1, 2, 3), batches=run.rng.choice((1, 2)))
+    run.read(m.STATUS)
+    outcome = run.finish()
+    reads = [r for r in run.control if r.op == m.CTL_READ and r.data >> 32 == m.STATUS]
+    values = [r.data & 0xFFFFFFFF for r in reads]
+    saturated = 0x10000 | (255 << 8) | 255
+    require(values == [0x10000 | (2 << 8) | 2, 0x10000, saturated, saturated],
+            run, f"STATUS counts {[hex(v) for v in values]}")
+    return run, "framing errors on both interfaces, rst_n mid-strip and mid-job, saturation"
+
+
+RUNS = [run_workload, run_two_batch, run_window_edges, run_backpressure, run_params_flush,
+        run_reset_clk, run_reset_apb, run_reset_both, run_framing]
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for build in RUNS:
+        run, summary = build()
+        jobs = len(run.outcome.engine.job_log)
+        counts = statuses(run.outcome)
+        print(f"{run.name:13s} {jobs:4d} jobs  scored {counts[0]:3d}  none {counts[1]:2d}"
+              f"  invalid {counts[2]:2d}  resets {run.resets}  {summary}")
+    total = sum(path.stat().st_size for path in CASES.glob("*.hex"))
+    print(f"tests/cases: {total} bytes")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
