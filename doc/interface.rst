@@ -302,7 +302,9 @@ pclk cycle after that completes normally.
 5.3 presetn alone
 -----------------
 
-While ``presetn`` is 0, PREADY and PSLVERR are 0. A register write or FLUSH
+The pclk domain is in reset from the second rising edge of ``pclk`` after
+``presetn`` falls until the second rising edge after it rises. While it is in
+reset, PREADY and PSLVERR are 0. A register write or FLUSH
 that waits for jobs (section 3.2) and has not landed when the clk domain sees
 the reset is cancelled and has no effect, and ``job_ready`` is restored. One
 that has landed stays. Jobs, reference writes and results go on. An access

@@ -9,7 +9,7 @@ package me_pkg;
   localparam int ROW_CYCLES    = 8 / FILTER_PIXELS;
 
   // Pipeline depth of mvd_scaler
-  localparam int SCALER_LATENCY = 3;
+  localparam int SCALER_LATENCY = 5;
 
   // Field widths
   localparam int PIXEL_BITS  = 8;
