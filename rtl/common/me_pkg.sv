@@ -5,7 +5,7 @@
 package me_pkg;
 
   // Filter width per tile, and bus cycles per row
-  localparam int FILTER_PIXELS = 4;
+  localparam int FILTER_PIXELS = 2;
   localparam int ROW_CYCLES    = 8 / FILTER_PIXELS;
 
   // Pipeline depth of mvd_scaler
