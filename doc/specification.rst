@@ -355,33 +355,46 @@ lies nearest 26,000 cells, and the runs record gives both counts.
 5 Floorplan
 ===========
 
-The die is a rectangle of 4:3. The first sizes below use 0.14 um2 a cell and
-are redone after the first synthesis. ASAP7 rows are 0.270 um high on a site
-of 0.054 um.
+The die is a rectangle of 4:3. The plan's first sizes assumed 26,000 cells
+and 3,640 um2 a tile. The first synthesis at a filter width of 2 gave 57,263
+cells and 7,073 um2 a tile, and 30,700 cells and 4,130 um2 for the top's own
+logic, so the outline was derived again from those figures (runs record
+"first synthesis"). ASAP7 rows are 0.270 um high on a site of 0.054 um, and
+the tile's sides are multiples of 0.432 um (sites and M5 tracks) and 2.16 um
+(rows and M4 tracks).
+
+The tile's area follows from its cell area after the scan swap, about
+7,800 um2, at the starting utilisation of 58%, about 13,440 um2. With four
+tiles across the die, a band of height 46 um and a spine s, the 4:3 ratio
+gives 3 w = 46 + 2 h + s for a tile of w x h. The sizes below solve it.
 
 ========================  ====================================================
 Item                      Size
 ========================  ====================================================
-tile cells                26,000, about 3,640 um2
-tile outline at 58%       74.0 x 84.8 um (1,371 sites by 314 rows)
-top cells                 15,000, about 2,100 um2, and 8 SRAMs of 16.72 x 42 um
-die                       296 x 222 um
-band                      296 x 46 um along the north edge
-spine                     about 6.4 um between the two tile rows
+tile outline              103.68 x 129.60 um, 13,437 um2
+die                       414.72 x 311.04 um
+band                      414.72 x 46 um along the north edge
+spine                     5.84 um between the two tile rows
 keep-out                  35 x 35 um at the north-east corner, no cells and no
                           routing below M6
+SRAM macro                16.72 x 42 um, eight of them
 ========================  ====================================================
 
-The tiles stand in two rows of four below the band and abut within a row. The
-height is 46 + 84.8 + 6.4 + 84.8 = 222 um. The north row is placed R0 and the
+The height is 46 + 129.6 + 5.84 + 129.6 = 311.04 um, and 4 x 103.68 =
+414.72 um. The band and spine hold 414.72 x 51.84 - 35 x 35 = 20,274 um2
+for the top's logic and SRAMs, about 10,300 um2 after the scan swap, so the
+top starts near 51% against the target of 54%. The band cannot be lower
+than the SRAMs' 42 um with their halo.
+
+The tiles stand in two rows of four below the band and abut within a row. The north row is placed R0 and the
 south row MX, so that the bus, clock and result pins of every tile face the
 spine.
 
 The SRAM bank sits at the west end of the band as four pairs, each pair one
 window 0 and one window 1 macro of the same column group. The west macro of a
 pair is mirrored (MY), so that the pins of both face a shared channel of about
-10 um that holds their address, write data and capture registers. A thin strip
-at the band's west edge holds the port registers. Intake, candidate
+10 um that holds their address, write data and capture registers. A strip of
+10 um at the band's west edge is left free for the port registers. Intake, candidate
 generation, window control, registers and cost compare fill the band between
 the bank and the keep-out.
 
@@ -390,7 +403,7 @@ east edge below the keep-out, and the APB ports on the south edge. Tiles route
 M1 to M5 and the top M1 to M7. M8 and M9 carry the top's grid.
 
 Top utilisation is the top's cells and SRAMs over the core less the tile
-outlines and the keep-out, 54% at the start.
+outlines and the keep-out.
 
 6 Power, test and Vt
 ====================

@@ -131,14 +131,14 @@ class Run:
         for n, word in enumerate(patterns):
             self.write(m.PATTERN + 4 * n, word)
 
-    def random_program(self, patterns, lambda_value=None):
-        rates = sorted(self.rng.randrange(256) for _ in range(16))
+    def random_program(self, patterns, lambda_value=None, rate_count=16):
+        rates = sorted(self.rng.randrange(256) for _ in range(rate_count))
         if lambda_value is None:
             lambda_value = self.rng.randrange(16, 200)
         self.program(lambda_value, rates, patterns)
         self.read(m.ID)
         self.read(m.LAMBDA)
-        self.read(m.RATE + 4 * self.rng.randrange(16))
+        self.read(m.RATE + 4 * self.rng.randrange(rate_count))
         self.read(m.PATTERN + 4 * self.rng.randrange(len(patterns)))
 
     def flush(self, partial_beats=0):
@@ -548,7 +548,7 @@ def run_reset_clk():
             run.read(m.LAMBDA)
             run.read(m.PATTERN + 4)
             run.read(m.STATUS)
-        run.random_program(pattern_words(SMALL_PATTERN))
+        run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
         run.top_up()
         for number in range(6):
             run.random_job(strips=(0, 1, 2), release=number == 2, batches=run.rng.choice((1, 2)))
@@ -572,7 +572,7 @@ def run_reset_clk():
 
 def run_reset_apb():
     run = Run("reset_apb", 7)
-    run.random_program(pattern_words(SMALL_PATTERN), lambda_value=100)
+    run.random_program(pattern_words(SMALL_PATTERN), lambda_value=100, rate_count=8)
     run.top_up()
     for number in range(4):
         run.random_job(strips=(0, 1), release=number == 1)
@@ -626,7 +626,7 @@ def run_reset_both():
     lengths = [MIN_RESET, MIN_RESET, MIN_RESET, 9, MIN_RESET, 12]
     for segment, ((last, delay), length) in enumerate(zip(endings, lengths)):
         run.read(m.ID)
-        run.random_program(pattern_words(SMALL_PATTERN))
+        run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
         run.send_fill()
         run.send_fill()
         for number in range(run.rng.randint(2, 4)):
@@ -642,7 +642,7 @@ def run_reset_both():
         run.reset(m.RESET_BOTH, delay=delay, length=length)
     run.read(m.ID)
     run.read(m.LAMBDA)
-    run.random_program(pattern_words(SMALL_PATTERN))
+    run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
     run.top_up()
     for _ in range(3):
         run.random_job(strips=(0, 1, 2))
@@ -655,7 +655,7 @@ def run_framing():
     run = Run("framing", 9)
     run.raw_beats([0] * 5)
     run.control.append(m.Record(m.CTL_JOB, 0, 0x1234))
-    run.random_program(pattern_words(SMALL_PATTERN))
+    run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
 
     # Errors on both interfaces in normal operation
     run.send_fill()
@@ -685,7 +685,7 @@ def run_framing():
     point = run.sync()
     run.wait(point)
     run.read(m.STATUS)
-    run.random_program(pattern_words(SMALL_PATTERN))
+    run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
     run.top_up()
     for number in range(4):
         run.random_job(strips=(0, 1, 2), release=number == 1)

@@ -1,0 +1,214 @@
+# ============================================================================
+# Makefile : Coburg-ME flow, checks and sign-off runs
+# ============================================================================
+
+THREADS  ?= 4
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+PYTHON   ?= python3
+
+BLOCKS := me_tile coburg_me
+LIB    := flow/lib
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+COMMON_RTL := rtl/common/me_pkg.sv $(filter-out rtl/common/me_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+TILE_RTL   := $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+
+me_tile_RTL   := $(COMMON_RTL) $(TILE_RTL)
+coburg_me_RTL := $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
+
+me_tile_SDC   := flow/constraints/me_tile.func.sdc flow/constraints/derates.sdc
+coburg_me_SDC := flow/constraints/coburg_me.func.sdc flow/constraints/derates.sdc
+
+# The top reads the tile through its abstract
+me_tile_VIEWS   :=
+coburg_me_VIEWS := build/me_tile/abstract.md5
+
+# ----------------------------------------------------------------------------
+# Stage signatures
+# ----------------------------------------------------------------------------
+
+# A stage depends on the checksum of its inputs, which is rewritten only
+# when their content changes, so that a touched but unchanged file or a
+# rebuilt but equal database does not redo the stages after it
+define signature
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stage $(2) of block $(1) in OpenROAD, with its runtime appended to a log
+define openroad_stage
+	@echo "== $(1) $(2)"
+	@start=$$(date +%s); \
+	BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $(LIB)/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/runtimes.txt
+endef
+
+FORCE:
+
+define block_rules
+
+build/$(1)/synth.md5: $$($(1)_RTL) $(LIB)/synth.tcl $(LIB)/abc_delay.script $(LIB)/platform.tcl flow/$(1)/setup.tcl FORCE
+	$$(signature)
+
+build/$(1)/synth.v: build/$(1)/synth.md5
+	@echo "== $(1) synth"
+	@start=$$$$(date +%s); \
+	BLOCK=$(1) RTL_FILES="$$($(1)_RTL)" $(YOSYS) -q -c $(LIB)/synth.tcl -l build/$(1)/synth.log > /dev/null \
+	  || { tail -20 build/$(1)/synth.log; exit 1; }; \
+	echo "synth $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/runtimes.txt
+
+build/$(1)/scan.md5: build/$(1)/synth.v $$($(1)_VIEWS) $(LIB)/scan.tcl $(LIB)/platform.tcl flow/$(1)/setup.tcl FORCE
+	$$(signature)
+
+build/$(1)/scan.odb: build/$(1)/scan.md5
+	$$(call openroad_stage,$(1),scan)
+
+build/$(1)/floorplan.md5: build/$(1)/scan.odb $(LIB)/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.md5
+	$$(call openroad_stage,$(1),floorplan)
+
+build/$(1)/pdn.md5: build/$(1)/floorplan.odb $(LIB)/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl FORCE
+	$$(signature)
+
+build/$(1)/pdn.odb: build/$(1)/pdn.md5
+	$$(call openroad_stage,$(1),pdn)
+
+build/$(1)/global_place.md5: build/$(1)/pdn.odb $(LIB)/global_place.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/global_place.odb: build/$(1)/global_place.md5
+	$$(call openroad_stage,$(1),global_place)
+
+build/$(1)/place.md5: build/$(1)/global_place.odb $(LIB)/place.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/place.odb: build/$(1)/place.md5
+	$$(call openroad_stage,$(1),place)
+
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place
+$(1)-synth:        build/$(1)/synth.v
+$(1)-scan:         build/$(1)/scan.odb
+$(1)-floorplan:    build/$(1)/floorplan.odb
+$(1)-pdn:          build/$(1)/pdn.odb
+$(1)-global-place: build/$(1)/global_place.odb
+$(1)-place:        build/$(1)/place.odb
+
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# ----------------------------------------------------------------------------
+# Tile abstract for the top
+# ----------------------------------------------------------------------------
+
+# Written from the placed tile until the routed tile exists, one corner a
+# session
+ABSTRACT_STAGE ?= place
+
+build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
+	$(signature)
+
+build/me_tile/views.md5: build/me_tile/abstract.md5
+	@for corner in SS TT FF; do \
+	  echo "== me_tile abstract $$corner"; \
+	  BLOCK=me_tile CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(THREADS) $(LIB)/abstract.tcl > build/me_tile/abstract_$$corner.log 2>&1 \
+	    || { tail -20 build/me_tile/abstract_$$corner.log; exit 1; }; \
+	done
+	@md5sum build/me_tile/me_tile.lef build/me_tile/me_tile_SS.lib build/me_tile/me_tile_TT.lib \
+	  build/me_tile/me_tile_FF.lib > $@
+
+build/coburg_me/scan.md5: build/me_tile/views.md5
+
+.PHONY: me_tile-abstract
+me_tile-abstract: build/me_tile/views.md5
+
+# ----------------------------------------------------------------------------
+# Stage groups
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place
+synth:     $(foreach block,$(BLOCKS),$(block)-synth)
+floorplan: $(foreach block,$(BLOCKS),$(block)-floorplan)
+place:     $(foreach block,$(BLOCKS),$(block)-place)
+
+# ----------------------------------------------------------------------------
+# Checks on the flow's databases
+# ----------------------------------------------------------------------------
+
+CHECK_STAGE ?= place
+
+.PHONY: check-floorplan check-floorplan-damaged
+check-floorplan: $(foreach block,$(BLOCKS),build/$(block)/$(CHECK_STAGE).odb)
+	@for block in $(BLOCKS); do \
+	  BLOCK=$$block ODB=build/$$block/$(CHECK_STAGE).odb $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(THREADS) flow/check_floorplan.tcl || exit 1; \
+	done
+
+DAMAGED_BLOCK ?= me_tile
+DAMAGED_FAULT ?= $(if $(filter coburg_me,$(DAMAGED_BLOCK)),sram_orientation,pin_side)
+
+# The check must fail on a copy with one macro flipped (the top) or one pin
+# moved off the spine edge (the tile)
+check-floorplan-damaged: build/$(DAMAGED_BLOCK)/$(CHECK_STAGE).odb
+	@BLOCK=$(DAMAGED_BLOCK) ODB=build/$(DAMAGED_BLOCK)/$(CHECK_STAGE).odb \
+	  OUT=build/$(DAMAGED_BLOCK)/damaged.odb $(OPENROAD) -no_init -no_splash -exit flow/lib/damage.tcl > /dev/null
+	@if BLOCK=$(DAMAGED_BLOCK) ODB=build/$(DAMAGED_BLOCK)/damaged.odb $(OPENROAD) -no_init -no_splash -exit \
+	    flow/check_floorplan.tcl > build/$(DAMAGED_BLOCK)/damaged.log 2>&1; then \
+	  echo "check_floorplan passed a damaged database"; exit 1; \
+	elif grep -q "^FAIL $(DAMAGED_FAULT)" build/$(DAMAGED_BLOCK)/damaged.log; then \
+	  echo "check_floorplan failed the damaged database as expected:"; grep "^FAIL" build/$(DAMAGED_BLOCK)/damaged.log; \
+	else \
+	  echo "check_floorplan failed the damaged database for another reason"; cat build/$(DAMAGED_BLOCK)/damaged.log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-constraints
+ci-constraints: build/me_tile/global_place.odb
+	@BLOCK=me_tile STAGE=global_place $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $(LIB)/ci_check.tcl > build/me_tile/ci_check.log 2>&1 || { grep "^FAIL\|rror" build/me_tile/ci_check.log; exit 1; }
+	@grep "^PASS\|^FAIL" build/me_tile/ci_check.log
+
+ci:
+	$(MAKE) ci-constraints
+	$(MAKE) check-floorplan-me_tile CHECK_STAGE=global_place
+	$(MAKE) check-floorplan-damaged DAMAGED_BLOCK=me_tile CHECK_STAGE=global_place
+
+check-floorplan-%: build/%/$(CHECK_STAGE).odb
+	@BLOCK=$* ODB=build/$*/$(CHECK_STAGE).odb $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(THREADS) flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# CI places only the tile, so the top's early run reads its netlist
+.PHONY: early bench model-test test
+early: early-me_tile early-coburg_me
+
+early-me_tile: build/me_tile/global_place.odb
+	$(SIGNOFF) run signoff/me_tile.toml --early build/me_tile/global_place.odb
+
+early-coburg_me: build/coburg_me/synth.v
+	$(SIGNOFF) run signoff/coburg_me.toml --early build/coburg_me/synth.v
+
+bench:
+	$(SIGNOFF) run signoff/coburg_me.toml --only lock,design,bench
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+test: model-test bench ci early

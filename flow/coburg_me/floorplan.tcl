@@ -1,0 +1,154 @@
+# ============================================================================
+# floorplan.tcl : coburg_me band, tile rows, SRAM bank and pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+
+set db_block [ord::get_db_block]
+set dbu      [$db_block getDbUnitsPerMicron]
+
+set band_y  [expr {$die_height - $band_height}]
+set north_y [expr {$band_y - $tile_height}]
+set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+# ----------------------------------------------------------------------------
+# Tile rows
+# ----------------------------------------------------------------------------
+
+# Tiles 0 to 3 form the north row (R0) and 4 to 7 the south row (MX), so
+# that the pin edge of every tile faces the spine. They are set by odb at
+# exact multiples of the tile width, because place_macro snaps to the site
+# grid and the fourth tile would then overhang the core.
+set tiles [instances_of $tile_master]
+if {[llength $tiles] != 8} {
+  error "expected 8 instances of $tile_master, found [llength $tiles]"
+}
+
+set position 0
+foreach tile $tiles {
+  set x [expr {round(($position % 4) * $tile_width * $dbu)}]
+  if {$position < 4} {
+    $tile setOrient R0
+    $tile setLocation $x [expr {round($north_y * $dbu)}]
+  } else {
+    $tile setOrient MX
+    $tile setLocation $x 0
+  }
+  $tile setPlacementStatus FIRM
+  incr position
+}
+
+# ----------------------------------------------------------------------------
+# SRAM bank
+# ----------------------------------------------------------------------------
+
+# Each pair holds the window 0 and window 1 macro of one column group. The
+# west macro is mirrored, so that both face the channel between them.
+set srams [instances_of $sram_master]
+if {[llength $srams] != 8} {
+  error "expected 8 instances of $sram_master, found [llength $srams]"
+}
+
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_width     [expr {double([$sram_master_db getWidth]) / $dbu}]
+set pair_pitch     [expr {2 * $sram_width + $sram_channel + $sram_pair_gap}]
+set sram_y         [expr {$band_y + $sram_margin_y}]
+
+foreach sram $srams {
+  if {![regexp $sram_name_pattern [$sram getName] -> index]} {
+    error "no macro index in SRAM name [$sram getName]"
+  }
+  set window [expr {$index / 4}]
+  set group  [expr {$index % 4}]
+  set x [expr {$port_strip_width + $group * $pair_pitch}]
+  if {$window == 0} {
+    place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation MY
+  } else {
+    place_macro -macro_name [$sram getName] -location [list [expr {$x + $sram_width + $sram_channel}] $sram_y] -orientation R0
+  }
+  $sram setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out for the process and thermal monitor
+# ----------------------------------------------------------------------------
+
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+
+odb::dbBlockage_create $db_block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $db_block [[ord::get_db_tech] findLayer $layer] \
+    $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+}
+
+# Rows under the keep-out are shortened, so that neither cells nor rails
+# enter it
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
+    continue
+  }
+  lassign [$row getOrigin] origin_x origin_y
+  set site        [$row getSite]
+  set site_count  [expr {($keepout_x1 - $origin_x) / [$site getWidth]}]
+  set name        [$row getName]
+  set orient      [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $db_block $name $site $origin_x $origin_y $orient HORIZONTAL $site_count [$site getWidth]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_pins  [concat [port_names {ref_*}] [port_names {job_*}] \
+  [port_names clk] [port_names rst_n] [port_names scan_*]]
+set east_pins  [port_names {res_*}]
+set south_pins [concat [port_names pclk] [port_names presetn] \
+  [port_names {paddr*}] [port_names psel] [port_names penable] [port_names pwrite] \
+  [port_names {pwdata*}] [port_names {prdata*}] [port_names pready] [port_names pslverr]]
+
+# APB pins sit on M7 in the middle of the south edge, which the south tile
+# row covers below M6. The pin placer counts the tiles as blocking every
+# layer there, so these pins are set one by one on every fourth M7 track.
+set apb_pitch  [expr {4 * 0.064}]
+set apb_length 0.512
+set x [expr {0.016 + 0.064 * round(($die_width - [llength $south_pins] * $apb_pitch) / 2 / 0.064)}]
+foreach port $south_pins {
+  place_pin -pin_name $port -layer M7 -location [list $x [expr {$apb_length / 2}]] -pin_size [list 0.032 $apb_length]
+  set x [expr {$x + $apb_pitch}]
+}
+
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_y + 1}]-[expr {$die_height - 1}]
+set_io_pin_constraint -pin_names $east_pins -region right:[expr {$band_y + 1}]-[expr {$die_height - $keepout_size - 1}]
+place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo

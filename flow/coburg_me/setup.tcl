@@ -1,0 +1,75 @@
+# ============================================================================
+# setup.tcl : coburg_me flow settings
+# ============================================================================
+
+set block coburg_me
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps 842
+set synth_flavours  {RVT LVT}
+set synth_dont_use  {}
+set hard_modules    {me_tile}
+set synth_extra_libs [list $lib_dir/fakeram_256x64.lib]
+
+# ----------------------------------------------------------------------------
+# Views and constraints
+# ----------------------------------------------------------------------------
+
+set sram_master fakeram_256x64
+set tile_master me_tile
+
+set extra_lefs [list build/me_tile/me_tile.lef $lef_dir/$sram_master.lef]
+set extra_libs [dict create \
+  SS [list build/me_tile/me_tile_SS.lib $lib_dir/$sram_master.lib] \
+  TT [list build/me_tile/me_tile_TT.lib $lib_dir/$sram_master.lib] \
+  FF [list build/me_tile/me_tile_FF.lib $lib_dir/$sram_master.lib]]
+set flow_sdc flow/constraints/coburg_me.func.sdc
+
+# The platform gives M8 and M9 no resistance, which stops the power analysis
+set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set die_width          414.72
+set die_height         311.04
+set target_utilisation 54.0
+set max_routing_layer  M7
+
+set band_height        46.0
+set spine_height       5.84
+set tile_width         103.68
+set tile_height        129.6
+set keepout_size       35.0
+
+# The bank starts this far from the west edge, leaving a strip of rows
+# for the port registers in front of the first SRAM
+set port_strip_width   10.0
+set sram_channel       10.0
+set sram_pair_gap      2.0
+set sram_margin_y      2.0
+set macro_halo         1.0
+
+# Macro index in the SRAM's instance name: window 0 holds macros 0 to 3 and
+# window 1 macros 4 to 7, and column group g lies in macro g of each window
+set sram_name_pattern  {g_macro\W*(\d+)}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   5.4
+set strap_offset  0.3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.65
+set repair_passes 10

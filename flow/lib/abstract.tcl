@@ -1,0 +1,22 @@
+# ============================================================================
+# abstract.tcl : block LEF and timing view for the level above
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+set corner $::env(CORNER)
+set stage  $::env(ABSTRACT_STAGE)
+
+# One corner a session, because with several loaded every view would carry
+# the slow corner's clock-to-output
+open_stage $corner $stage
+set ::timing_view 1
+read_sdc $flow_sdc
+set_parasitics
+estimate_parasitics -placement
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers build/$block/$block.lef
+}
+write_timing_model -library_name ${block}_$corner -cell_name $block build/$block/${block}_$corner.lib

@@ -1,0 +1,28 @@
+# ============================================================================
+# global_place.tcl : timing-driven global placement
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+open_stage SS pdn
+read_sdc $flow_sdc
+set_parasitics
+apply_dont_use
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report build/$block/global_place.rpt
+report_worst_slack -max       > $report
+report_tns                   >> $report
+report_design_area           >> $report
+
+# Buffers added by placement and repair take their supplies here
+global_connect
+
+write_db build/$block/global_place.odb

@@ -1,0 +1,57 @@
+# ============================================================================
+# place.tcl : repair and detailed placement
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+open_stage SS global_place
+read_sdc $flow_sdc
+set_parasitics
+apply_dont_use
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+repair_design
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
+
+# Timing repair leaves some slews over the limit, which a second pass mends
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report build/$block/place.rpt
+report_worst_slack -max                            > $report
+report_tns                                        >> $report
+report_design_area                                >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout}       >> $report
+
+set handle [open $report a]
+puts $handle "Vt mix: [vt_mix]"
+close $handle
+
+# Buffers added by placement and repair take their supplies here
+global_connect
+
+write_db build/$block/place.odb
+write_verilog build/$block/place.v

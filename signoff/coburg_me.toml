@@ -1,0 +1,119 @@
+# ============================================================================
+# coburg_me.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/coburg_me.limits.toml"
+design  = "designs/coburg_me.json"
+
+[files]
+synth = "build/coburg_me/synth.v"
+odb   = "build/coburg_me/final.odb"
+gds   = "build/coburg_me/final.gds"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan chains 0 to 3 and the scan enable run on clk, chain 4 on pclk
+[[timing.port]]
+name      = ["scan_en", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]",
+             "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in[4]", "scan_out[4]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# In shift every data port is driven by the tester at 100 MHz
+[[timing.port]]
+name      = ["ref_*", "job_*", "res_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# Clocks, resets and the scan enable in shift carry no budget
+[[timing.port]]
+name   = ["clk", "pclk", "rst_n", "presetn"]
+modes  = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = ["scan_en"]
+modes  = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func_case.sdc", "flow/constraints/coburg_me.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/coburg_me.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "me_tile"
+lef  = "build/me_tile/me_tile.lef"
+gds  = "build/me_tile/final.gds"
+lib  = { slow = "build/me_tile/me_tile_SS.lib", typical = "build/me_tile/me_tile_TT.lib", fast = "build/me_tile/me_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after synthesis and are stitched into chains after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronised by two flops into clk and into pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "the same reset synchronisers, which scan shift does not bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge/request", "u_apb_bridge/acknowledge"]
+reason = "APB bridge handshake toggles, request from pclk into clk and acknowledge from clk into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge/access_write", "u_apb_bridge/access_address", "u_apb_bridge/access_wdata"]
+reason = "request fields held in pclk from the request toggle until the acknowledge returns; clk takes them only while the synchronised request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge/response_error", "u_apb_bridge/response_data"]
+reason = "response held in clk from the acknowledge toggle until the next request; pclk takes it only once the synchronised acknowledge equals the request"

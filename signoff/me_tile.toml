@@ -1,0 +1,55 @@
+# ============================================================================
+# me_tile.toml : sign-off configuration of the scoring tile
+# ============================================================================
+
+include = "signoff/me_tile.limits.toml"
+design  = "designs/me_tile.json"
+
+[files]
+synth = "build/me_tile/synth.v"
+odb   = "build/me_tile/final.odb"
+gds   = "build/me_tile/final.gds"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The tile's ports face the top's spine registers, which take the other
+# half of the period
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func_case.sdc", "flow/constraints/me_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/me_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after synthesis and are stitched into chains after placement"
