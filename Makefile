@@ -22,8 +22,8 @@ TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
 me_tile_RTL   := $(COMMON_RTL) $(TILE_RTL)
 coburg_me_RTL := $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
 
-me_tile_SDC   := flow/constraints/me_tile.func.sdc flow/constraints/derates.sdc
-coburg_me_SDC := flow/constraints/coburg_me.func.sdc flow/constraints/derates.sdc
+me_tile_SDC   := flow/constraints/me_tile.func.sdc flow/constraints/derates.sdc flow/constraints/func_case.sdc
+coburg_me_SDC := flow/constraints/coburg_me.func.sdc flow/constraints/derates.sdc flow/constraints/func_case.sdc
 
 # The top reads the tile through its abstract
 me_tile_VIEWS   :=
@@ -200,15 +200,32 @@ check-floorplan-%: build/%/$(CHECK_STAGE).odb
 early: early-me_tile early-coburg_me
 
 early-me_tile: build/me_tile/global_place.odb
-	$(SIGNOFF) run signoff/me_tile.toml --early build/me_tile/global_place.odb
+	$(SIGNOFF) run signoff/me_tile.toml --early build/me_tile/global_place.odb \
+	  --out build/signoff/me_tile.early -j $(THREADS)
 
 early-coburg_me: build/coburg_me/synth.v
-	$(SIGNOFF) run signoff/coburg_me.toml --early build/coburg_me/synth.v
+	$(SIGNOFF) run signoff/coburg_me.toml --early build/coburg_me/synth.v \
+	  --out build/signoff/coburg_me.early -j $(THREADS)
 
 bench:
-	$(SIGNOFF) run signoff/coburg_me.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/coburg_me.toml --only lock,design,bench \
+	  --out build/signoff/coburg_me.bench -j $(THREADS)
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
-test: model-test bench ci early
+# The test command of CI and of every landing
+test:
+	THREADS=$(THREADS) bash .ci/test.sh
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the run records
+# ----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= place
+
+picture-%: build/%/$(PICTURE_STAGE).odb
+	@mkdir -p runs/images
+	@ODB=build/$*/$(PICTURE_STAGE).odb OUT=build/$*/$(PICTURE_STAGE).boxes \
+	  $(OPENROAD) -no_init -no_splash -exit $(LIB)/boxes.tcl > build/$*/picture.log 2>&1
+	@$(PYTHON_EXE) $(LIB)/picture.py build/$*/$(PICTURE_STAGE).boxes runs/images/$*_$(PICTURE_STAGE).png

@@ -7,6 +7,11 @@ source flow/$::env(BLOCK)/setup.tcl
 
 open_stage SS pdn
 read_sdc $flow_sdc
+
+# Placement repairs the functional paths, so scan_en is held at 0 as in
+# the func mode. Its own net is a shift-mode path of 10 ns, which the
+# electrical repair buffers.
+read_sdc flow/constraints/func_case.sdc
 set_parasitics
 apply_dont_use
 

@@ -24,6 +24,12 @@ check_placement
 # Setup repair
 # ----------------------------------------------------------------------------
 
+# Timing repair works on the functional paths, so scan_en is held at 0 as in
+# the func mode. It is read only now, because the electrical repair above
+# must still see scan_en's own net, a shift-mode path of 10 ns that fans out
+# to every flop.
+read_sdc flow/constraints/func_case.sdc
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
 

@@ -2,15 +2,6 @@
 // filter_coefficients.sv : registered shift-add term controls of a phase
 // ============================================================================
 
-// Every phase of a motion vector is even, and every even-phase coefficient
-// is even, so the taps are applied at half value. Each halved coefficient is
-// split into at most three signed powers of two. The twelve term slots below
-// each pick one shift out of a short fixed list, which keeps the shifters to
-// a small AND-OR. Negative terms are added as ones' complement, and the
-// missing ones are folded into the constant row together with the rounding.
-// The controls are registered once per batch, so that the decode stays off
-// the filter path and each control flop drives one term bit group.
-
 module filter_coefficients #(
   parameter int SUM_BITS = 18,
   parameter int ROUNDING = 2
@@ -26,6 +17,15 @@ module filter_coefficients #(
   // --------------------------------------------------------------------------
   // Term tables
   // --------------------------------------------------------------------------
+
+  // Every phase of a motion vector is even, and every even-phase coefficient
+  // is even, so the taps are applied at half value. Each halved coefficient is
+  // split into at most three signed powers of two. The twelve term slots below
+  // each pick one shift out of a short fixed list, which keeps the shifters to
+  // a small AND-OR. Negative terms are added as ones' complement, and the
+  // missing ones are folded into the constant row together with the rounding.
+  // The controls are registered once per batch, so that the decode stays off
+  // the filter path and each control flop drives one term bit group.
 
   // Term value by phase / 2 and slot. Slots 0 to 11 belong to taps
   // 0, 1, 1, 2, 2, 2, 3, 3, 3, 4, 4 and 5.

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test.sh : the project's test command, independent steps side by side
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.status
+
+# One step: a name, then its command; its log and verdict land in build/ci
+step() {
+  local name=$1
+  shift
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo pass > "build/ci/$name.status"
+  else
+    echo fail > "build/ci/$name.status"
+  fi
+}
+
+THREADS=${THREADS:-6}
+
+# Model, then the top's early run on its netlist
+(
+  step model    python3 -m pytest -q model
+  step early_top make --no-print-directory early-coburg_me THREADS=2
+) &
+
+# The top's bench with mutants: the bench exercises both levels
+step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,mutants \
+  --out build/signoff/coburg_me.ci -j 6 &
+
+# The tile's own configuration on the same bench, then its flow through
+# global placement with the checks on the placed database
+(
+  step bench_tile signoff run signoff/me_tile.toml --only lock,design,bench \
+    --out build/signoff/me_tile.ci -j 2
+) &
+(
+  step flow_tile   make --no-print-directory ci THREADS=$THREADS
+  step early_tile  make --no-print-directory early-me_tile THREADS=$THREADS
+) &
+
+wait
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+for name in model early_top bench_top bench_tile flow_tile early_tile; do
+  verdict=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($verdict), last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log" 2>/dev/null
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

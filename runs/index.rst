@@ -1,0 +1,20 @@
+.. ===========================================================================
+.. index.rst : table of flow runs
+.. ===========================================================================
+
+==================
+Coburg-ME runs
+==================
+
+Every run that decided something has a record in this folder. The table
+below lists them in order. Timing is at SS with 5% derates and 25 ps of
+setup uncertainty, read by the flow's own OpenROAD session at the stage
+reached, so it is an estimate until sign-off extracts parasitics. Hold,
+overflow and DRC are given once the stage that produces them has run.
+
+======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================
+Run     Level      Stage reached     WNS ps    TNS ps     Hold    Overflow  DRC   Area um2    Record
+======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================
+r01     both       synthesis         n/a       n/a        n/a     n/a       n/a   7,073 tile  r01_first_synthesis
+                                                                                  4,146 top
+======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================
