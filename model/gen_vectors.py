@@ -190,12 +190,16 @@ class Run:
     def pick_job(self, strips=(0, 1, 2, 3), release=False, batches=1, centre_limit=15,
                  ratio=None):
         for _ in range(1000):
-            td0 = self.rng.choice([n for n in range(-8, 9) if n])
+            # Distances over their whole range, so that every bit of the
+            # scaler's operands moves; centres up to 5 pel now and then, so
+            # that the second and third snapping steps are reached
+            td0 = self.rng.choice([n for n in range(-31, 32) if n])
             td1 = -td0 if ratio is None else ratio * td0
             if not 1 <= abs(td1) <= 31:
                 continue
-            centre = (self.rng.randint(-centre_limit, centre_limit),
-                      self.rng.randint(-centre_limit, centre_limit))
+            limit = self.rng.choice([centre_limit, 3 * centre_limit])
+            centre = (self.rng.randint(-limit, limit),
+                      self.rng.randint(-limit, limit))
             low = m.STRIP_COLUMNS * min(strips) + 4
             high = m.STRIP_COLUMNS * (max(strips) + 1) - 10
             p0 = (self.rng.randint(low, high), self.rng.randint(4, 50))
