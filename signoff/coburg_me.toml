@@ -5,6 +5,11 @@
 include = "signoff/coburg_me.limits.toml"
 design  = "designs/coburg_me.json"
 
+# Reading the whole RTL for mutants takes Yosys 13 minutes (proc_prune on
+# the filter points' processes), close to the stock time-out, so every
+# tool's time-out is doubled
+patience = 6
+
 [files]
 synth = "build/coburg_me/synth.v"
 odb   = "build/coburg_me/final.odb"

@@ -5,6 +5,11 @@
 include = "signoff/me_tile.limits.toml"
 design  = "designs/me_tile.json"
 
+# Reading the whole RTL for mutants takes Yosys 13 minutes (proc_prune on
+# the filter points' processes), close to the stock time-out, so every
+# tool's time-out is doubled
+patience = 6
+
 [files]
 synth = "build/me_tile/synth.v"
 odb   = "build/me_tile/final.odb"
