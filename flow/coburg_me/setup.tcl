@@ -73,3 +73,8 @@ set strap_offset  0.3
 
 set place_density 0.65
 set repair_passes 10
+
+# Repair buffers on nets that cross a tile land over it, where there are no
+# rows, and must reach the spine or the band: half a tile's height is 240
+# rows, so legalisation may move a cell 300 rows and 2,000 sites (108 um)
+set detail_displacement {2000 300}

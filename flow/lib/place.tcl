@@ -7,6 +7,12 @@ source flow/$::env(BLOCK)/setup.tcl
 
 open_stage SS global_place
 read_sdc $flow_sdc
+
+# Legalisation moves a cell at most this far, in sites and rows, unless the
+# block's setup says otherwise
+if {![info exists detail_displacement]} {
+  set detail_displacement {500 100}
+}
 set_parasitics
 apply_dont_use
 estimate_parasitics -placement
@@ -17,7 +23,7 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
-detailed_placement
+detailed_placement -max_displacement $detail_displacement
 check_placement
 
 # ----------------------------------------------------------------------------
@@ -35,7 +41,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
 
 # Timing repair leaves some slews over the limit, which a second pass mends
 repair_design
-detailed_placement
+detailed_placement -max_displacement $detail_displacement
 optimize_mirroring
 check_placement
 
