@@ -161,8 +161,10 @@ bench runs are those of the specification, section 7.
        add to 2.5%, while every check passes.
      - medium
      - The tile's 0.5% is split into 0.25% inside the tile and 0.25% along
-       the strap. The tile's own check is held to 0.25%.
-     - power grid record, tile sign-off limit
+       the strap. Sign-off's limit for the tile stays at the locked 0.5%,
+       because a configuration cannot tighten a locked limit, so the 0.25%
+       share needs a check of the project's own.
+     - power grid record; the own IR check is not written yet
    * - SR5
      - With both resets asserted each toggle copies the other, and the two
        pclk synchroniser stages and req rotate for ever. A stale 1 then

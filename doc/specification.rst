@@ -44,23 +44,23 @@ the RTL matches it bit for bit. All vectors are in 1/8 pel unless stated.
 A vector component v snaps to a step that its magnitude selects, rounding half
 away from zero. The step table is given below.
 
-=================  ==============  ==========
-|v| (1/8 pel)      Range (pel)     Step
-=================  ==============  ==========
-0 to 15            below 2         1
-16 to 63           2 to below 8    2
-64 to 255          8 to below 32   4
-256 and above      32 and above    8
-=================  ==============  ==========
+===================  =============  ====
+Magnitude (1/8 pel)  Range (pel)    Step
+===================  =============  ====
+0 to 15              below 2        1
+16 to 63             2 to below 8   2
+64 to 255            8 to below 32  4
+256 and above        32 and above   8
+===================  =============  ====
 
-snap(v) = sign(v) x floor((|v| + step/2) / step) x step for steps of 2 and
+snap(v) = sign(v) x floor((abs(v) + step/2) / step) x step for steps of 2 and
 more, and v for a step of 1. The magnitude before snapping selects the step.
 
 2.2 Candidates
 --------------
 
 Each component of the descriptor's centre first snaps to c. The component's
-step s_c is then the step of |c|. Candidate n (n = 0 to 15) of a job has
+step s_c is then the step of abs(c). Candidate n (n = 0 to 15) of a job has
 
    MVD0 = snap(c + e_n x s_c)
 
@@ -75,9 +75,9 @@ candidates 8 to 15. Candidate i of a batch is scored by the tile whose
 The reciprocal table holds R[n] = floor((2^15 + n) / (2n)), which is 2^14 / n
 rounded half up, for n = 1 to 31. For each component of the snapped MVD0,
 
-   p = MVD0 x td1 x R[|td0|]
+   p = MVD0 x td1 x R[abs(td0)]
 
-   q = sign(p) x floor((|p| + 2^13) / 2^14)
+   q = sign(p) x floor((abs(p) + 2^13) / 2^14)
 
    MVD1 = snap(q) if td0 > 0, and snap(-q) if td0 < 0.
 
@@ -166,7 +166,7 @@ The residual is d = src - a, 9 signed bits. With H the 8x8 Hadamard matrix in
 natural order, H[u][i] = (-1)^popcount(u AND i), the coefficients are
 C = H d H^T, and
 
-   SATD = (sum over u, v of |C[u][v]| + 2) >> 2
+   SATD = (sum over u, v of abs(C[u][v]) + 2) >> 2
 
 Row coefficients fit 12 signed bits and C fits 15 signed bits. The sum of
 magnitudes is at most 130,560, so SATD fits 15 bits.
@@ -174,7 +174,7 @@ magnitudes is at most 130,560, so SATD fits 15 bits.
 2.8 Cost
 --------
 
-The rate class of the snapped MVD0 is m = |x| + |y| taken as a bit length,
+The rate class of the snapped MVD0 is m = abs(x) + abs(y) taken as a bit length,
 class = min(15, bitlen(m)), with bitlen(0) = 0. With s = 6,
 
    cost = SATD + ((lambda x RATE[class] + 32) >> 6)
@@ -412,7 +412,9 @@ Static IR drop is 2% per rail. The top takes 1.5% from the M9 feed points to
 the tile pins. The tile's 0.5% is split in two halves: 0.25% inside the tile,
 with its M5 straps fed along their length, and 0.25% along an M5 strap between
 two of the top's via stacks. Same-net M8 straps over the tiles are therefore
-at most 25 um apart (DR15, SR4). Each SRAM is
+at most 25 um apart (DR15, SR4). Sign-off holds the tile to the
+specification's 0.5%, so the 0.25% share inside the tile is held by a check
+of the project's own. Each SRAM is
 taken at 3 mW. The feed points are a regular array of bumps on M9.
 
 The first closure keeps SLVT at or below 25% of cells at every level. An ECO

@@ -17,4 +17,11 @@ Run     Level      Stage reached     WNS ps    TNS ps     Hold    Overflow  DRC 
 ======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================
 r01     both       synthesis         n/a       n/a        n/a     n/a       n/a   7,073 tile  r01_first_synthesis
                                                                                   4,146 top
+r02a    me_tile    global place      n/a       n/a        n/a     n/a       n/a   n/a         r02_tile_placement
+                   (GPL-0301, 161%)
+r02b    me_tile    placement         -256.4    -636,074   n/a     n/a       n/a   n/a         r02_tile_placement
+r02c    me_tile    placement         +21.8     0          n/a     n/a       n/a   7,676       r02_tile_placement
+r03a    coburg_me  placement         -843      n/a        n/a     n/a       n/a   n/a         r03_top_placement
+                   (DPL-0036)
+r03b    coburg_me  placement         -2,742    -470,938   n/a     n/a       n/a   n/a         r03_top_placement
 ======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================

@@ -59,17 +59,17 @@ scan flop.
 
 The figures before and after the two fixes are given below.
 
-=========================  ===============  ===============  ================
-Figure                     scan_en timed    held, unbuffered held after repair
-=========================  ===============  ===============  ================
-WNS after global place     -570 ps          +27.1 ps         +27.1 ps
-WNS after placement        -256.4 ps        +21.8 ps         +21.8 ps
-TNS after placement        -636,074 ps      0                0
-worst slew on scan_en      buffered         39,719 ps        251.9 ps
-cell area                  n/a              7,651 um2        7,676 um2
-utilisation                n/a              57%              57%
-Vt mix (RVT, LVT, SLVT)    n/a              67.6, 32.4, 0%   67.3, 32.7, 0%
-=========================  ===============  ===============  ================
+=======================  =============  ================  =================
+Figure                   scan_en timed  held, unbuffered  held after repair
+=======================  =============  ================  =================
+WNS after global place   -570 ps        +27.1 ps          +27.1 ps
+WNS after placement      -256.4 ps      +21.8 ps          +21.8 ps
+TNS after placement      -636,074 ps    0                 0
+worst slew on scan_en    buffered       39,719 ps         251.9 ps
+cell area                n/a            7,651 um2         7,676 um2
+utilisation              n/a            57%               57%
+Vt mix (RVT, LVT, SLVT)  n/a            67.6, 32.4, 0%    67.3, 32.7, 0%
+=======================  =============  ================  =================
 
 The worst path runs from a registered coefficient select of the vertical
 interpolator into its carry-save sum::

@@ -65,7 +65,7 @@ while not iterator.at_end():
     name = view.cellview(cell_view).layout().get_info(node.layer_index()).name
     colour = colours.get(name, 0x999999)
     node.fill_color = colour
-    node.frame_color = colour
+    node.frame_color = 0xffffff if name == "macro" else colour
     node.dither_pattern = 0 if name != "die" else 1
     node.transparent = name == "blockage"
     view.set_layer_properties(iterator, node)

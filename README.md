@@ -11,8 +11,9 @@ compare, result queue and APB registers, and drives eight copies of the
 hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
-The design is **not signed off**. It has reached detailed placement at the
-tile level; the clock trees, routing and the sign-off run are still open.
+The design is **not signed off**. Both levels have reached detailed
+placement; the tile meets setup there and the top does not. The clock trees,
+routing and the sign-off run are still open.
 
 ![me_tile after detailed placement, units in colour](runs/images/me_tile_place.png)
 
@@ -20,25 +21,28 @@ tile level; the clock trees, routing and the sign-off run are still open.
 
 ## Targets and results
 
-Figures come from commit-tagged runs recorded in `runs/` (run table in
-`runs/index.rst`); bench figures from `signoff run --only bench` on the same
-commit.
+Flow figures come from runs r01 to r03 in `runs/` (table in
+`runs/index.rst`): the tile's placement from commit 282ee03 and the top's
+from commit ae1381b. Bench and mutant figures come from `make test` on a
+clean clone of commit ae1381b (6 passed, 0 failed, 28 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact to the model | every result word | 9 of 9 bench runs pass | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | check passes, 4 survivors | bench |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Filter width | 2 to 4 | 2 | r01 |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +21.8 ps after placement (estimate) | r02 |
-| Top setup at SS, 842 ps | WNS >= 0 at sign-off | not yet placed on the tile's view | open |
+| Top setup at SS, 842 ps | WNS >= 0 at sign-off | -2,742 ps after placement (estimate) | r03 |
 | Hold at SS and FF | no violation | not run (no clock tree) | open |
 | Tile cells | estimate 26,000 | 57,263 after synthesis | r01 |
 | Top's own cells | estimate 15,000 | 30,831 after synthesis | r01 |
 | Tile starting utilisation | 58% | 57.1% | r02 |
-| Top starting utilisation | 54% | about 51% by derivation | open |
-| Channel between tile rows | at most 12 um | 5.84 um by floorplan | open |
+| Top starting utilisation | 54% | 50.9% | r03 |
+| Channel between tile rows | at most 12 um | 5.84 um | r03 |
+| Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r03 |
 | Latency SRAM read to tile input | at most 6 cycles | 3 by construction (RTL) | no own script yet |
-| Vt mix at placement, tile | SLVT <= 25%, RVT >= 30% | SLVT 0%, RVT 67.3% | r02 |
+| Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3%; top SLVT 4.2%, RVT 63.1% | r02, r03 |
 | Static IR drop | 2% per rail | not run | open |
 
 ## Using the repository
@@ -79,14 +83,16 @@ floorplan check on a damaged database, which must fail), and
 
 Closed:
 - Specification, interface and review table; Python model with 132 unit tests; vectors for nine bench runs.
-- RTL of both levels at full size; the top-level bench passes all nine runs bit-exact at a filter width of 2, and the mutant check passes (5 survivors, listed below).
+- RTL of both levels at full size; the top-level bench passes all nine runs bit-exact at a filter width of 2, and the mutant check passes.
 - Tile synthesised, scan-swapped, floorplanned and placed with setup met in the flow's estimate.
+- Top floorplanned and placed on its designed floorplan; the floorplan check passes.
 
 Open:
-- The top level through placement on the tile's placed view (run in progress at this commit's writing; see `runs/index.rst`).
+- Top timing after placement is 2.7 ns short (r03): the tile results enter the cost compare without spine registers, the APB bridge's clk side sits far from the registers, and the tile index ties are shared between tiles. Legalisation was widened to 108 um to place the repair buffers over the tiles, which treats the symptom only.
 - Clock trees, routing, GDS, hand-off views and the first full `signoff run` at both levels.
-- The project's own scripts for scan shift simulation, four-state simulation, flat timing, latency and the Vt mix.
+- The project's own scripts for scan shift simulation, four-state simulation, flat timing, latency, IR share of the tile and the Vt mix.
 - Cell counts are about twice the plan's estimates (r01); the tile's filter points dominate.
-- Mutant survivors without a better test yet: two in the MVD scaler's operands (td1 bit 4, MVD1 bit 5 in the snap step select), three in tile control (coefficient sign select, scaler promote, window select row hit).
-- The bench takes about 45 s for its nine runs under load, above the 40 s aim.
+- Four mutant survivors without a better test yet: MVD1 bit 5 in the snap step select of the scaler, and three in tile control (coefficient sign select, scaler promote, window select row hit).
+- The bench takes 45 to 58 s for its nine runs on a loaded machine, above the 40 s aim, and the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
 - 43 scan enable pins of the tile are up to 1.9 ps over the SDC's 250 ps slew limit after placement.
+- A configuration cannot tighten the tile's locked IR limit of 0.5% to its 0.25% share, so that share needs a check of the project's own.
