@@ -10,6 +10,14 @@ read_sdc $flow_sdc
 
 source flow/$block/floorplan.tcl
 
+# Synthesis leaves one tie cell for every constant, and its net can reach
+# several tiles or units; each load gets a tie cell of its own, which
+# placement puts beside it
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

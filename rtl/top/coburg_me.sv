@@ -367,16 +367,42 @@ module coburg_me
   // Results
   // ------------------------------------------------------------------------
 
+  // Tile results return over the north tile row to the band, so they pass
+  // a register bank in the spine and another at the band's edge, as the
+  // broadcast does on its way out. Results have no latency limit.
+  logic [1:0][7:0]                repeat_valid;
+  logic [1:0][7:0]                repeat_scored;
+  logic [1:0][7:0][COST_BITS-1:0] repeat_cost;
+  logic [1:0][7:0][SATD_BITS-1:0] repeat_satd;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      repeat_valid <= '0;
+    end else begin
+      repeat_valid[0] <= tile_valid;
+      repeat_valid[1] <= repeat_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    repeat_scored[0] <= tile_scored;
+    repeat_cost[0]   <= tile_cost;
+    repeat_satd[0]   <= tile_satd;
+    repeat_scored[1] <= repeat_scored[0];
+    repeat_cost[1]   <= repeat_cost[0];
+    repeat_satd[1]   <= repeat_satd[0];
+  end
+
   logic        result_valid;
   logic [63:0] result_data;
 
   cost_compare u_cost_compare (
     .clk             (clk),
     .reset_n         (reset_n),
-    .tile_valid      (tile_valid),
-    .tile_scored     (tile_scored),
-    .tile_cost       (tile_cost),
-    .tile_satd       (tile_satd),
+    .tile_valid      (repeat_valid[1]),
+    .tile_scored     (repeat_scored[1]),
+    .tile_cost       (repeat_cost[1]),
+    .tile_satd       (repeat_satd[1]),
     .record_push     (plan_take),
     .record_empty    (plan_empty),
     .record_invalid  (plan_invalid),
