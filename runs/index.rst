@@ -24,4 +24,6 @@ r02c    me_tile    placement         +21.8     0          n/a     n/a       n/a 
 r03a    coburg_me  placement         -843      n/a        n/a     n/a       n/a   n/a         r03_top_placement
                    (DPL-0036)
 r03b    coburg_me  placement         -2,742    -470,938   n/a     n/a       n/a   n/a         r03_top_placement
+r03c    me_tile    placement         +12.0     0          n/a     n/a       n/a   7,688       r03_top_placement
+r03c    coburg_me  placement         -1,220    -436,193   n/a     n/a       n/a   n/a         r03_top_placement
 ======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================

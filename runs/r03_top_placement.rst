@@ -99,3 +99,37 @@ tiles, with slews of 1.6 ns. Each tile needs its own tie cells.
 The clock tree, routing and hold were not run at the top. The tile's view
 comes from its placed database, without a clock tree, so the top's paths
 into the tiles are estimates too.
+
+5 Second run: result banks and tie cells
+========================================
+
+The fixes of section 3 that need no floorplan work went into commit
+770439e: the tile results now pass a register bank in the spine and one at
+the band's edge, and the floorplan stage gives every constant load its own
+tie cell (201 in each tile). The bench passes all nine runs, and the clean
+CI run of that commit passed its six steps in 25 minutes.
+
+================================  ================  ================
+Figure                            r03b              r03c (770439e)
+================================  ================  ================
+tile WNS after placement          +21.8 ps          +12.0 ps
+top WNS after global place        -1,502 ps         -1,145 ps
+top WNS after placement           -2,742 ps         -1,220 ps
+top TNS after placement           -470,938 ps       -436,193 ps
+top slew violations               6,376             5,710
+top Vt mix (RVT, LVT, SLVT)       63.1, 32.8, 4.2%  63.6, 32.6, 3.8%
+================================  ================  ================
+
+The worst path is still inside the cost compare, from a first-level
+register to a second-level one, now through nets of 30 to 50 fF in the
+band and through repair buffers that legalisation moved up to 108 um::
+
+   u_cost_compare/place15542/Y (BUFx6f)   45.73 fF  250.90 ps
+   u_cost_compare/_4652_/Y (OAI21x1)      37.96 fF  361.10 ps
+   u_cost_compare/level1[2][17]$_DFF_P_/D   -1220.12 slack (VIOLATED)
+
+The comparison tree's cells spread along the band between the result
+banks, the record queue and the result queue. The next attempts are a
+fence or region for the cost compare beside the band's edge above the
+spine, one register level for each comparison of the tree, and buffering
+the nets over the tiles in the spine instead of widening legalisation.

@@ -22,9 +22,9 @@ routing and the sign-off run are still open.
 ## Targets and results
 
 Flow figures come from runs r01 to r03 in `runs/` (table in
-`runs/index.rst`): the tile's placement from commit 282ee03 and the top's
-from commit ae1381b. Bench and mutant figures come from `make test` on a
-clean clone of commit ae1381b (6 passed, 0 failed, 28 minutes).
+`runs/index.rst`), the placement figures from run r03c at commit 770439e.
+Bench and mutant figures come from `make test` on a clean clone of commit
+770439e (6 passed, 0 failed, 25 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,8 +32,8 @@ clean clone of commit ae1381b (6 passed, 0 failed, 28 minutes).
 | Mutants | 26 of 30 and 14 of 20 caught | check passes, 4 survivors | bench |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Filter width | 2 to 4 | 2 | r01 |
-| Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +21.8 ps after placement (estimate) | r02 |
-| Top setup at SS, 842 ps | WNS >= 0 at sign-off | -2,742 ps after placement (estimate) | r03 |
+| Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +12.0 ps after placement (estimate) | r03c |
+| Top setup at SS, 842 ps | WNS >= 0 at sign-off | -1,220 ps after placement (estimate) | r03c |
 | Hold at SS and FF | no violation | not run (no clock tree) | open |
 | Tile cells | estimate 26,000 | 57,263 after synthesis | r01 |
 | Top's own cells | estimate 15,000 | 30,831 after synthesis | r01 |
@@ -42,7 +42,7 @@ clean clone of commit ae1381b (6 passed, 0 failed, 28 minutes).
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
 | Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r03 |
 | Latency SRAM read to tile input | at most 6 cycles | 3 by construction (RTL) | no own script yet |
-| Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3%; top SLVT 4.2%, RVT 63.1% | r02, r03 |
+| Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3%; top SLVT 3.8%, RVT 63.6% | r03c |
 | Static IR drop | 2% per rail | not run | open |
 
 ## Using the repository
@@ -88,11 +88,11 @@ Closed:
 - Top floorplanned and placed on its designed floorplan; the floorplan check passes.
 
 Open:
-- Top timing after placement is 2.7 ns short (r03): the tile results enter the cost compare without spine registers, the APB bridge's clk side sits far from the registers, and the tile index ties are shared between tiles. Legalisation was widened to 108 um to place the repair buffers over the tiles, which treats the symptom only.
+- Top timing after placement is 1.2 ns short (r03c). Result banks in the spine and at the band and one tie cell per load took it from -2.7 ns; the cost compare's comparison tree still spreads along the band, and the APB bridge's clk side sits far from the registers. Legalisation was widened to 108 um to place the repair buffers over the tiles, which treats the symptom only.
 - Clock trees, routing, GDS, hand-off views and the first full `signoff run` at both levels.
 - The project's own scripts for scan shift simulation, four-state simulation, flat timing, latency, IR share of the tile and the Vt mix.
 - Cell counts are about twice the plan's estimates (r01); the tile's filter points dominate.
 - Four mutant survivors without a better test yet: MVD1 bit 5 in the snap step select of the scaler, and three in tile control (coefficient sign select, scaler promote, window select row hit).
-- The bench takes 45 to 58 s for its nine runs on a loaded machine, above the 40 s aim, and the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
-- 43 scan enable pins of the tile are up to 1.9 ps over the SDC's 250 ps slew limit after placement.
+- The bench takes 41 to 58 s for its nine runs on a loaded machine, above the 40 s aim, and the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
+- 177 scan enable pins of the tile are up to 9.4 ps over the SDC's 250 ps slew limit after placement.
 - A configuration cannot tighten the tile's locked IR limit of 0.5% to its 0.25% share, so that share needs a check of the project's own.
