@@ -233,8 +233,10 @@ together are given in the interface document (section 5).
 The bridge carries one access at a time with a request toggle ``req`` in the
 pclk domain and an acknowledge toggle ``ack`` in the clk domain. The pclk side
 registers the address, direction and write data, then inverts ``req``. The clk
-side sees the synchronised ``req`` differ from ``ack``, performs the access,
-registers the read data and error flag, then inverts ``ack``. The pclk side
+side sees the synchronised ``req`` differ from ``ack``, copies the address,
+direction and write data into clk registers, performs the access from that
+copy in the next cycle, registers the read data and error flag, then inverts
+``ack``. The copy keeps the register decode out of the crossing's bound. The pclk side
 completes the access when the synchronised ``ack`` equals ``req``, taking the
 held response. The address and data are stable while they are sampled in the
 other domain, so only the toggles are synchronised.
@@ -314,16 +316,21 @@ The bus carries one row per reference every ROW_CYCLES = 8 / FILTER_PIXELS
 cycles, in even slots, and context beats in the odd slots. At a filter width
 of 4 a batch of n rows takes 2n cycles, and the
 next batch follows at once when its strips are full. The latency from the SRAM
-read to the tile input register is three cycles, within the limit of six.
+read to the tile input register is four cycles, within the limit of six.
 
 =====  =====================================================
 Edge   Register
 =====  =====================================================
 e0     address into the SRAMs
 e1     capture register beside the macros
-e2     repeater register in the spine
-e3     tile input register
+e2     band register of the feeder
+e3     repeater bank of the tile column, in the spine
+e4     tile input register
 =====  =====================================================
+
+The band register drives only wire to the four repeater banks. Each bank
+lies between the north and south tile of its column, whose bus pins face each
+other across the spine.
 
 4.4 Tile
 --------
@@ -396,7 +403,10 @@ pair is mirrored (MY), so that the pins of both face a shared channel of about
 10 um that holds their address, write data and capture registers. A strip of
 10 um at the band's west edge is left free for the port registers. Intake, candidate
 generation, window control, registers and cost compare fill the band between
-the bank and the keep-out.
+the bank and the keep-out. The cost compare is held in a fence of 60 x 24.3 um
+at the band's south edge, west of the result queue, so that its comparison
+tree stays compact. The tile results reach it through a register bank in the
+spine and one at the band's edge.
 
 Reference and job ports are on the west edge at the band, result ports on the
 east edge below the keep-out, and the APB ports on the south edge. Tiles route

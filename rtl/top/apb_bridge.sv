@@ -17,9 +17,9 @@ module apb_bridge (
   input  logic        reset_n,
   input  logic        preset_seen_n,
   output logic        access_valid,
-  output logic        access_write,
-  output logic [11:2] access_address,
-  output logic [11:0] access_wdata,
+  output logic        held_write,
+  output logic [11:2] held_address,
+  output logic [11:0] held_wdata,
   input  logic        access_done,
   input  logic        access_error,
   input  logic [31:0] access_rdata
@@ -27,6 +27,10 @@ module apb_bridge (
 
   logic request;
   logic acknowledge;
+
+  logic        access_write;
+  logic [11:2] access_address;
+  logic [11:0] access_wdata;
   logic request_seen;
   logic acknowledge_seen;
 
@@ -92,6 +96,8 @@ module apb_bridge (
   // ------------------------------------------------------------------------
 
   logic busy;
+  logic held;
+  logic request_new;
 
   sync_2ff u_request_sync (
     .clk      (clk),
@@ -99,7 +105,30 @@ module apb_bridge (
     .data_out (request_seen)
   );
 
-  assign access_valid = reset_n & preset_seen_n & ~busy & (request_seen != acknowledge);
+  assign request_new = request_seen != acknowledge;
+
+  // The request fields are copied into clk as soon as the synchronised
+  // request arrives, and the registers decode the copy one cycle later. The
+  // crossing then ends on these flops alone, not on the read multiplexer.
+  always_ff @(posedge clk) begin
+    if (!reset_n || !preset_seen_n) begin
+      held <= 1'b0;
+    end else if (!request_new) begin
+      held <= 1'b0;
+    end else if (!busy) begin
+      held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_new && !held) begin
+      held_write   <= access_write;
+      held_address <= access_address;
+      held_wdata   <= access_wdata;
+    end
+  end
+
+  assign access_valid = reset_n & preset_seen_n & ~busy & held & request_new;
 
   // In reset the acknowledge follows the request and answers with an error.
   // With pclk in reset as well it is held at 0 instead, because two toggles
@@ -109,7 +138,7 @@ module apb_bridge (
       busy <= 1'b0;
       if (!preset_seen_n) begin
         acknowledge <= 1'b0;
-      end else if (request_seen != acknowledge) begin
+      end else if (request_new) begin
         acknowledge    <= request_seen;
         response_error <= 1'b1;
         response_data  <= 32'd0;

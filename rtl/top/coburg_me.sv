@@ -112,9 +112,9 @@ module coburg_me
     .reset_n        (reset_n),
     .preset_seen_n  (preset_seen_n),
     .access_valid   (access_valid),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_wdata   (access_wdata),
+    .held_write     (access_write),
+    .held_address   (access_address),
+    .held_wdata     (access_wdata),
     .access_done    (access_done),
     .access_error   (access_error),
     .access_rdata   (access_rdata)
@@ -299,10 +299,10 @@ module coburg_me
   // Broadcast and tiles
   // ------------------------------------------------------------------------
 
-  logic [1:0]        bus_valid;
-  logic [1:0][1:0]   bus_kind;
-  logic [1:0][4:0]   bus_row;
-  logic [1:0][511:0] bus_data;
+  logic [3:0]        bus_valid;
+  logic [3:0][1:0]   bus_kind;
+  logic [3:0][4:0]   bus_row;
+  logic [3:0][511:0] bus_data;
 
   feeder u_feeder (
     .clk            (clk),
@@ -334,8 +334,9 @@ module coburg_me
   logic [7:0][SATD_BITS-1:0] tile_satd;
   logic [8:0][3:0]           tile_scan;
 
-  // Tiles 0 to 3 form the north row and 4 to 7 the south row, each fed by
-  // its own repeater bank
+  // Tiles 0 to 3 form the north row and 4 to 7 the south row. Tiles c and
+  // c + 4 face each other across the spine and share the repeater bank of
+  // column c.
   assign tile_scan[0] = scan_in[3:0];
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile
@@ -343,10 +344,10 @@ module coburg_me
       .clk           (clk),
       .rst_n         (tile_reset_n),
       .tile_index    (3'(tile)),
-      .bus_valid     (bus_valid[tile/4]),
-      .bus_kind      (bus_kind[tile/4]),
-      .bus_row       (bus_row[tile/4]),
-      .bus_data      (bus_data[tile/4]),
+      .bus_valid     (bus_valid[tile%4]),
+      .bus_kind      (bus_kind[tile%4]),
+      .bus_row       (bus_row[tile%4]),
+      .bus_data      (bus_data[tile%4]),
       .result_valid  (tile_valid[tile]),
       .result_scored (tile_scored[tile]),
       .result_cost   (tile_cost[tile]),

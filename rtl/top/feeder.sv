@@ -25,10 +25,10 @@ module feeder
   input  logic [4:0]          capture_row,
   input  logic [511:0]        capture_data,
 
-  output logic [1:0]          bus_valid,
-  output logic [1:0][1:0]     bus_kind,
-  output logic [1:0][4:0]     bus_row,
-  output logic [1:0][511:0]   bus_data
+  output logic [3:0]          bus_valid,
+  output logic [3:0][1:0]     bus_kind,
+  output logic [3:0][4:0]     bus_row,
+  output logic [3:0][511:0]   bus_data
 );
 
   // ------------------------------------------------------------------------
@@ -88,7 +88,7 @@ module feeder
   assign context_c1 = {86'd0, plan_mask, rate, lambda, context_fields};
 
   // ------------------------------------------------------------------------
-  // Repeater banks, one per tile row
+  // Band register
   // ------------------------------------------------------------------------
 
   logic         load;
@@ -108,28 +108,62 @@ module feeder
     end
   end
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+  logic         band_clk;
+  logic         band_valid;
+  logic [1:0]   band_kind;
+  logic [4:0]   band_row;
+  logic [511:0] band_data;
+
+  clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      band_valid <= 1'b0;
+    end else begin
+      band_valid <= load;
+    end
+  end
+
+  always_ff @(posedge band_clk) begin
+    band_kind <= kind;
+    band_row  <= capture_row;
+    band_data <= data;
+  end
+
+  // ------------------------------------------------------------------------
+  // Repeater banks, one per tile column
+  // ------------------------------------------------------------------------
+
+  // Each bank sits in the spine between the north and south tile of its
+  // column, whose bus pins face each other across it, so the band register
+  // drives pure wire to the spine and each bank drives two nearby tiles
+  for (genvar column = 0; column < 4; column++) begin : g_bank
     logic bank_clk;
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (band_valid),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        bus_valid[bank] <= 1'b0;
+        bus_valid[column] <= 1'b0;
       end else begin
-        bus_valid[bank] <= load;
+        bus_valid[column] <= band_valid;
       end
     end
 
     always_ff @(posedge bank_clk) begin
-      bus_kind[bank] <= kind;
-      bus_row[bank]  <= capture_row;
-      bus_data[bank] <= data;
+      bus_kind[column] <= band_kind;
+      bus_row[column]  <= band_row;
+      bus_data[column] <= band_data;
     end
   end
 
