@@ -403,7 +403,7 @@ pair is mirrored (MY), so that the pins of both face a shared channel of about
 10 um that holds their address, write data and capture registers. A strip of
 10 um at the band's west edge is left free for the port registers. Intake, candidate
 generation, window control, registers and cost compare fill the band between
-the bank and the keep-out. The cost compare is held in a fence of 60 x 24.3 um
+the bank and the keep-out. The cost compare is held in a fence of 70 x 24.3 um
 at the band's south edge, west of the result queue, so that its comparison
 tree stays compact. The tile results reach it through a register bank in the
 spine and one at the band's edge.

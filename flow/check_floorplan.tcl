@@ -290,13 +290,13 @@ if {$is_top} {
       lappend covered [[$box getTechLayer] getName]
     }
   }
-  set blocked 0
-  foreach blockage [$db_block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= $keepout_x1 && [$box yMin] <= $keepout_y1 && [$box xMax] >= $keepout_x2 && [$box yMax] >= $keepout_y2} {
-      set blocked 1
+  set row_intruders {}
+  foreach row [$db_block getRows] {
+    if {[overlaps [$row getBBox] $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]} {
+      lappend row_intruders [$row getName]
     }
   }
+  set blocked [expr {![llength $row_intruders]}]
   set missing {}
   foreach layer {M1 M2 M3 M4 M5} {
     if {$layer ni $covered} {
@@ -304,7 +304,7 @@ if {$is_top} {
     }
   }
   verdict keepout_blockages [expr {$blocked && ![llength $missing]}] \
-    "placement blockage [expr {$blocked ? "present" : "missing"}], routing blockages missing on: $missing"
+    "rows in the keep-out: [llength $row_intruders] [lrange $row_intruders 0 4], routing blockages missing on: $missing"
 
   set low_shapes {}
   foreach net [$db_block getNets] {

@@ -26,4 +26,5 @@ r03a    coburg_me  placement         -843      n/a        n/a     n/a       n/a 
 r03b    coburg_me  placement         -2,742    -470,938   n/a     n/a       n/a   n/a         r03_top_placement
 r03c    me_tile    placement         +12.0     0          n/a     n/a       n/a   7,688       r03_top_placement
 r03c    coburg_me  placement         -1,220    -436,193   n/a     n/a       n/a   n/a         r03_top_placement
+r04     coburg_me  placement         +13.5     0          n/a     n/a       n/a   n/a         r04_top_timing
 ======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================

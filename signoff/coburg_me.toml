@@ -116,7 +116,7 @@ reason = "APB bridge handshake toggles, request from pclk into clk and acknowled
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge/access_write", "u_apb_bridge/access_address", "u_apb_bridge/access_wdata"]
-reason = "request fields held in pclk from the request toggle until the acknowledge returns; clk takes them only while the synchronised request differs from the acknowledge"
+reason = "request fields held in pclk from the request toggle until the acknowledge returns; clk copies them once, in the first cycle in which the synchronised request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"

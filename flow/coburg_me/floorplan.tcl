@@ -98,7 +98,9 @@ foreach sram $srams {
 
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 
-odb::dbBlockage_create $db_block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+# The keep-out has no placement blockage, because the global placer counts
+# a blockage's whole area inside every fence (GPL-0301 at 409%). Its rows are
+# cut back below, so no cell can be placed there.
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $db_block [[ord::get_db_tech] findLayer $layer] \
     $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
@@ -119,6 +121,32 @@ foreach row [$db_block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $db_block $name $site $origin_x $origin_y $orient HORIZONTAL $site_count [$site getWidth]
 }
+
+# ----------------------------------------------------------------------------
+# Cost compare fence
+# ----------------------------------------------------------------------------
+
+# The comparison tree takes the eight tile results and must stay compact, or
+# each of its levels spans the band. It is fenced at the band's south edge
+# beside the result queue, and the results reach it through two register
+# banks that carry pure wire.
+lassign [lmap value $compare_fence {expr {round($value * $dbu)}}] fence_x1 fence_y1 fence_x2 fence_y2
+set compare_region [odb::dbRegion_create $db_block compare_fence]
+$compare_region setRegionType EXCLUSIVE
+odb::dbBox_create $compare_region $fence_x1 $fence_y1 $fence_x2 $fence_y2
+set compare_group [odb::dbGroup_create $compare_region compare_fence]
+
+set fenced 0
+foreach inst [$db_block getInsts] {
+  if {[string match u_cost_compare/* [$inst getName]]} {
+    $compare_group addInst $inst
+    incr fenced
+  }
+}
+if {$fenced == 0} {
+  error "no cost compare instances found for the fence"
+}
+puts "compare fence: $fenced instances"
 
 # ----------------------------------------------------------------------------
 # Pins

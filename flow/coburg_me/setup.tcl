@@ -54,6 +54,10 @@ set sram_pair_gap      2.0
 set sram_margin_y      2.0
 set macro_halo         1.0
 
+# Fence of the cost compare at the band's south edge, west of the result
+# queue: 70 um by 90 rows, about 55% full with the scan flops and padding
+set compare_fence      {290.0 265.14 360.0 289.44}
+
 # Macro index in the SRAM's instance name: window 0 holds macros 0 to 3 and
 # window 1 macros 4 to 7, and column group g lies in macro g of each window
 set sram_name_pattern  {g_macro\W*(\d+)}
@@ -73,6 +77,7 @@ set strap_offset  0.3
 
 set place_density 0.65
 set repair_passes 10
+set retime_after_legalise 1
 
 # Repair buffers on nets that cross a tile land over it, where there are no
 # rows, and must reach the spine or the band: half a tile's height is 240

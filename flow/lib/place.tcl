@@ -13,18 +13,33 @@ read_sdc $flow_sdc
 if {![info exists detail_displacement]} {
   set detail_displacement {500 100}
 }
+set wire_args {}
+if {[info exists max_wire_length]} {
+  set wire_args [list -max_wire_length $max_wire_length]
+}
 set_parasitics
 apply_dont_use
 estimate_parasitics -placement
+
+# check_placement stops with a vector range error on a block with a fence
+# (seen on the top's cost compare region), so it runs only on blocks without
+# one. Legality is judged again by sign-off's placement check.
+proc check_legal {} {
+  if {[llength [[ord::get_db_block] getRegions]] == 0} {
+    check_placement
+  } else {
+    puts "check_placement skipped: the block has a fence"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-repair_design
+repair_design {*}$wire_args
 detailed_placement -max_displacement $detail_displacement
-check_placement
+check_legal
 
 # ----------------------------------------------------------------------------
 # Setup repair
@@ -40,10 +55,18 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
 
 # Timing repair leaves some slews over the limit, which a second pass mends
-repair_design
+repair_design {*}$wire_args
 detailed_placement -max_displacement $detail_displacement
+
+# Where legalisation moves buffers far, as over the top's tiles, the paths
+# through them are repaired once more from their legal places
+if {[info exists retime_after_legalise] && $retime_after_legalise} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $repair_passes
+  detailed_placement -max_displacement $detail_displacement
+}
 optimize_mirroring
-check_placement
+check_legal
 
 # ----------------------------------------------------------------------------
 # Reports
