@@ -42,13 +42,14 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Stage $(2) of block $(1) in OpenROAD, with its runtime appended to a log
+# Stage $(2) of block $(1) in OpenROAD, with its runtime and thread count
+# appended to a log
 define openroad_stage
 	@echo "== $(1) $(2)"
 	@start=$$(date +%s); \
-	BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	BLOCK=$(1) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  $(LIB)/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/runtimes.txt
+	echo "$(2) $$(( $$(date +%s) - start )) s $(THREADS) threads" >> build/$(1)/runtimes.txt
 endef
 
 FORCE:
@@ -63,7 +64,7 @@ build/$(1)/synth.v: build/$(1)/synth.md5
 	@start=$$$$(date +%s); \
 	BLOCK=$(1) RTL_FILES="$$($(1)_RTL)" $(YOSYS) -q -c $(LIB)/synth.tcl -l build/$(1)/synth.log > /dev/null \
 	  || { tail -20 build/$(1)/synth.log; exit 1; }; \
-	echo "synth $$$$(( $$$$(date +%s) - start )) s" >> build/$(1)/runtimes.txt
+	echo "synth $$$$(( $$$$(date +%s) - start )) s 1 thread" >> build/$(1)/runtimes.txt
 
 build/$(1)/scan.md5: build/$(1)/synth.v $$($(1)_VIEWS) $(LIB)/scan.tcl $(LIB)/platform.tcl flow/$(1)/setup.tcl FORCE
 	$$(signature)
@@ -95,13 +96,32 @@ build/$(1)/place.md5: build/$(1)/global_place.odb $(LIB)/place.tcl flow/$(1)/set
 build/$(1)/place.odb: build/$(1)/place.md5
 	$$(call openroad_stage,$(1),place)
 
+# ----------------------------------------------------------------------------
+# Back end
+# ----------------------------------------------------------------------------
+
+build/$(1)/stitch.md5: build/$(1)/place.odb $(LIB)/stitch.tcl flow/$(1)/stitch.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/stitch.odb: build/$(1)/stitch.md5
+	$$(call openroad_stage,$(1),stitch)
+
+build/$(1)/cts.md5: build/$(1)/stitch.odb $(LIB)/cts.tcl $(LIB)/corners.tcl flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/cts.odb: build/$(1)/cts.md5
+	$$(call openroad_stage,$(1),cts)
+
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place
+.PHONY: $(1)-stitch $(1)-cts
 $(1)-synth:        build/$(1)/synth.v
 $(1)-scan:         build/$(1)/scan.odb
 $(1)-floorplan:    build/$(1)/floorplan.odb
 $(1)-pdn:          build/$(1)/pdn.odb
 $(1)-global-place: build/$(1)/global_place.odb
 $(1)-place:        build/$(1)/place.odb
+$(1)-stitch:       build/$(1)/stitch.odb
+$(1)-cts:          build/$(1)/cts.odb
 
 endef
 

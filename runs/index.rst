@@ -27,4 +27,6 @@ r03b    coburg_me  placement         -2,742    -470,938   n/a     n/a       n/a 
 r03c    me_tile    placement         +12.0     0          n/a     n/a       n/a   7,688       r03_top_placement
 r03c    coburg_me  placement         -1,220    -436,193   n/a     n/a       n/a   n/a         r03_top_placement
 r04     coburg_me  placement         +13.5     0          n/a     n/a       n/a   n/a         r04_top_timing
+r05     me_tile    clock tree        -111.3    -12,107    -49.4   n/a       n/a   n/a         r05_tile_clock
+                   (stopped)
 ======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================

@@ -8,13 +8,8 @@ set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -buf_list {BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40
-
-set_propagated_clock [all_clocks]
-
-# Port budgets count from the mean register arrival, which exists only now
-set ::clock_tree_built 1
-read_sdc $flow_sdc
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets

@@ -1,0 +1,72 @@
+# ============================================================================
+# corners.tcl : slow and fast corner session, repair, reports
+# ============================================================================
+
+proc open_corners {stage} {
+  global block extra_libs
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [cell_libs $corner] [dict get $extra_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db build/$block/$stage.odb
+}
+
+# Constraints once the tree exists, with port budgets from the mean arrival
+proc read_built_sdc {} {
+  global flow_sdc
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Setup is repaired on the functional paths with scan_en held at 0. Hold is
+# repaired with scan_en free, so that the shift paths into SI get their
+# buffers too. Both procedures leave scan_en free, as electrical repair
+# needs it.
+proc repair_setup_hold {setup_margin hold_margin passes} {
+  read_sdc flow/constraints/func_case.sdc
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $passes
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_passes $passes
+}
+
+proc report_corners {report} {
+  read_sdc flow/constraints/func_case.sdc
+  set handle [open $report w]
+  puts $handle "instances  [llength [[ord::get_db_block] getInsts]]"
+  puts $handle "Vt mix     [vt_mix]"
+  puts $handle ""
+  puts $handle [format "%-8s %12s %14s %12s %14s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "arrival"]
+  foreach corner {SS FF} {
+    puts $handle [format "%-8s %12.1f %14.1f %12.1f %14.1f %12.1f" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min] \
+      [mean_clock_arrival clk $corner]]
+  }
+  close $handle
+
+  foreach corner {SS FF} {
+    report_clock_skew -setup -corner $corner -digits 1 >> $report
+    report_clock_skew -hold -corner $corner -digits 1  >> $report
+  }
+  report_clock_latency -digits 1 >> $report
+  report_design_area >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -corner SS -group_path_count 5 -format end >> $report
+  report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -corner SS -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -corner FF -fields {slew cap fanout} >> $report
+
+  # Hold once more with the shift paths into SI
+  unset_case_analysis [get_ports scan_en]
+  set handle [open $report a]
+  foreach corner {SS FF} {
+    puts $handle [format "scan_en free %-4s hold WNS %8.1f TNS %10.1f" $corner \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+  close $handle
+}

@@ -1,0 +1,52 @@
+# ============================================================================
+# cts.tcl : clock tree, timing repair at both corners
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/corners.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+open_corners stitch
+read_sdc $flow_sdc
+set_parasitics
+apply_dont_use
+
+if {![info exists detail_displacement]} {
+  set detail_displacement {500 100}
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+source flow/$block/clock.tcl
+
+# A block hook may already have read its constraints again with the tree
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  read_built_sdc
+}
+
+estimate_parasitics -placement
+report_corners build/$block/cts_tree.rpt
+detailed_placement -max_displacement $detail_displacement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_setup_hold 10 15 $repair_passes
+detailed_placement -max_displacement $detail_displacement
+optimize_mirroring
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corners build/$block/cts.rpt
+global_connect
+
+write_db build/$block/cts.odb
