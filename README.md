@@ -12,8 +12,9 @@ hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
 The design is **not signed off**. Both levels have reached detailed
-placement; the tile meets setup there and the top does not. The clock trees,
-routing and the sign-off run are still open.
+placement and meet setup there in the flow's estimate. The tile's scan chains
+are stitched and its first clock tree was built; routing, the GDS and the
+sign-off run are still open.
 
 ![me_tile after detailed placement, units in colour](runs/images/me_tile_place.png)
 
@@ -21,10 +22,12 @@ routing and the sign-off run are still open.
 
 ## Targets and results
 
-Flow figures come from runs r01 to r03 in `runs/` (table in
-`runs/index.rst`), the placement figures from run r03c at commit 770439e.
-Bench and mutant figures come from `make test` on a clean clone of commit
-770439e (6 passed, 0 failed, 25 minutes).
+Flow figures come from runs r01 to r05 in `runs/` (table in
+`runs/index.rst`): the tile's placement from run r03c at commit 770439e, the
+top's from run r04 at commit f3bdf2b. Bench and mutant figures come from
+`make test` on a clean clone of commit 770439e (6 passed, 0 failed, 25
+minutes); the bench's nine runs passed again on commit 781a6e3
+(`make bench`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,16 +36,16 @@ Bench and mutant figures come from `make test` on a clean clone of commit
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Filter width | 2 to 4 | 2 | r01 |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +12.0 ps after placement (estimate) | r03c |
-| Top setup at SS, 842 ps | WNS >= 0 at sign-off | -1,220 ps after placement (estimate) | r03c |
-| Hold at SS and FF | no violation | not run (no clock tree) | open |
+| Top setup at SS, 842 ps | WNS >= 0 at sign-off | +13.5 ps after placement (estimate) | r04 |
+| Hold at SS and FF | no violation | tile after its first tree -49.4 ps at SS, repair not finished | r05 |
 | Tile cells | estimate 26,000 | 57,263 after synthesis | r01 |
-| Top's own cells | estimate 15,000 | 30,831 after synthesis | r01 |
+| Top's own cells | estimate 15,000 | 30,831 after synthesis (4,866 um2 in r04) | r01 |
 | Tile starting utilisation | 58% | 57.1% | r02 |
-| Top starting utilisation | 54% | 50.9% | r03 |
+| Top starting utilisation | 54% | 55.3% | r04 |
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
-| Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r03 |
-| Latency SRAM read to tile input | at most 6 cycles | 3 by construction (RTL) | no own script yet |
-| Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3%; top SLVT 3.8%, RVT 63.6% | r03c |
+| Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r04 |
+| Latency SRAM read to tile input | at most 6 cycles | 4 by construction (RTL) | no own script landed yet |
+| Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3% (r03c); top SLVT 0.5%, RVT 66.9% (r04) | r03c, r04 |
 | Static IR drop | 2% per rail | not run | open |
 
 ## Using the repository
@@ -66,6 +69,7 @@ floorplan check on a damaged database, which must fail), and
 | Target | Effect |
 |---|---|
 | `make me_tile-place`, `make coburg_me-place` | flow of one level through detailed placement |
+| `make me_tile-stitch`, `make me_tile-cts` | scan chains by location, then the clock tree with repair at SS and FF |
 | `make me_tile-abstract` | tile LEF and Liberty at SS, TT and FF for the top |
 | `make check-floorplan-BLOCK` | floorplan and scan targets on a placed database |
 | `make picture-BLOCK` | layout picture into `runs/images` |
@@ -84,15 +88,15 @@ floorplan check on a damaged database, which must fail), and
 Closed:
 - Specification, interface and review table; Python model with 132 unit tests; vectors for nine bench runs.
 - RTL of both levels at full size; the top-level bench passes all nine runs bit-exact at a filter width of 2, and the mutant check passes.
-- Tile synthesised, scan-swapped, floorplanned and placed with setup met in the flow's estimate.
-- Top floorplanned and placed on its designed floorplan; the floorplan check passes.
+- Both levels synthesised, scan-swapped, floorplanned and placed on their designed floorplans with setup met in the flow's estimate (tile +12.0 ps in r03c, top +13.5 ps in r04, both within the -42 ps bar); the floorplan check passes at both levels.
 
 Open:
-- Top timing after placement is 1.2 ns short (r03c). Result banks in the spine and at the band and one tie cell per load took it from -2.7 ns; the cost compare's comparison tree still spreads along the band, and the APB bridge's clk side sits far from the registers. Legalisation was widened to 108 um to place the repair buffers over the tiles, which treats the symptom only.
-- Clock trees, routing, GDS, hand-off views and the first full `signoff run` at both levels.
+- The tile's scan chains are stitched (four of 1,745 to 1,746 flops), but no shift simulation has run on them. Its first clock tree has 252 ps of setup skew between the clock gates and the registers, and hold repair did not finish (r05).
+- Routing, GDS, hand-off views and the first full `signoff run` at both levels; the top's stitching and tree.
 - The project's own scripts for scan shift simulation, four-state simulation, flat timing, latency, IR share of the tile and the Vt mix.
+- 483 scan enable pins of the top are up to 61 ps over the SDC's 250 ps slew limit after placement (r04), and 177 of the tile's up to 9.4 ps; scan enable is a shift-mode net that the second electrical repair does not see.
 - Cell counts are about twice the plan's estimates (r01); the tile's filter points dominate.
 - Four mutant survivors without a better test yet: MVD1 bit 5 in the snap step select of the scaler, and three in tile control (coefficient sign select, scaler promote, window select row hit).
-- The bench takes 41 to 58 s for its nine runs on a loaded machine, above the 40 s aim, and the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
-- 177 scan enable pins of the tile are up to 9.4 ps over the SDC's 250 ps slew limit after placement.
+- The bench takes 43 to 58 s for its nine runs on a loaded machine, above the 40 s aim, and the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
 - A configuration cannot tighten the tile's locked IR limit of 0.5% to its 0.25% share, so that share needs a check of the project's own.
+- check_placement crashes on the fenced top and is skipped there, and the keep-out is held without a placement blockage (r04).
