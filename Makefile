@@ -206,6 +206,8 @@ ci:
 	$(MAKE) ci-constraints
 	$(MAKE) check-floorplan-me_tile CHECK_STAGE=global_place
 	$(MAKE) check-floorplan-damaged DAMAGED_BLOCK=me_tile CHECK_STAGE=global_place
+	$(MAKE) check-vt-me_tile STAGE=global_place
+	$(MAKE) damaged-vt DAMAGED_BLOCK=me_tile STAGE=global_place
 
 check-floorplan-%: build/%/$(CHECK_STAGE).odb
 	@BLOCK=$* ODB=build/$*/$(CHECK_STAGE).odb $(OPENROAD) -no_init -no_splash -exit \
@@ -237,6 +239,11 @@ model-test:
 # The test command of CI and of every landing
 test:
 	THREADS=$(THREADS) bash .ci/test.sh
+
+# The project's own checks beside the sign-off command, and the bench's
+# vectors and four-state simulation
+include checks.mk
+include verif.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the run records

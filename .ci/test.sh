@@ -39,9 +39,15 @@ step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,mutan
 (
   step flow_tile   make --no-print-directory ci THREADS=$THREADS
   step early_tile  make --no-print-directory early-me_tile THREADS=$THREADS
+  step tile_views  make --no-print-directory me_tile-abstract THREADS=$THREADS
 ) &
 
 wait
+
+# Latency from SRAM read to the tile inputs on both synthesised netlists,
+# which the steps above have built, and once on a damaged copy
+step latency bash -c "make --no-print-directory check-latency STAGE=synth THREADS=2 \
+  && make --no-print-directory damaged-latency STAGE=synth THREADS=2"
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -49,7 +55,7 @@ wait
 
 passed=0
 failed=0
-for name in model early_top bench_top bench_tile flow_tile early_tile; do
+for name in model early_top bench_top bench_tile flow_tile early_tile tile_views latency; do
   verdict=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))

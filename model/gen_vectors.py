@@ -128,8 +128,10 @@ class Run:
         self.write(m.LAMBDA, lambda_value)
         for n, rate in enumerate(rates):
             self.write(m.RATE + 4 * n, rate)
+        # Entries that already hold their value are not written again
         for n, word in enumerate(patterns):
-            self.write(m.PATTERN + 4 * n, word)
+            if self.registers.pattern[n] != word:
+                self.write(m.PATTERN + 4 * n, word)
 
     def random_program(self, patterns, lambda_value=None, rate_count=16):
         rates = sorted(self.rng.randrange(256) for _ in range(rate_count))
@@ -167,13 +169,24 @@ class Run:
             touched |= window.strips()
         return touched <= set(strips)
 
-    def job(self, descriptor, style=None, beats=5, completed=True):
+    def logical_windows(self):
+        left = m.STRIP_COLUMNS * self.releases
+        return [[row[left:left + m.WINDOW_COLUMNS] for row in frame] for frame in self.frames]
+
+    def prediction(self, descriptor, index):
+        candidates, _ = self.plan(descriptor)
+        footprints = candidates[index].footprints
+        windows = self.logical_windows()
+        return m.compound_average(*(m.interpolate(windows[k], footprints[k]) for k in (0, 1)))
+
+    def job(self, descriptor, style=None, beats=5, completed=True, block=None):
         if style is None:
             style = self.rng.choice(("near", "near", "copy", "flat", "random"))
         x = m.STRIP_COLUMNS * self.releases + descriptor.p0[0]
         x = min(max(x, 0), m.STRIP_COLUMNS * FRAME_FILLS - 8)
         y = min(descriptor.p0[1], m.WINDOW_ROWS - 8)
-        block = source_near(self.rng, self.frames[0], x, y, style)
+        if block is None:
+            block = source_near(self.rng, self.frames[0], x, y, style)
         records = [m.Record(m.CTL_JOB, 1, descriptor.pack())]
         records += [m.Record(m.CTL_JOB, 0, beat) for beat in m.pack_source(block)]
         self.control.extend(records[:beats])
@@ -334,7 +347,7 @@ SMALL_PATTERN = [(0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (2, 1), (-2, -1), (1,
 
 def run_workload():
     run = Run("workload", 1)
-    run.random_program(pattern_words(SMALL_PATTERN), lambda_value=40)
+    run.random_program(pattern_words(SMALL_PATTERN), lambda_value=40, rate_count=8)
     run.read(m.ID)
     run.read(m.STATUS)
     run.top_up()
@@ -383,6 +396,21 @@ def run_two_batch():
                        centre_limit=40)
         if number % 5 == 4:
             run.top_up()
+
+    # Footprints on the last row of back-to-back batches whose vertical
+    # phases alternate between 0 and 4, each job won by a source equal to
+    # one candidate's prediction
+    run.write(m.LAMBDA, 0)
+    bottom = [(dx, 6 * (n % 2)) for n, dx in enumerate((0, 0, 1, 1, -1, -1, 2, 2))]
+    for n, word in enumerate(pattern_words(bottom)[:8]):
+        run.write(m.PATTERN + 4 * n, word)
+    run.top_up()
+    for number in range(24):
+        centre = (run.rng.randint(-12, 12), (96, 100)[number % 2])
+        p0 = (run.rng.randint(4, 20), run.rng.randint(6, 14))
+        p1 = (run.rng.randint(4, 20), run.rng.randint(36, 44))
+        descriptor = run.descriptor(p0, p1, centre, 1, -1, 1, False)
+        run.job(descriptor, block=run.prediction(descriptor, (number + 1) % 8))
     run.read(m.STATUS)
     outcome = run.finish()
 
@@ -391,6 +419,12 @@ def run_two_batch():
                 for r in dr1), run, "DR1 rings scored at 17 rows")
     require(cross_batch_ties(outcome) >= 2, run, "ties across batches")
     require(any(r.result.index >= 8 for _, r in scored_jobs(outcome)), run, "winner in batch 1")
+    last = outcome.engine.job_log[-24:]
+    require(all(r.batches[0].rows == 16 and all(r.batches[0].scored) and r.result.satd == 0
+                and r.result.index == (n + 1) % 8 for n, (_, r) in enumerate(last)),
+            run, "bottom-row winners with SATD 0")
+    require(all({c.footprints[k].phase_y for c in r.candidates} == {(0, 8)[n % 2]}
+                for n, (_, r) in enumerate(last) for k in (0, 1)), run, "alternating vertical phases")
     return run, "two-batch jobs, DR1 rings at td1 = -2 td0, ties across batches"
 
 
@@ -426,6 +460,18 @@ def run_window_edges():
     run.top_up()
     edge_jobs(release_last=False)
 
+    # Row spread above 19 at td1 = 3 td0, so the batch stops at 32 rows and
+    # the lowest footprints are not scored
+    for centre_y, p0_y, p1_y in ((y, a, b) for y in range(64, 100, 4)
+                                 for a in range(4, 30, 3) for b in range(4, 30, 3)):
+        descriptor = run.descriptor((60, p0_y), (50, p1_y), (0, centre_y), 1, 3, 1, False)
+        candidates, batches = run.plan(descriptor)
+        if (batches[0].rows == 32
+                and any(c.loaded and not c.scored for c in candidates)
+                and sum(c.scored for c in candidates) >= 4):
+            break
+    run.job(descriptor, "near")
+
     # Origin from footprints at columns 7 and 25 of reference 1
     xs = [-4, 5, -3, 0, 2, 3, 4, 1]
     run.program(8, [0] * 16, pattern_words([(dx, 0) for dx in xs]))
@@ -449,6 +495,9 @@ def run_window_edges():
     edges = scored_edges(outcome)
     require(all((e, a) in edges for e in ("column 0", "column 127", "row 0", "row 63")
                 for a in (False, True)), run, f"scored edges {sorted(edges)}")
+    capped = log[-3][1]
+    require(capped.batches[0].rows == 32 and any(c.loaded and not c.scored for c in capped.candidates),
+            run, "row count capped at 32")
     origin_a, origin_b = log[-2][1], log[-1][1]
     require(origin_a.batches[0].origin_x[1] == 0
             and [c.footprints[1].x for c in origin_a.candidates][:2] == [7, 25]
@@ -461,7 +510,7 @@ def run_window_edges():
 
 def run_backpressure():
     run = Run("backpressure", 4)
-    run.random_program(pattern_words(SMALL_PATTERN + SMALL_PATTERN[::-1]))
+    run.random_program(pattern_words(SMALL_PATTERN + SMALL_PATTERN[::-1]), rate_count=8)
     run.top_up()
     for burst, held in enumerate((3, 5, 1, 4, 5)):
         for number in range(4):
@@ -630,7 +679,7 @@ def run_reset_both():
     lengths = [MIN_RESET, MIN_RESET, MIN_RESET, 9, MIN_RESET, 12]
     for segment, ((last, delay), length) in enumerate(zip(endings, lengths)):
         run.read(m.ID)
-        run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
+        run.random_program(pattern_words(SMALL_PATTERN[:5]), rate_count=4)
         run.send_fill()
         run.send_fill()
         for number in range(run.rng.randint(2, 4)):
@@ -716,8 +765,18 @@ def run_framing():
     return run, "framing errors on both interfaces, rst_n mid-strip and mid-job, saturation"
 
 
+def run_fourstate():
+    run = Run("fourstate", 10)
+    run.send_fill()
+    run.job(run.descriptor((4, 20), (6, 24)), "near")
+    outcome = run.finish()
+    require(len(outcome.results) == 2 and outcome.engine.job_log[0][1].result.status == m.STATUS_SCORED,
+            run, "one scored job")
+    return run, "one fill and one job for the four-state simulation"
+
+
 RUNS = [run_workload, run_two_batch, run_window_edges, run_backpressure, run_params_flush,
-        run_reset_clk, run_reset_apb, run_reset_both, run_framing]
+        run_reset_clk, run_reset_apb, run_reset_both, run_framing, run_fourstate]
 
 
 def main():

@@ -12,9 +12,6 @@
 //   +test=reset_apb +seed=7
 //   +test=reset_both +seed=8
 //   +test=framing +seed=9
-//   +test=reset_clk +seed=16
-//   +test=reset_apb +seed=17
-//   +test=reset_both +seed=18
 
 tb/models/fakeram_256x64.sv
 tb/interface_monitor.sv

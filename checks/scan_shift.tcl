@@ -1,0 +1,303 @@
+#!/usr/bin/env tclsh
+# ============================================================================
+# scan_shift.tcl : shift simulation through every scan chain
+# ============================================================================
+
+set check_title {scan_shift $::block}
+source checks/verdict.tcl
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+set block [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "unknown"}]
+set names {BLOCK NETLIST CHAINS WORK}
+if {$block eq "coburg_me"} {
+  lappend names TILE_NETLIST TILE_CHAINS
+}
+foreach name $names {
+  if {![info exists ::env($name)]} {
+    give_up input "$name not given"
+  }
+}
+foreach name [lrange $names 1 end] {
+  if {$name eq "WORK"} {
+    continue
+  }
+  if {![file readable $::env($name)]} {
+    give_up input "$name file $::env($name) not found"
+  }
+}
+foreach tool {yosys verilator} {
+  if {[auto_execok $tool] eq ""} {
+    give_up tools "$tool not found"
+  }
+}
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+set work    $::env(WORK)
+file mkdir $work
+
+# ----------------------------------------------------------------------------
+# Chain lists
+# ----------------------------------------------------------------------------
+
+# A header comment names each chain's ports, then each flop has a line of
+# chain number, position and instance name in shift order
+proc read_chains {path} {
+  set ports {}
+  set lengths {}
+  set number 0
+  foreach line [split [read_text $path] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[string index $line 0] eq "#"} {
+      if {[regexp {chain\s+(\d+)\D.*(scan_in\[\d+\]).*(scan_out\[\d+\])} $line -> chain scan_in scan_out]} {
+        dict set ports $chain [list $scan_in $scan_out]
+      }
+      continue
+    }
+    if {![regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position instance]} {
+      give_up chains_file "$path line $number does not parse: $line"
+    }
+    set expected [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}]
+    if {$position != $expected} {
+      give_up chains_file "$path line $number: chain $chain position $position, $expected expected"
+    }
+    dict set lengths $chain [expr {$position + 1}]
+  }
+  if {![dict size $ports] || [lsort -integer [dict keys $ports]] ne [lsort -integer [dict keys $lengths]]} {
+    give_up chains_file "$path: header names chains [dict keys $ports], flops listed for chains [dict keys $lengths]"
+  }
+  return [list $ports $lengths]
+}
+
+lassign [read_chains $::env(CHAINS)] ports lengths
+
+# The top's list holds its own flops; each chain that runs through the
+# tiles then has every tile's chain of the same number added
+set netlist [read_text $::env(NETLIST)]
+set tiles   [regexp -all -line {^\s*me_tile\s} $netlist]
+if {$block eq "coburg_me"} {
+  if {$tiles != 8} {
+    give_up tiles "$tiles tile instances in $::env(NETLIST), 8 expected"
+  }
+  lassign [read_chains $::env(TILE_CHAINS)] tile_ports tile_lengths
+  dict for {chain length} $lengths {
+    if {[dict exists $tile_lengths $chain]} {
+      dict set lengths $chain [expr {$length + $tiles * [dict get $tile_lengths $chain]}]
+    }
+  }
+}
+
+if {![regexp -line {^\s*input\s+\[(\d+):0\]\s+scan_in;} $netlist -> top_bit]} {
+  give_up netlist "no scan_in bus declared in $::env(NETLIST)"
+}
+set width [expr {$top_bit + 1}]
+set missing {}
+for {set chain 0} {$chain < $width} {incr chain} {
+  if {![dict exists $lengths $chain]} {
+    lappend missing $chain
+  }
+}
+verdict chain_count [expr {![llength $missing] && [dict size $lengths] == $width}] \
+  "[dict size $lengths] chains listed for $width scan ports; without a chain: $missing"
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# Models come from the Liberty functions at TT. Liberty has no function for
+# the integrated clock gate, so its model is written here, and taps, fill
+# and decaps get empty modules.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set reads {}
+foreach vt {RVT LVT SLVT} {
+  foreach file [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_TT_nldm_*.lib*] {
+    set plain $work/[file rootname [file tail $file]]
+    if {[file extension $file] eq ".gz"} {
+      exec gzip -dc $file > $plain
+    } else {
+      file copy -force $file $plain
+    }
+    lappend reads "read_liberty -ignore_miss_func $plain"
+  }
+}
+lappend reads "write_verilog -noattr $work/cells.v"
+if {[catch {exec yosys -q -p [join $reads "; "] > $work/cells.log 2>@1} message]} {
+  give_up models "yosys could not write the cell models: [lindex [split $message \n] 0]"
+}
+
+set sources [list $::env(NETLIST)]
+if {$block eq "coburg_me"} {
+  lappend sources $::env(TILE_NETLIST)
+}
+set used {}
+foreach source $sources {
+  foreach {all cell} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s} [read_text $source]] {
+    dict set used $cell 1
+  }
+}
+
+set extra ""
+dict for {cell _} $used {
+  if {[string match ICG* $cell]} {
+    append extra "module $cell (input CLK, input ENA, input SE, output GCLK);\n"
+    append extra "  reg enable_latch;\n"
+    append extra "  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;\n"
+    append extra "  assign GCLK = CLK & enable_latch;\n"
+    append extra "endmodule\n"
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    append extra "module $cell ();\nendmodule\n"
+  }
+}
+write_text $work/cells_extra.v $extra
+
+# ----------------------------------------------------------------------------
+# Pattern and testbench
+# ----------------------------------------------------------------------------
+
+# Each chain takes random bits for twice its length and 128 more, so that
+# a pattern of its length and 128 bits passes out of it whole
+set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+set cycles  [expr {2 * $longest + 128}]
+expr {srand(1188)}
+set pattern {}
+for {set cycle 0} {$cycle < $cycles} {incr cycle} {
+  set word ""
+  for {set chain [expr {$width - 1}]} {$chain >= 0} {incr chain -1} {
+    append word [expr {int(rand() * 2)}]
+  }
+  lappend pattern $word
+}
+write_text $work/pattern.txt "[join $pattern \n]\n"
+
+set pclk [expr {$block eq "coburg_me" ? "    .pclk     (clk),\n" : ""}]
+write_text $work/scan_tb.sv "module scan_tb;
+  logic             clk = 1'b0;
+  logic \[[expr {$width - 1}]:0\]       scan_in = '0;
+  wire  \[[expr {$width - 1}]:0\]       scan_out;
+  logic \[[expr {$width - 1}]:0\]       pattern \[$cycles\];
+  integer           stream;
+
+  $block dut (
+    .clk      (clk),
+$pclk    .scan_en  (1'b1),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  initial begin
+    \$readmemb(\"$work/pattern.txt\", pattern);
+    stream = \$fopen(\"$work/stream.txt\", \"w\");
+    for (int cycle = 0; cycle < $cycles; cycle++) begin
+      scan_in = pattern\[cycle\];
+      #4;
+      \$fwrite(stream, \"%b\\n\", scan_out);
+      clk = 1'b1;
+      #5;
+      clk = 1'b0;
+      #1;
+    end
+    \$fclose(stream);
+    \$finish;
+  end
+endmodule
+"
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+# The tile stays one module, so that its eight copies share one model
+write_text $work/scan.vlt "`verilator_config\nno_inline -module \"me_tile\"\n"
+set fakeram $::env(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+set files [list $work/scan.vlt $work/cells.v $work/cells_extra.v]
+if {$block eq "coburg_me"} {
+  lappend files $fakeram $::env(TILE_NETLIST)
+}
+lappend files $::env(NETLIST) $work/scan_tb.sv
+
+file delete -force $work/obj_dir
+set command [list verilator --binary --timing -O1 --top-module scan_tb -Mdir $work/obj_dir \
+  -j $threads --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+  -Wno-PINMISSING -Wno-TIMESCALEMOD {*}$files]
+set start [clock seconds]
+if {[catch {exec {*}$command > $work/build.log 2>@1}]} {
+  give_up simulator "verilator failed, see $work/build.log: [lindex [split [read_text $work/build.log] \n] 0]"
+}
+set built [clock seconds]
+file delete $work/stream.txt
+if {[catch {exec $work/obj_dir/Vscan_tb > $work/run.log 2>@1}] || ![file readable $work/stream.txt]} {
+  give_up simulator "the simulation did not finish, see $work/run.log"
+}
+puts "scan_shift $block: $cycles shift cycles, built in [expr {$built - $start}] s, run in [expr {[clock seconds] - $built}] s"
+
+# ----------------------------------------------------------------------------
+# Streams against the pattern
+# ----------------------------------------------------------------------------
+
+set stream [split [string trim [read_text $work/stream.txt]] "\n"]
+if {[llength $stream] != $cycles} {
+  give_up stream "[llength $stream] output samples for $cycles cycles"
+}
+
+# Mismatches of chain's output against its input delayed by length and
+# inverted when invert is 1
+proc mismatches {chain length invert} {
+  set count 0
+  set bit [expr {$::width - 1 - $chain}]
+  for {set cycle $length} {$cycle < $::cycles} {incr cycle} {
+    set out [string index [lindex $::stream $cycle] $bit]
+    set in  [string index [lindex $::pattern [expr {$cycle - $length}]] $bit]
+    if {$out ne "0" && $out ne "1"} {
+      return -1
+    }
+    if {($out ^ $invert) != $in} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every flop gives out QN, so a chain inverts once per flop
+dict for {chain length} [lsort -stride 2 -integer -index 0 $lengths] {
+  lassign [dict get $ports $chain] scan_in scan_out
+  set invert [expr {$length % 2}]
+  set misses [mismatches $chain $length $invert]
+  set compared [expr {$cycles - $length}]
+  if {$misses == 0} {
+    verdict chain_$chain 1 "$scan_in to $scan_out, $length flops as listed, $compared bits out after exactly $length cycles with $length inversions ([expr {$invert ? "inverted" : "true"}])"
+    continue
+  }
+  set found "no delay up to $longest matches"
+  for {set delay 1} {$delay <= $longest + 64} {incr delay} {
+    foreach polarity {0 1} {
+      if {[mismatches $chain $delay $polarity] == 0} {
+        set found "the stream matches a chain of $delay flops [expr {$polarity ? "inverted" : "true"}]"
+        break
+      }
+    }
+    if {![string match no* $found]} {
+      break
+    }
+  }
+  verdict chain_$chain 0 "$scan_in to $scan_out, $length flops listed, $misses of $compared bits wrong; $found"
+}
+
+if {$failures} {
+  puts "scan_shift $block: $failures failed"
+  exit 1
+}
+puts "scan_shift $block: all passed"

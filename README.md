@@ -32,7 +32,9 @@ minutes); the bench's nine runs passed again on commit 781a6e3
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact to the model | every result word | 9 of 9 bench runs pass | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | check passes, 4 survivors | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | check passes, 4 survivors (2 shown equivalent by SAT proof, 2 open) | bench, doc/verification.rst section 5 |
+| Coverage of lines and branches | 90% | 99.83% and 99.77% on the RTL of 6f038d4, not repeated since | doc/verification.rst section 4 |
+| No unknown control output after reset | four-state simulation | passes on a netlist of the RTL of 6f038d4, not run since | doc/verification.rst section 6 |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Filter width | 2 to 4 | 2 | r01 |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +12.0 ps after placement (estimate) | r03c |
@@ -44,7 +46,7 @@ minutes); the bench's nine runs passed again on commit 781a6e3
 | Top starting utilisation | 54% | 55.3% | r04 |
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
 | Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r04 |
-| Latency SRAM read to tile input | at most 6 cycles | 4 by construction (RTL) | no own script landed yet |
+| Latency SRAM read to tile input | at most 6 cycles | 4 on every path (own check on both synthesised netlists) | `make check-latency STAGE=synth` |
 | Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3% (r03c); top SLVT 0.5%, RVT 66.9% (r04) | r03c, r04 |
 | Static IR drop | 2% per rail | not run | open |
 
@@ -63,8 +65,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
 on the top and `--only lock,design,bench` on the tile, the tile's flow
 through global placement with the constraint and floorplan checks (and the
-floorplan check on a damaged database, which must fail), and
-`signoff run --early` on both levels. Other targets:
+floorplan check on a damaged database, which must fail), the own Vt mix
+check on the tile and the own latency check on both synthesised netlists
+(each also on a damaged input, which must fail), and `signoff run --early` on
+both levels. Other targets:
 
 | Target | Effect |
 |---|---|
@@ -73,6 +77,9 @@ floorplan check on a damaged database, which must fail), and
 | `make me_tile-abstract` | tile LEF and Liberty at SS, TT and FF for the top |
 | `make check-floorplan-BLOCK` | floorplan and scan targets on a placed database |
 | `make picture-BLOCK` | layout picture into `runs/images` |
+| `make signoff-own STAGE=...` | the project's own checks: Vt mix, latency, scan shift simulation, flat timing (`checks.mk`) |
+| `make checks-damaged` | each own check on a damaged input, which must fail |
+| `make fourstate` | four-state reset simulation in Icarus on a Yosys netlist of the RTL (about an hour and 13 GB) |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 
 ## Documents
@@ -93,10 +100,11 @@ Closed:
 Open:
 - The tile's scan chains are stitched (four of 1,745 to 1,746 flops), but no shift simulation has run on them. Its first clock tree has 252 ps of setup skew between the clock gates and the registers, and hold repair did not finish (r05).
 - Routing, GDS, hand-off views and the first full `signoff run` at both levels; the top's stitching and tree.
-- The project's own scripts for scan shift simulation, four-state simulation, flat timing, latency, IR share of the tile and the Vt mix.
+- The project's own checks exist for the Vt mix, latency, scan shift and flat timing (`checks.mk`), and each fails on its damaged input. Scan shift has passed only on a scratch stitch of the tile, not on the flow's chains or the top, and flat timing has not run on routed views (none exist). The tile's IR share has no check yet.
+- The four-state simulation and the coverage figure come from the RTL before commit 781a6e3 and have not been repeated.
 - 483 scan enable pins of the top are up to 61 ps over the SDC's 250 ps slew limit after placement (r04), and 177 of the tile's up to 9.4 ps; scan enable is a shift-mode net that the second electrical repair does not see.
 - Cell counts are about twice the plan's estimates (r01); the tile's filter points dominate.
-- Four mutant survivors without a better test yet: MVD1 bit 5 in the snap step select of the scaler, and three in tile control (coefficient sign select, scaler promote, window select row hit).
-- The bench takes 43 to 58 s for its nine runs on a loaded machine, above the 40 s aim, and the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
+- Two mutant survivors without a killing test: the tile scaler's promote of the vertical phase and the negate load of the vertical filter's coefficient table, both in the cycles around row 0 of a batch. Two more survive but were shown equivalent by SAT proof (the snap step select bit and the window select's row hit under the offsets that scored candidates can have).
+- The bench's nine runs took 36 s in a run of their own on the RTL of 6f038d4; the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
 - A configuration cannot tighten the tile's locked IR limit of 0.5% to its 0.25% share, so that share needs a check of the project's own.
 - check_placement crashes on the fenced top and is skipped there, and the keep-out is held without a placement blockage (r04).
