@@ -24,10 +24,9 @@ sign-off run are still open.
 
 Flow figures come from runs r01 to r05 in `runs/` (table in
 `runs/index.rst`): the tile's placement from run r03c at commit 770439e, the
-top's from run r04 at commit f3bdf2b. Bench and mutant figures come from
-`make test` on a clean clone of commit 770439e (6 passed, 0 failed, 25
-minutes); the bench's nine runs passed again on commit 781a6e3
-(`make bench`).
+top's from run r04 at commit f3bdf2b. Bench, mutant and latency figures
+come from `make test` on a clean clone of commit e580fc3 (8 passed, 0
+failed, 26 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +40,7 @@ minutes); the bench's nine runs passed again on commit 781a6e3
 | Top setup at SS, 842 ps | WNS >= 0 at sign-off | +13.5 ps after placement (estimate) | r04 |
 | Hold at SS and FF | no violation | tile after its first tree -49.4 ps at SS, repair not finished | r05 |
 | Tile cells | estimate 26,000 | 57,263 after synthesis | r01 |
-| Top's own cells | estimate 15,000 | 30,831 after synthesis (4,866 um2 in r04) | r01 |
+| Top's own cells | estimate 15,000 (limit file 30,000) | 35,126 after synthesis with the column repeater banks, 4,866 um2 | r04 |
 | Tile starting utilisation | 58% | 57.1% | r02 |
 | Top starting utilisation | 54% | 55.3% | r04 |
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
