@@ -7,6 +7,7 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad
 SIGNOFF  ?= signoff
 PYTHON   ?= python3
+KLAYOUT  ?= klayout
 
 BLOCKS := me_tile coburg_me
 LIB    := flow/lib
@@ -25,9 +26,11 @@ coburg_me_RTL := $(COMMON_RTL) $(TILE_RTL) $(TOP_RTL)
 me_tile_SDC   := flow/constraints/me_tile.func.sdc flow/constraints/derates.sdc flow/constraints/func_case.sdc
 coburg_me_SDC := flow/constraints/coburg_me.func.sdc flow/constraints/derates.sdc flow/constraints/func_case.sdc
 
-# The top reads the tile through its abstract
+# The top reads the tile through its abstract and streams its GDS
 me_tile_VIEWS   :=
 coburg_me_VIEWS := build/me_tile/abstract.md5
+me_tile_GDS     :=
+coburg_me_GDS   := build/me_tile/final.gds
 
 # ----------------------------------------------------------------------------
 # Stage signatures
@@ -112,8 +115,42 @@ build/$(1)/cts.md5: build/$(1)/stitch.odb $(LIB)/cts.tcl $(LIB)/corners.tcl flow
 build/$(1)/cts.odb: build/$(1)/cts.md5
 	$$(call openroad_stage,$(1),cts)
 
+build/$(1)/global_route.md5: build/$(1)/cts.odb $(LIB)/global_route.tcl $(LIB)/corners.tcl flow/$(1)/route.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/global_route.odb: build/$(1)/global_route.md5
+	$$(call openroad_stage,$(1),global_route)
+
+build/$(1)/route.md5: build/$(1)/global_route.odb $(LIB)/route.tcl $(LIB)/corners.tcl flow/$(1)/route.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/route.odb: build/$(1)/route.md5
+	$$(call openroad_stage,$(1),route)
+
+build/$(1)/eco.md5: build/$(1)/route.odb $(LIB)/eco.tcl $(LIB)/corners.tcl flow/$(1)/route.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/eco.odb: build/$(1)/eco.md5
+	$$(call openroad_stage,$(1),eco)
+
+build/$(1)/final.md5: build/$(1)/eco.odb $(LIB)/finish.tcl $(LIB)/corners.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
+	$$(signature)
+
+build/$(1)/final.odb: build/$(1)/final.md5
+	$$(call openroad_stage,$(1),finish)
+
+build/$(1)/gds.md5: build/$(1)/final.odb $(LIB)/stream.py $$($(1)_GDS) FORCE
+	$$(signature)
+
+build/$(1)/final.gds: build/$(1)/gds.md5
+	@echo "== $(1) gds"
+	@start=$$$$(date +%s); \
+	BLOCK=$(1) $(KLAYOUT) -zz -r $(LIB)/stream.py > build/$(1)/stream.log 2>&1 \
+	  || { tail -20 build/$(1)/stream.log; exit 1; }; \
+	echo "gds $$$$(( $$$$(date +%s) - start )) s 1 thread" >> build/$(1)/runtimes.txt
+
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place
-.PHONY: $(1)-stitch $(1)-cts
+.PHONY: $(1)-stitch $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-synth:        build/$(1)/synth.v
 $(1)-scan:         build/$(1)/scan.odb
 $(1)-floorplan:    build/$(1)/floorplan.odb
@@ -122,6 +159,11 @@ $(1)-global-place: build/$(1)/global_place.odb
 $(1)-place:        build/$(1)/place.odb
 $(1)-stitch:       build/$(1)/stitch.odb
 $(1)-cts:          build/$(1)/cts.odb
+$(1)-global-route: build/$(1)/global_route.odb
+$(1)-route:        build/$(1)/route.odb
+$(1)-eco:          build/$(1)/eco.odb
+$(1)-final:        build/$(1)/final.odb
+$(1)-gds:          build/$(1)/final.gds
 
 endef
 
@@ -131,11 +173,11 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 # Tile abstract for the top
 # ----------------------------------------------------------------------------
 
-# Written from the placed tile until the routed tile exists, one corner a
-# session
-ABSTRACT_STAGE ?= place
+# Written from the routed tile, one corner a session, since with several
+# corners loaded the fast view would carry the slow clock-to-output
+ABSTRACT_STAGE ?= final
 
-build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
+build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(wildcard build/me_tile/$(ABSTRACT_STAGE).spef) $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
 	$(signature)
 
 build/me_tile/views.md5: build/me_tile/abstract.md5

@@ -39,7 +39,7 @@ step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,mutan
 (
   step flow_tile   make --no-print-directory ci THREADS=$THREADS
   step early_tile  make --no-print-directory early-me_tile THREADS=$THREADS
-  step tile_views  make --no-print-directory me_tile-abstract THREADS=$THREADS
+  step tile_views  make --no-print-directory me_tile-abstract ABSTRACT_STAGE=place THREADS=$THREADS
 ) &
 
 wait

@@ -12,9 +12,22 @@ set stage  $::env(ABSTRACT_STAGE)
 # the slow corner's clock-to-output
 open_stage $corner $stage
 set ::timing_view 1
-read_sdc $flow_sdc
 set_parasitics
-estimate_parasitics -placement
+
+# Views from the tree onwards carry its latency, and those of the routed
+# block its extracted wires
+if {$stage in {cts global_route route eco final}} {
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $flow_sdc
+}
+if {[file exists build/$block/$stage.spef]} {
+  read_spef build/$block/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers build/$block/$block.lef

@@ -70,3 +70,28 @@ proc report_corners {report} {
   }
   close $handle
 }
+
+# check_placement throws a vector range error on a block with a fence (the
+# top's cost compare region), so there the error is reported and legality
+# is left to sign-off's placement check
+proc check_legal {} {
+  if {[catch {check_placement} message]} {
+    if {[llength [[ord::get_db_block] getRegions]] == 0} {
+      error $message
+    }
+    puts "check_placement failed on the fenced block: $message"
+  }
+}
+
+# OpenRCX with the platform's rules, one RC corner read by both timing
+# corners. Run it only after the database is written, because it drops the
+# router's patches from the database in memory.
+proc extract_both_corners {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}

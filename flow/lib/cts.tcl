@@ -39,7 +39,7 @@ repair_design
 repair_setup_hold 10 15 $repair_passes
 detailed_placement -max_displacement $detail_displacement
 optimize_mirroring
-check_placement
+check_legal
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -43,9 +43,11 @@ set pin_order [concat \
   [port_names scan_en] \
   [port_names {scan_out[*]}]]
 
-# Pins take every second M5 track and step over the supply strap pairs
+# Pins take every third M5 track and step over the supply strap pairs. At
+# every second track, on the west 62 um only, global routing overflowed
+# along the edge.
 set pin_layer  M5
-set pin_pitch  0.096
+set pin_pitch  0.144
 set pin_length 0.288
 set strap_band [expr {2 * $strap_width + $strap_spacing + 2 * $pin_pitch}]
 

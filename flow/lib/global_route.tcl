@@ -1,0 +1,56 @@
+# ============================================================================
+# global_route.tcl : global route, repair, antennas
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/corners.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+open_corners cts
+read_built_sdc
+set_parasitics
+apply_dont_use
+source flow/$block/route.tcl
+
+if {![info exists detail_displacement]} {
+  set detail_displacement {500 100}
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 50 -congestion_report_file build/$block/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners build/$block/global_route_first.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Repair runs on placement estimates, and the block is then routed again
+# from the start. With global-route parasitics, hold repair on the tile made
+# no progress in 12 to 17 minutes, and an incremental reroute of the repaired
+# nets had not ended after 12 minutes, where a whole global route takes 4.
+# The routed database is repaired again on extracted parasitics.
+estimate_parasitics -placement
+repair_design
+repair_setup_hold 5 15 $repair_passes
+detailed_placement -max_displacement $detail_displacement
+check_legal
+
+global_route -congestion_iterations 50 -congestion_report_file build/$block/congestion_repair.rpt -verbose
+
+# ASAP7's technology LEF states no antenna rules, so there is nothing to
+# repair; the check still runs and its report is kept
+check_antennas -report_file build/$block/global_route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corners build/$block/global_route.rpt
+global_connect
+
+write_db build/$block/global_route.odb

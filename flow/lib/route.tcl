@@ -1,0 +1,59 @@
+# ============================================================================
+# route.tcl : fill, detailed route and router checks
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/lib/corners.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+open_corners global_route
+read_built_sdc
+set_parasitics
+source flow/$block/route.tcl
+
+if {![grt::have_routes]} {
+  error "build/$block/global_route.odb holds no global route"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill and decap go in ahead of the router, which then keeps its wires clear
+# of their metal; decap added after routing can break spacing to wires
+filler_placement $fill_cells
+check_legal
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $max_routing_layer \
+  -output_drc build/$block/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+check_antennas -report_file build/$block/route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set markers 0
+if {[file exists build/$block/route_drc.rpt]} {
+  set handle [open build/$block/route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+set handle [open build/$block/route.rpt w]
+puts $handle "router markers $markers"
+close $handle
+report_design_area >> build/$block/route.rpt
+
+write_db build/$block/route.odb
+
+extract_both_corners build/$block/route.spef
+report_corners build/$block/route_timing.rpt
