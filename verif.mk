@@ -1,5 +1,5 @@
 # ============================================================================
-# verif.mk : bench vectors and the four-state reset simulation
+# verif.mk : bench vectors, four-state simulations and mutant proofs
 # ============================================================================
 
 IVERILOG ?= iverilog
@@ -47,3 +47,71 @@ fourstate: $(FOURSTATE_DIR)/fourstate.vvp tests/cases/fourstate.ctl.hex
 	$(VVP) -n $< > $(FOURSTATE_DIR)/fourstate.log 2>&1; status=$$?; \
 	  grep "^fourstate\|FOURSTATE" $(FOURSTATE_DIR)/fourstate.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/fourstate.log; then exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Short four-state simulation
+# ----------------------------------------------------------------------------
+
+# The tile alone, so that make signoff gets a four-state run within minutes.
+# Its result_scored register holds its value between results, so without its
+# reset it stays unknown after reset until the first result.
+FOURSTATE_SHORT_DIR := build/fourstate_short
+FOURSTATE_TILE_CASE := tests/cases/fourstate_tile.bus.hex tests/cases/fourstate_tile.res.hex
+DAMAGED_REGISTER    := result_scored
+
+$(FOURSTATE_SHORT_DIR)/me_tile.v: $(me_tile_RTL)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(FOURSTATE_SHORT_DIR)/yosys.log -p " \
+	  read_liberty -lib $(KIT_SEQ_LIB); \
+	  read_slang --top me_tile --keep-hierarchy --compat=vcs --ignore-assertions $(me_tile_RTL); \
+	  hierarchy -check -top me_tile; \
+	  proc; opt -fast; memory; opt -fast; techmap; opt -fast; opt_clean; \
+	  write_verilog -noattr $@"
+
+$(FOURSTATE_SHORT_DIR)/me_tile_damaged.v: $(FOURSTATE_SHORT_DIR)/me_tile.v tb/remove_reset.py
+	$(PYTHON) tb/remove_reset.py $< $(DAMAGED_REGISTER) $@
+
+$(FOURSTATE_SHORT_DIR)/%.vvp: $(FOURSTATE_SHORT_DIR)/%.v tb/fourstate_tile_tb.sv
+	$(IVERILOG) -g2012 -s fourstate_tile_tb -o $@ $< $(KIT_SEQ_MODEL) tb/fourstate_tile_tb.sv \
+	  2> $(@:.vvp=.iverilog.log) || { cat $(@:.vvp=.iverilog.log); exit 1; }
+
+.PHONY: fourstate-short fourstate-short-damaged
+fourstate-short: $(FOURSTATE_SHORT_DIR)/me_tile.vvp $(FOURSTATE_TILE_CASE)
+	$(VVP) -n $< > $(FOURSTATE_SHORT_DIR)/fourstate_short.log 2>&1; status=$$?; \
+	  grep "^fourstate_tile\|FOURSTATE" $(FOURSTATE_SHORT_DIR)/fourstate_short.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FOURSTATE PASS" $(FOURSTATE_SHORT_DIR)/fourstate_short.log; then exit 1; fi
+
+fourstate-short-damaged: $(FOURSTATE_SHORT_DIR)/me_tile_damaged.vvp $(FOURSTATE_TILE_CASE)
+	@log=$(FOURSTATE_SHORT_DIR)/fourstate_short_damaged.log; \
+	$(VVP) -n $< > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || grep -q "^FOURSTATE PASS" $$log; then \
+	  echo "four-state simulation passed a netlist without the reset of $(DAMAGED_REGISTER)"; exit 1; \
+	elif grep -q "FOURSTATE FAIL: [0-9]* unknown samples, [1-9][0-9]* of them after reset" $$log \
+	    && grep -q "$(DAMAGED_REGISTER) is" $$log; then \
+	  echo "four-state simulation failed the damaged netlist as expected:"; \
+	  grep "$(DAMAGED_REGISTER) is" $$log | tail -1; grep "FOURSTATE FAIL" $$log; \
+	else \
+	  echo "four-state simulation failed the damaged netlist for another reason"; cat $$log; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Inverted promote of the vertical phase copy, proved equivalent in two
+# steps: the tile under its bus rule, then the feeder keeping that rule.
+# Each proof also runs its cover, and the tile's proof without the rule
+# must find a counterexample.
+SBY        ?= sby
+FORMAL_DIR := build/formal
+
+.PHONY: prove-promote
+prove-promote:
+	@mkdir -p $(FORMAL_DIR)
+	@for proof in promote_tile context_lead; do \
+	  echo "== $$proof"; \
+	  $(SBY) --sequential -j 1 -f tests/formal/$$proof.sby --prefix $(FORMAL_DIR)/$$proof \
+	    > $(FORMAL_DIR)/$$proof.log 2>&1; status=$$?; \
+	  grep "DONE" $(FORMAL_DIR)/$$proof.log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(FORMAL_DIR)/$$proof.log; exit 1; fi; \
+	done

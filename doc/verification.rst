@@ -99,104 +99,272 @@ Op     Meaning
 0xFF   end
 =====  ====================================================================
 
+2.4 Tile bus stream
+-------------------
+
+The short four-state simulation (section 7.1) drives one tile directly from
+the run fourstate_tile, which has two files. The generator builds them from
+the model's own C0, C1 and row beats for one two-batch job, with row 0 of each
+batch 8 cycles or more after its C1 and rows every ROW_CYCLES cycles as the
+interface document gives them (section 6.2).
+
+=======================  ===========  ==========================================
+File                     Record bits  Content
+=======================  ===========  ==========================================
+fourstate_tile.bus.hex   536          one record a clk cycle
+fourstate_tile.res.hex   72           expected result of tile 5 per batch
+=======================  ===========  ==========================================
+
+A bus record is {op[7:0], kind[7:0], row[7:0], data[511:0]}. Op 0x01 drives
+a beat with ``bus_kind`` = kind[1:0], ``bus_row`` = row[4:0] and ``bus_data``
+= data, op 0x00 is a cycle with ``bus_valid`` at 0, and op 0xFF ends the
+stream. An expected result is {0x01, data[63:0]} with the scored flag in
+bit 31, the cost in bits [30:15] and the SATD in bits [14:0]. Cost and SATD
+are compared only for a scored result. Tile 5 is scored in the first batch
+and not in the second, whose candidate 13 lies one pixel left of column 0 in
+reference 0.
+
 3 Bench runs
 ============
 
 The bench has nine runs, listed in the specification (section 7). The
-two_batch run ends with 24 one-batch jobs whose footprints reach the last row
-of a 16-row batch in one reference or the other. Consecutive batches follow at
-once and alternate the vertical phase between 0 and 8, and each job's source
-equals the prediction of one candidate, so that the winner has SATD 0. The
 window_edges run holds a job at td1 = 3 td0 whose row spread exceeds 19, so
 the batch stops at 32 rows and its lowest loaded footprints are not scored.
+
+The two_batch run ends with 24 one-batch jobs of 16 rows that follow each
+other at once. Odd candidates reach the last batch row in reference 0 and
+even candidates in reference 1, and each job's source equals the prediction
+of one candidate, so that the winner has SATD 0. The vertical phase of every
+footprint alternates between 8 and 0 (1/16 pel) from job to job. A tile loads
+its vertical filter controls for the next batch three cycles after that
+batch's row 0, while the last row of the batch before is still in the
+filter, so a control that loads early corrupts the last output row of the
+earlier batch. Every candidate therefore wins once before a change from 8 to
+0 and once before a change from 0 to 8. The generator checks both, and that
+each winner reaches the last row.
 
 Register programming dominates the simulated time, because every APB access
 takes several pclk periods. Pattern entries that already hold their value are
 therefore not written again, and runs whose rate classes stay low write 4 or 8
 rate entries instead of 16. The jobs and checks of every run are unchanged.
 
-On the RTL of commit 6f038d4, a bench run of the bench group alone, one run
-at a time, passed all nine runs. Their times are given below, with the
-simulated time of each.
+All nine runs passed in the bench item of run mutants_r1 (signoff 1.6d, RTL
+of commit 077a2c9 with the vectors of section 3). Their times are given
+below, with the simulated time of each. The machine was busy with other
+jobs, and signoff reported the sum as 40 s, which is its limit before gate
+simulation and mutants slow down.
 
 ==============  ===========  =========
 Run             Simulated    Wall time
 ==============  ===========  =========
-workload        6 us         3.6 s
-two_batch       10 us        6.2 s
-window_edges    9 us         5.3 s
-backpressure    6 us         3.5 s
-params_flush    7 us         3.6 s
-reset_clk       7 us         3.8 s
-reset_apb       5 us         2.4 s
-reset_both      10 us        5.1 s
-framing         6 us         2.6 s
-total           66 us        36.0 s
+workload        6 us         3.5 s
+two_batch       10 us        8.3 s
+window_edges    9 us         5.1 s
+backpressure    6 us         2.8 s
+params_flush    7 us         3.7 s
+reset_clk       7 us         6.8 s
+reset_apb       5 us         2.2 s
+reset_both      10 us        5.0 s
+framing         6 us         2.7 s
+total           66 us        40.1 s
 ==============  ===========  =========
-
-The earlier vector set simulated 77 us and took 67 s in the mutant run,
-which shared the machine with its own Yosys read, so the two wall times are
-not taken under the same load.
 
 4 Coverage
 ==========
 
-The coverage check of sign-off (bench, lock, design and coverage groups, on
-the RTL of commit 6f038d4 and the vector set that added the bottom-row jobs)
-reported the figures below. It has not been repeated on the RTL of commit
-781a6e3, which changed the APB bridge and the feeder. That run did not yet hold the 32-row job of window_edges, which is
-aimed at the one line left uncovered. The figure before these changes was not
-measured.
+The coverage item of run coverage_r1 (signoff 1.6d, RTL of commit 077a2c9
+with the vectors of section 3, output folder ``build/signoff/coverage_r1``)
+passed with the figures below. Its list of points not reached is empty. The
+item leaves out 7 points in constant functions or in code that constants
+switch off, and no point is excluded by the configuration.
 
-==========  ================  ==========
-Measure     Covered           Percent
-==========  ================  ==========
-lines       1188 of 1190      99.83
-branches    428 of 429        99.77
-==========  ================  ==========
+==========  ================  ==========  ==========
+Measure     Covered           Percent     Bar
+==========  ================  ==========  ==========
+lines       1211 of 1211      100.0       90
+branches    437 of 437        100.0       90
+==========  ================  ==========  ==========
 
-The point left was the cap of the row count at 32 rows in ``candidate_gen``
-(the branch taken for a spread above 19).
+The run took 36 minutes with two jobs (bench item 1,461 s, coverage item
+2,132 s) and at most 9.4 GB of memory. Its bench item reported the nine runs
+at 45 s in all, over the 40 s at which signoff warns that gate simulation and
+mutants slow down, on a machine busy with other jobs.
 
 5 Mutants
 =========
 
-The mutant check passed in its last run, with four survivors. They are listed
-below with what was done about each.
+The mutant item of run mutants_r1 (signoff 1.6d, RTL of commit 077a2c9,
+output folder ``build/signoff/mutants_r1``) passed. Its figures are given
+below.
 
-======================================  ======================================
-Survivor                                Outcome
-======================================  ======================================
-quotient bit 5 stuck at 0 in the        equivalent: a SAT proof of the
-``magnitude < 64`` step select of the   package's step select against the
-MVD1 snap (tile 6, x)                   mutated one finds no difference,
-                                        because bit 5 never decides ``< 64``
-``row >= offset_y`` stuck at 1 in the   differs only for an offset of 20 or
-window select (tile 2, reference 1)     more, which only an unscored candidate
-                                        has (a SAT proof under offset <= 19
-                                        finds no difference)
-promote inverted for the active         not killed. The copy is read only 3
-vertical phase (tile 3, reference 0)    cycles after row 0, and the next
-                                        context cannot reach the tile before
-                                        then, because C0 and C1 follow row 0
-                                        in odd slots
-negate load inverted for tap slot 9 of  not killed by the bottom-row jobs of
-the vertical filter (tile 1,            two_batch, which were run against a
-reference 0)                            copy of the RTL with this change
-======================================  ======================================
+==========  ==========================  ========  =========
+Draw        Caught                      Percent   Bar
+==========  ==========================  ========  =========
+all         29 of 30 (1 set aside)      96.7      85
+control     18 of 20                    90.0      70
+==========  ==========================  ========  =========
 
-The last two survivors remain open. Both change a control only in the few
-cycles around row 0 of a batch, and no bench run has shown a result that
-depends on those cycles.
+The three survivors, and the one that the current vectors catch, are listed
+below with their outcome. The numbers are those of run mutants_r1.
 
-6 Four-state simulation
+==========================================  ==================================
+Mutant                                      Outcome
+==========================================  ==================================
+104: load of the slot 9 negate control of   caught by two_batch (result 24,
+the vertical filter inverted (tile 1,       winner 1 with SATD 222 in place
+reference 0, ``filter_coefficients.sv``     of 0). With the earlier vectors
+line 126)                                   it survived, because tile 1 only
+                                            won jobs at phase 0 followed by
+                                            phase 8, where the early control
+                                            adds a lone -1 that the rounding
+                                            hides
+94: promote inverted for the active         equivalent, proved in two steps
+vertical phase copy (tile 3, reference 0,   (section 6). The bench cannot
+``tile_scaler.sv`` line 88)                 catch it
+15: quotient bit 5 stuck at 0 in the        equivalent: a SAT proof of the
+``magnitude < 64`` step select of the MVD1  package's step select against the
+snap (tile 6, x, ``me_pkg.sv`` line 34)     mutated one finds no difference,
+                                            because bit 5 never decides
+                                            ``< 64``
+107: ``row >= offset_y`` stuck at 1 in the  differs only for an offset of 20
+window select (tile 2, reference 1,         or more, which only an unscored
+``window_select.sv`` line 34)               candidate has (a SAT proof under
+                                            offset <= 19 finds no difference)
+==========================================  ==================================
+
+The proofs of mutants 15 and 107 were made on an earlier RTL with the same
+tile and package sources, and are not kept as scripts in the repository.
+The same mutant binary of run mutants_r1 was run by hand on two_batch with
+the vectors of commit 077a2c9 and with the current ones. With mutant 104 on,
+the earlier vectors pass and the current ones fail at result 24. With no
+mutant on, both pass.
+
+6 Proof of the promote mutant
+=============================
+
+Mutant 94 loads the active copy of the vertical phase in every cycle except
+the one in which row 0 promotes the context. The copy has exactly one reader,
+the coefficient registers of the vertical filter, which load it three cycles
+after row 0 and hold their value otherwise. The mutant's copy at that load
+equals the pending phase of two cycles after row 0, and the design's copy the
+pending phase of row 0's cycle. They differ only if a C1 beat reaches the tile
+in the cycle just before row 0, or if two row 0 beats come within three
+cycles. ``make prove-promote`` shows that neither happens, in two steps with
+SymbiYosys and the solver z3.
+
+==================  ===================================================  ==========
+Proof               Claim                                                Method
+==================  ===================================================  ==========
+promote_tile        in ``me_tile``, a register loaded like the mutant's   k-induction
+                    copy equals ``active_phase0_y`` in every cycle in     depth 24
+                    which the vertical coefficients load, provided that
+                    no row 0 beat comes one cycle after a C1 beat or
+                    within three cycles of another row 0 beat
+context_lead        ``window_ctrl``, ``ref_buffer`` and ``feeder`` as     k-induction
+                    the top connects them send row 0 at least 8 cycles    depth 40
+                    after a C1 beat, with a C1 beat since the previous
+                    row 0, and each repeater bank repeats the band
+                    register one cycle later
+==================  ===================================================  ==========
+
+Both proofs start from a reset and leave every other input free, except that
+candidate_gen's row count is held to 16 to 32 rows. The kit's clock gate is
+replaced by a latch and gate model (``tests/formal/icg_model.sv``), and the
+arithmetic blocks of the tile that no asserted signal depends on are black
+boxes. The second step proves the rule at the band register's input and the
+repeat of that register on every bus, because the rule on the buses alone is
+not inductive. Each step also has a cover, and the tile's proof is run once
+without its bus rule, where it must find a counterexample.
+
+``make prove-promote`` passed on the RTL of commit 077a2c9 in 6 min 20 s
+with at most 0.9 GB of memory, with the results below. A solver step is half
+a clk cycle, because the clock gates need both edges.
+
+==========================  =========  ==================================================
+Task                        Time       Result
+==========================  =========  ==================================================
+promote_tile, prove         118 s      PASS, successful proof by k-induction
+promote_tile, cover         119 s      PASS, new phase loaded after an earlier one at
+                                       step 19
+promote_tile, without rule  87 s       FAIL as expected, assertion fails at step 15
+context_lead, prove         47 s       PASS, successful proof by k-induction
+context_lead, cover         6 s        PASS, context ready 8 cycles after C1 at step 27
+==========================  =========  ==================================================
+
+The cover of context_lead stops at the context lead, because a batch starts
+only on full strips, and filling one takes 128 reference beats, beyond the
+depth that a cover reaches in minutes. Every bench run reaches row 0.
+
+7 Four-state simulation
 =======================
 
+7.1 Short simulation of the tile
+--------------------------------
+
+``make fourstate-short`` runs Icarus Verilog on a generic-gate netlist of
+``me_tile``, which Yosys writes with the tile hierarchy kept and without any
+reset or initial value added, with the kit's own clock gate model. The
+testbench ``tb/fourstate_tile_tb.sv`` holds ``rst_n`` low for 96 clk cycles,
+which covers the 8 pclk periods that the top holds the tile in reset, then
+plays the stream of section 2.4 and waits 120 cycles. Kind, row and data of
+the bus stay unknown until the first beat, as the top's repeater banks have no
+reset. From the middle of the reset on it samples the outputs below at the
+falling edge of clk and fails on any X or Z. Every result is also compared
+with the model.
+
+==================  ====================================
+Output              Sampled
+==================  ====================================
+result_valid        every clk cycle
+result_scored       every clk cycle
+scan_out            every clk cycle
+result_cost         while result_valid is 1
+result_satd         while result_valid is 1
+==================  ====================================
+
+``make fourstate-short-damaged`` removes the synchronous reset of the tile's
+``result_scored`` register from a copy of the netlist (``tb/remove_reset.py``)
+and requires the simulation to fail with unknown samples after reset and a
+report of ``result_scored``. The register holds its value between results, so
+without its reset it stays unknown until the first result.
+
+Both targets were run through make on the RTL of commit 077a2c9, the first
+from an empty ``build/fourstate_short``, and measured with
+``/usr/bin/time -v``. The damaged target reuses the netlist that the first
+one wrote.
+
+=========================  ==========  ===========  =========================
+Target                     Wall time   Peak memory  Outcome
+=========================  ==========  ===========  =========================
+fourstate-short            6 min 51 s  1.82 GB      FOURSTATE PASS, both
+                                                    results equal the model
+fourstate-short-damaged    56 s        1.29 GB      FOURSTATE FAIL as
+                                                    required, 154 unknown
+                                                    samples, 106 after reset
+=========================  ==========  ===========  =========================
+
+Yosys takes nearly all of the first figure. The passing run printed the
+lines below.
+
+.. code-block:: text
+
+   fourstate_tile: 80.511 ns: reset released after 96 clk cycles
+   fourstate_tile: 170.084 ns: result 0 scored 1 cost 7795 satd 7767 as expected
+   fourstate_tile: 223.972 ns: result 1 scored 0 cost 0 satd 0 as expected
+   FOURSTATE PASS: no unknown tile output from mid-reset to 301.015 ns, 2 results
+
+The short simulation covers the tile alone. The top's control outputs
+(``ref_ready``, ``job_ready``, ``res_valid``, ``pready`` and ``pslverr``) are
+judged only by the long simulation of section 7.2.
+
+7.2 Long simulation of the top
+------------------------------
+
 Icarus Verilog 13.0 cannot parse the RTL, because it rejects the named
-struct assignment patterns in ``cost_compare``. The four-state simulation
-therefore runs on a generic-gate netlist that Yosys writes from the RTL with
-the tile hierarchy kept (``make fourstate``, with ``include verif.mk``). Every
-register without a reset starts at X, the SRAM model returns X on a read
+struct assignment patterns in ``cost_compare``. The long four-state
+simulation therefore runs on a generic-gate netlist of the whole top that
+Yosys writes from the RTL with the tile hierarchy kept (``make fourstate``).
+Every register without a reset starts at X, the SRAM model returns X on a read
 without chip enable, and the clock gates use the kit's own cell model.
 
 The testbench ``tb/fourstate_tb.sv`` asserts both resets together for the
@@ -217,16 +385,32 @@ prdata                          while PREADY completes an access
 ==============================  ====================================
 
 The result word must also equal the model's. The netlist takes about
-55 minutes and 13 GB of memory to write, and Icarus then needs about
-5 minutes to compile and run it.
+55 minutes and 13 GB of memory to write, because Yosys builds each of the
+eight tiles as modules of its own, and Icarus then needs about 5 minutes to
+compile and run it.
 
-The simulation passed on the netlist of the RTL of commit 6f038d4, with the model's result word
-at 767 ns and no unknown sample up to 1,078 ns. To show that it can fail, the
-synchronous reset of the result queue's valid register was removed in a
-scratch copy of the netlist. That run ended with ``FOURSTATE FAIL: 5912
-unknown samples, 3 other errors`` and exit status 1, with ``res_valid`` at X
-from the first cycle after the reset.
+The simulation passed on a netlist of the RTL of commit 6f038d4, with the
+model's result word at 767 ns and no unknown sample up to 1,078 ns. That
+netlist was written by the same Yosys commands outside make, and a scratch
+copy without the reset of the result queue's valid register failed with 5912
+unknown samples. The long simulation has not been run on the RTL of commit
+781a6e3 or later, nor through its make recipe, and it has no make target for
+a damaged netlist. Its status is therefore open, and the short simulation of
+section 7.1 is the one that ``make signoff`` can rely on.
 
-The simulation has not been run on the RTL of commit 781a6e3 or later, and
-the make recipe has not yet been run from start to end: the passing run
-used a netlist written by the same Yosys commands outside make.
+8 Not run
+=========
+
+The items below were not run for this document.
+
+- The long four-state simulation of the top (section 7.2), because its
+  netlist takes about 55 minutes and 13 GB to write. Its last pass was on
+  the RTL of commit 6f038d4.
+- ``make test`` from start to end. The top's bench passed with the current
+  vectors in runs mutants_r1 and coverage_r1, and the tile's configuration
+  (lock, design and bench only) passed in run tile_bench_r1, where signoff
+  reported the nine runs at 43 s in all.
+- Gate-level simulation of the bench (the gatesim item), which needs the
+  synthesised and final netlists.
+- New proofs of mutants 15 and 107. Their earlier proofs are described in
+  section 5 and were not repeated.

@@ -4,12 +4,15 @@
 # ============================================================================
 
 import random
+import re
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import coburg_model as m
 
-CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROOT  = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
 
 FRAME_FILLS = 16
 TILE        = 16
@@ -398,19 +401,30 @@ def run_two_batch():
             run.top_up()
 
     # Footprints on the last row of back-to-back batches whose vertical
-    # phases alternate between 0 and 4, each job won by a source equal to
-    # one candidate's prediction
+    # phases alternate between 8 and 0 (1/16 pel), each job won by a source
+    # equal to one candidate's prediction. Odd candidates reach the last row
+    # in reference 0 and even ones in reference 1. The next batch's filter
+    # controls load while the last row is still in the vertical filter, so
+    # every candidate wins once before a change from 8 to 0 and once before
+    # a change from 0 to 8.
     run.write(m.LAMBDA, 0)
     bottom = [(dx, 6 * (n % 2)) for n, dx in enumerate((0, 0, 1, 1, -1, -1, 2, 2))]
     for n, word in enumerate(pattern_words(bottom)[:8]):
         run.write(m.PATTERN + 4 * n, word)
     run.top_up()
+    winners = [((((number // 2) % 8) ^ 1) + number % 2) % 8 for number in range(24)]
     for number in range(24):
-        centre = (run.rng.randint(-12, 12), (96, 100)[number % 2])
-        p0 = (run.rng.randint(4, 20), run.rng.randint(6, 14))
-        p1 = (run.rng.randint(4, 20), run.rng.randint(36, 44))
-        descriptor = run.descriptor(p0, p1, centre, 1, -1, 1, False)
-        run.job(descriptor, block=run.prediction(descriptor, (number + 1) % 8))
+        # A flat area can give another candidate the same prediction
+        while True:
+            centre = (run.rng.randint(-12, 12), (100, 96)[number % 2])
+            p0 = (run.rng.randint(4, 20), run.rng.randint(6, 14))
+            p1 = (run.rng.randint(4, 20), run.rng.randint(36, 44))
+            descriptor = run.descriptor(p0, p1, centre, 1, -1, 1, False)
+            predictions = [run.prediction(descriptor, index) for index in range(8)]
+            block = predictions[winners[number]]
+            if predictions.count(block) == 1:
+                break
+        run.job(descriptor, block=block)
     run.read(m.STATUS)
     outcome = run.finish()
 
@@ -421,10 +435,16 @@ def run_two_batch():
     require(any(r.result.index >= 8 for _, r in scored_jobs(outcome)), run, "winner in batch 1")
     last = outcome.engine.job_log[-24:]
     require(all(r.batches[0].rows == 16 and all(r.batches[0].scored) and r.result.satd == 0
-                and r.result.index == (n + 1) % 8 for n, (_, r) in enumerate(last)),
+                and r.result.index == winners[n] for n, (_, r) in enumerate(last)),
             run, "bottom-row winners with SATD 0")
-    require(all({c.footprints[k].phase_y for c in r.candidates} == {(0, 8)[n % 2]}
+    require(all({c.footprints[k].phase_y for c in r.candidates} == {(8, 0)[n % 2]}
                 for n, (_, r) in enumerate(last) for k in (0, 1)), run, "alternating vertical phases")
+    lowest = [r.candidates[i].footprints[1 - i % 2].y + m.FOOTPRINT - r.batches[0].origin_y[1 - i % 2]
+              for i, (_, r) in zip(winners, last)]
+    require(all(rows == 16 for rows in lowest), run, "winners on the last batch row")
+    changes = {(index, n % 2) for n, index in enumerate(winners[:-1])}
+    require(changes == {(i, s) for i in range(8) for s in (0, 1)}, run,
+            "every candidate winning before both phase changes")
     return run, "two-batch jobs, DR1 rings at td1 = -2 td0, ties across batches"
 
 
@@ -775,6 +795,86 @@ def run_fourstate():
     return run, "one fill and one job for the four-state simulation"
 
 
+# ----------------------------------------------------------------------------
+# Tile bus stream for the short four-state simulation
+# ----------------------------------------------------------------------------
+
+BUS_IDLE             = 0x00
+BUS_BEAT             = 0x01
+BUS_ROW              = 0
+BUS_C0               = 1
+BUS_C1               = 2
+CONTEXT_LEAD         = 8
+FOURSTATE_TILE_INDEX = 5
+
+
+def row_cycles():
+    package = (ROOT / "rtl" / "common" / "me_pkg.sv").read_text()
+    width = int(re.search(r"FILTER_PIXELS\s*=\s*(\d+)", package).group(1))
+    return 8 // width
+
+
+def format_bus(op, kind=0, row=0, data=0):
+    return f"{op:02x}{kind:02x}{row:02x}{data:0128x}"
+
+
+def run_fourstate_tile():
+    run = Run("fourstate_tile", 11)
+    # Candidate 13 lies one pel left of column 0 in reference 0, so the
+    # tile's second result is unscored
+    second = [(0, 0), (1, 0), (0, 1), (0, -1), (1, 1), (-8, 0), (2, 0), (0, 2)]
+    registers = replace(m.Registers(), lambda_value=37,
+                        rate=tuple(sorted(run.rng.randrange(256) for _ in range(16))),
+                        pattern=tuple(pattern_words(SMALL_PATTERN + second)))
+    descriptor = run.descriptor((2, 20), (44, 22), (0, -6), 1, -1, 2)
+    candidates, batches = m.plan_job(descriptor, registers.pattern)
+    windows = run.logical_windows()
+    source = source_near(run.rng, run.frames[0], 2, 20, "near")
+    for candidate in candidates:
+        if candidate.scored:
+            m.score_candidate(candidate, source, windows, registers)
+    own = [candidates[m.BATCH_SIZE * n + FOURSTATE_TILE_INDEX] for n in range(len(batches))]
+    if not (len(batches) == 2 and own[0].scored and not own[1].scored):
+        raise RuntimeError(f"{run.name}: tile {FOURSTATE_TILE_INDEX} must be scored in batch 0 only")
+
+    # Contexts in odd cycles after the previous row 0, rows in even cycles,
+    # row 0 at least CONTEXT_LEAD cycles after its C1
+    spacing = row_cycles()
+    slots = {}
+    row_zero = 2 * CONTEXT_LEAD
+    for number, window in enumerate(batches):
+        group = candidates[m.BATCH_SIZE * number:m.BATCH_SIZE * (number + 1)]
+        context_start = 1 if number == 0 else previous_row_zero + 1
+        slots[context_start] = (BUS_C0, 0, m.pack_context_c0(source))
+        slots[context_start + 2] = (BUS_C1, 0, m.pack_context_c1(descriptor, group, window, registers))
+        row_zero = max(row_zero, context_start + 2 + CONTEXT_LEAD)
+        for row in range(window.rows):
+            slots[row_zero + spacing * row] = (BUS_ROW, row, m.pack_row_beat(windows, window, row))
+        previous_row_zero = row_zero
+        row_zero += spacing * window.rows
+
+    lines = []
+    for cycle in range(max(slots) + 1):
+        if cycle in slots:
+            kind, row, data = slots[cycle]
+            lines.append(format_bus(BUS_BEAT, kind, row, data))
+        else:
+            lines.append(format_bus(BUS_IDLE))
+    lines.append(format_bus(m.OP_END))
+
+    results = []
+    for candidate in own:
+        word = (1 << 31) | (candidate.cost << 15) | candidate.satd if candidate.scored else 0
+        results.append(f"{m.RES_RESULT:02x}{word:016x}")
+    results.append(f"{m.OP_END:02x}{0:016x}")
+
+    header = (f"// generated by model/gen_vectors.py, run {run.name}, seed {run.seed}, "
+              f"tile_index {FOURSTATE_TILE_INDEX}; do not edit\n")
+    (CASES / "fourstate_tile.bus.hex").write_text(header + "\n".join(lines) + "\n")
+    (CASES / "fourstate_tile.res.hex").write_text(header + "\n".join(results) + "\n")
+    return len(lines) - 1, [c.scored for c in own]
+
+
 RUNS = [run_workload, run_two_batch, run_window_edges, run_backpressure, run_params_flush,
         run_reset_clk, run_reset_apb, run_reset_both, run_framing, run_fourstate]
 
@@ -787,6 +887,8 @@ def main():
         counts = statuses(run.outcome)
         print(f"{run.name:13s} {jobs:4d} jobs  scored {counts[0]:3d}  none {counts[1]:2d}"
               f"  invalid {counts[2]:2d}  resets {run.resets}  {summary}")
+    cycles, scored = run_fourstate_tile()
+    print(f"{'fourstate_tile':13s} {cycles:4d} bus cycles, tile {FOURSTATE_TILE_INDEX} scored {scored}")
     total = sum(path.stat().st_size for path in CASES.glob("*.hex"))
     print(f"tests/cases: {total} bytes")
     return 0
