@@ -76,6 +76,11 @@ set strap_offset  0.3
 # ----------------------------------------------------------------------------
 
 set place_density 0.65
+
+# With the default reweighting points the placer's first timing-driven
+# repair stopped with RSZ-2008 (no wire step options) on a cost compare net,
+# after the tile's pins were spread along its edge
+set global_place_args {-timing_driven_net_reweight_overflow {70 35}}
 set repair_passes 10
 set retime_after_legalise 1
 

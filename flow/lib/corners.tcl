@@ -31,7 +31,15 @@ proc repair_setup_hold {setup_margin hold_margin passes} {
   read_sdc flow/constraints/func_case.sdc
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $passes
   unset_case_analysis [get_ports scan_en]
+
+  # The platform's bar on fractional sizes also bars the hold delay cells
+  # (HBnxp67). Freed for hold repair only, they left one endpoint open on
+  # the tile where plain buffers left 1,951 and the next stage's global
+  # route overflowed.
+  set delay_cells [get_lib_cells */HB*]
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_passes $passes
+  set_dont_use $delay_cells
 }
 
 proc report_corners {report} {

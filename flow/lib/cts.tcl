@@ -36,7 +36,9 @@ detailed_placement -max_displacement $detail_displacement
 
 estimate_parasitics -placement
 repair_design
-repair_setup_hold 10 15 $repair_passes
+# A hold margin of 8 ps covers the few ps by which hold inside a block reads
+# worse in flat timing of the whole die than in the block alone
+repair_setup_hold 10 8 $repair_passes
 detailed_placement -max_displacement $detail_displacement
 optimize_mirroring
 check_legal

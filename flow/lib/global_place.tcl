@@ -15,7 +15,10 @@ read_sdc flow/constraints/func_case.sdc
 set_parasitics
 apply_dont_use
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {![info exists global_place_args]} {
+  set global_place_args {}
+}
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_args
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -35,7 +35,7 @@ report_corners build/$block/global_route_first.rpt
 # The routed database is repaired again on extracted parasitics.
 estimate_parasitics -placement
 repair_design
-repair_setup_hold 5 15 $repair_passes
+repair_setup_hold 5 8 $repair_passes
 detailed_placement -max_displacement $detail_displacement
 check_legal
 
