@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : project sign-off checks beside the signoff command
+# checks.mk : own sign-off checks and the sign-off run
 # ============================================================================
 
 BUILD ?= build
@@ -9,12 +9,17 @@ THREADS  ?= 2
 OPENROAD ?= openroad
 STA      ?= sta
 TCLSH    ?= tclsh
+SIGNOFF  ?= signoff
+PYTHON   ?= python3
 
-CHECK_LOGS := $(BUILD)/checks
-CHECK_OR   := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-CHECK_STA  := $(STA) -no_init -no_splash -exit -threads $(THREADS)
+CHECK_LOGS  := $(BUILD)/checks
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECK_OR    := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+CHECK_STA   := $(STA) -no_init -no_splash -exit -threads $(THREADS)
 
-# Netlists by stage. Scan chains exist from the stitching stage on, so the
+LEVELS := me_tile coburg_me
+
+# Netlists by stage. Scan chains exist from the stitching stage on, so a
 # placed level is simulated from its stitched netlist.
 NETLIST_me_tile    ?= $(BUILD)/me_tile/$(STAGE).v
 NETLIST_coburg_me  ?= $(BUILD)/coburg_me/$(STAGE).v
@@ -24,8 +29,9 @@ SCAN_coburg_me     ?= $(BUILD)/coburg_me/$(SCAN_STAGE).v
 CHAINS_me_tile     ?= $(BUILD)/me_tile/chains.txt
 CHAINS_coburg_me   ?= $(BUILD)/coburg_me/chains.txt
 
-# Parasitics of level $(1) at corner $(2)
-spef = $(BUILD)/$(1)/$(STAGE).$(2).spef
+# Parasitics of level $(1) at corner $(2), as the flow writes them
+# One RC corner, read by both timing corners
+spef = $(BUILD)/$(1)/$(STAGE).spef
 
 # Placed databases have no parasitics. The flat timing then runs without
 # them and reports that as a failed item.
@@ -63,6 +69,16 @@ check-vt-%:
 	$(call run_check,vt_mix $*,BLOCK=$* ODB=$(BUILD)/$*/$(STAGE).odb $(CHECK_OR) checks/vt_mix.tcl,$(CHECK_LOGS)/vt_mix_$*.log)
 
 # ----------------------------------------------------------------------------
+# Utilisation, channels, keep-out and pin sides
+# ----------------------------------------------------------------------------
+
+# The flow's floorplan check, run as its check-floorplan target runs it but
+# without that target's database prerequisite, so that a check never starts
+# a flow stage
+check-plan-%:
+	$(call run_check,floorplan $*,BLOCK=$* ODB=$(BUILD)/$*/$(STAGE).odb $(CHECK_OR) flow/check_floorplan.tcl,$(CHECK_LOGS)/floorplan_$*.log)
+
+# ----------------------------------------------------------------------------
 # Latency from SRAM read to tile input
 # ----------------------------------------------------------------------------
 
@@ -90,7 +106,6 @@ check-scan-coburg_me:
 
 FLAT_RUNS := SS-func SS-shift FF-func FF-shift
 
-.PHONY: check-flat
 check-flat-%:
 	$(call run_check,flat_timing $*,CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
 	  TOP_NETLIST=$(NETLIST_coburg_me) TILE_NETLIST=$(NETLIST_me_tile) \
@@ -98,32 +113,85 @@ check-flat-%:
 	  ALLOW_MISSING_PARASITICS=$(ALLOW_MISSING_PARASITICS) $(CHECK_STA) checks/flat_timing.tcl,$(CHECK_LOGS)/flat_timing_$*.log)
 
 # ----------------------------------------------------------------------------
-# All project checks
+# Four-state simulation
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-vt-me_tile check-vt-coburg_me check-latency check-scan-me_tile check-scan-coburg_me \
-  $(addprefix check-flat-,$(FLAT_RUNS))
+# The short run is a target of verif.mk. Its exit status is the verdict, and
+# a missing target fails like any other check that cannot run.
+.PHONY: check-fourstate
+check-fourstate:
+	@mkdir -p $(CHECK_LOGS)
+	@echo "== fourstate"
+	@$(MAKE) --no-print-directory fourstate-short > $(CHECK_LOGS)/fourstate.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)|FOURSTATE" $(CHECK_LOGS)/fourstate.log; \
+	if [ $$status -ne 0 ]; then echo "fourstate failed, log in $(CHECK_LOGS)/fourstate.log"; exit 1; fi
 
-# Every check runs even after a failure, one at a time, and the failures
-# are listed at the end
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS := $(addprefix check-vt-,$(LEVELS)) $(addprefix check-plan-,$(LEVELS)) check-latency \
+  $(addprefix check-scan-,$(LEVELS)) $(addprefix check-flat-,$(FLAT_RUNS)) check-fourstate
+
+# Every check runs even after a failure, one at a time. Each verdict goes
+# into own_status.txt for the table.
 .PHONY: signoff-own
 signoff-own:
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(CHECK_LOGS)/own_status.txt
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -f checks.mk $$check \
-	    BUILD=$(BUILD) STAGE=$(STAGE) THREADS=$(THREADS) || failed="$$failed $$check"; \
+	  if $(MAKE) --no-print-directory $$check BUILD=$(BUILD) STAGE=$(STAGE) THREADS=$(THREADS); then \
+	    echo "PASS $$check" >> $(CHECK_LOGS)/own_status.txt; \
+	  else \
+	    echo "FAIL $$check" >> $(CHECK_LOGS)/own_status.txt; failed="$$failed $$check"; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: all passed"
 
 # ----------------------------------------------------------------------------
-# Each check on a damaged input
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+FINAL_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final,.odb .gds .v .spef) \
+  $(BUILD)/$(level)/chains.txt) $(BUILD)/me_tile/views.md5
+
+# The own checks, then the tile and then the top, each run whole. The top's
+# levels check reads the tile's report from build/signoff/me_tile, so the
+# tile keeps the default folder. Every step runs after a failure, and the
+# table gives the verdict.
+.PHONY: signoff signoff-runs signoff-table
+signoff: $(FINAL_VIEWS)
+	-@$(MAKE) --no-print-directory signoff-own STAGE=final BUILD=$(BUILD) THREADS=$(THREADS)
+	-@$(MAKE) --no-print-directory signoff-runs BUILD=$(BUILD) THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory signoff-table BUILD=$(BUILD)
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for level in $(LEVELS); do \
+	  echo "== signoff $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done
+
+signoff-table:
+	@$(PYTHON) checks/verdict_table.py --own $(CHECK_LOGS)/own_status.txt \
+	  --checks $(OWN_CHECKS) \
+	  --level me_tile=$(SIGNOFF_OUT)/me_tile --level coburg_me=$(SIGNOFF_OUT)/coburg_me \
+	  --out $(SIGNOFF_OUT)/verdicts.md
+
+# ----------------------------------------------------------------------------
+# Each own check on a damaged input
 # ----------------------------------------------------------------------------
 
 DAMAGED_BLOCK ?= me_tile
 
-.PHONY: checks-damaged damaged-vt damaged-latency damaged-scan damaged-flat
-checks-damaged: damaged-vt damaged-latency damaged-scan damaged-flat
+.PHONY: checks-damaged damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat
+.PHONY: damaged-utilisation damaged-channel damaged-keepout damaged-fourstate
+checks-damaged: damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat \
+  damaged-utilisation damaged-channel damaged-keepout damaged-fourstate
 
 # Every cell swapped to SLVT
 damaged-vt:
@@ -139,10 +207,18 @@ damaged-latency:
 
 # One flop of chain 0 bypassed in the tile
 damaged-scan:
-	@BLOCK=me_tile NETLIST=$(SCAN_me_tile) OUT=$(BUILD)/me_tile/damaged_stitch.v \
+	@BLOCK=me_tile NETLIST=$(SCAN_me_tile) CHAINS=$(CHAINS_me_tile) OUT=$(BUILD)/me_tile/damaged_stitch.v \
 	  $(CHECK_OR) checks/damage_scan.tcl > $(BUILD)/me_tile/damaged_stitch.log 2>&1
 	$(call expect_failure,scan_shift,BLOCK=me_tile NETLIST=$(BUILD)/me_tile/damaged_stitch.v CHAINS=$(CHAINS_me_tile) \
 	  WORK=$(BUILD)/me_tile/scan_shift_damaged THREADS=$(THREADS) $(TCLSH) checks/scan_shift.tcl,$(CHECK_LOGS)/damaged_scan_shift.log,chain_0)
+
+# One top flop of chain 0 bypassed, outside the tiles
+damaged-scan-top:
+	@BLOCK=coburg_me NETLIST=$(SCAN_coburg_me) CHAINS=$(CHAINS_coburg_me) OUT=$(BUILD)/coburg_me/damaged_stitch.v \
+	  $(CHECK_OR) checks/damage_scan.tcl > $(BUILD)/coburg_me/damaged_stitch.log 2>&1
+	$(call expect_failure,scan_shift,BLOCK=coburg_me NETLIST=$(BUILD)/coburg_me/damaged_stitch.v CHAINS=$(CHAINS_coburg_me) \
+	  TILE_NETLIST=$(SCAN_me_tile) TILE_CHAINS=$(CHAINS_me_tile) \
+	  WORK=$(BUILD)/coburg_me/scan_shift_damaged THREADS=$(THREADS) $(TCLSH) checks/scan_shift.tcl,$(CHECK_LOGS)/damaged_scan_shift_top.log,chain_0)
 
 # Tile parasitics with every tenth net dropped
 damaged-flat:
@@ -151,3 +227,27 @@ damaged-flat:
 	$(call expect_failure,flat_timing,CORNER=SS MODE=func TOP_NETLIST=$(NETLIST_coburg_me) TILE_NETLIST=$(NETLIST_me_tile) \
 	  TOP_SPEF=$(call spef,coburg_me,SS) TILE_SPEF=$(BUILD)/me_tile/damaged.spef ALLOW_MISSING_PARASITICS=0 \
 	  $(CHECK_STA) checks/flat_timing.tcl,$(CHECK_LOGS)/damaged_flat_timing.log,parasitics_tiles)
+
+# Floorplan faults on copies of the top's database: a starting cell area
+# 1.3 times the recorded one, the south tile row 8 um lower, and one cell
+# moved into the keep-out
+damaged-utilisation damaged-channel damaged-keepout: damaged-%:
+	@FAULT=$* ODB=$(BUILD)/coburg_me/$(STAGE).odb OUT=$(BUILD)/coburg_me/damaged_$*.odb \
+	  $(CHECK_OR) checks/damage_floorplan.tcl > $(BUILD)/coburg_me/damaged_$*.log 2>&1
+	$(call expect_failure,floorplan $*,BLOCK=coburg_me ODB=$(BUILD)/coburg_me/damaged_$*.odb $(CHECK_OR) flow/check_floorplan.tcl,$(CHECK_LOGS)/damaged_floorplan_$*.log,$(FLOORPLAN_ITEM_$*))
+
+FLOORPLAN_ITEM_utilisation := utilisation
+FLOORPLAN_ITEM_channel     := spine_channel
+FLOORPLAN_ITEM_keepout     := keepout_cells
+
+# The four-state run on a damaged netlist is a target of verif.mk, which
+# must fail. A missing target fails here too.
+damaged-fourstate:
+	@mkdir -p $(CHECK_LOGS)
+	@if $(MAKE) --no-print-directory fourstate-short-damaged > $(CHECK_LOGS)/damaged_fourstate.log 2>&1; then \
+	  echo "fourstate passed a damaged netlist"; exit 1; \
+	elif grep -q "FOURSTATE FAIL" $(CHECK_LOGS)/damaged_fourstate.log; then \
+	  echo "fourstate failed the damaged netlist as expected:"; grep "FOURSTATE FAIL" $(CHECK_LOGS)/damaged_fourstate.log; \
+	else \
+	  echo "fourstate failed the damaged netlist for another reason"; tail -20 $(CHECK_LOGS)/damaged_fourstate.log; exit 1; \
+	fi

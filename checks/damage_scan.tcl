@@ -14,33 +14,39 @@ link_design $block
 
 set db_block [ord::get_db_block]
 
-# Walk back from scan_out[0] through its port buffers to the last flop,
-# then feed the last flop's SI from the one before it, which drops that
-# flop from chain 0
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
+# The level's own first two flops of chain 0, from the flow's chain list.
+# At the top they lie outside the tiles wherever the tiles sit in the chain.
+set handle [open $::env(CHAINS)]
+set names {}
+while {[gets $handle line] >= 0 && [llength $names] < 2} {
+  if {[regexp {^0\s+[01]\s+(\S+)$} [string trim $line] -> name]} {
+    lappend names [string map {\\ {}} $name]
   }
-  error "net [$net getName] has no driver"
+}
+close $handle
+if {[llength $names] != 2} {
+  error "chain 0 has fewer than two flops in $::env(CHAINS)"
 }
 
-# Scan flop behind the net, through buffers or inverters
-proc flop_behind {net} {
-  set cell [driver_of $net]
-  while {![string match SDFH* [[$cell getMaster] getName]]} {
-    set cell [driver_of [[$cell findITerm A] getNet]]
-  }
-  return $cell
+# The database escapes brackets and slashes in flat instance names, and the
+# chain list does not, so names are compared without escapes
+set by_name {}
+foreach inst [$db_block getInsts] {
+  dict set by_name [string map {\\ {}} [$inst getName]] $inst
 }
+set flops {}
+foreach name $names {
+  if {![dict exists $by_name $name]} {
+    error "flop $name of chain 0 is not in $::env(NETLIST)"
+  }
+  lappend flops [dict get $by_name $name]
+}
+lassign $flops first second
 
-set last     [flop_behind [[$db_block findBTerm {scan_out[0]}] getNet]]
-set previous [flop_behind [[$last findITerm SI] getNet]]
-set bypass   [[$previous findITerm SI] getNet]
-
-[$last findITerm SI] disconnect
-[$last findITerm SI] connect $bypass
-puts "damage_scan: [$previous getName] bypassed in chain 0"
+# The second flop's SI takes the first flop's SI net, so the first drops out
+set bypass [[$first findITerm SI] getNet]
+[$second findITerm SI] disconnect
+[$second findITerm SI] connect $bypass
+puts "damage_scan: [$first getName] bypassed in chain 0"
 
 write_verilog $::env(OUT)

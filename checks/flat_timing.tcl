@@ -82,18 +82,24 @@ verdict liberty_cells [expr {![dict size $missing]}] \
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# TOP_SPEF and TILE_SPEF are read where given; the tile's is placed under
-# every tile instance
+# The tile's SPEF is read once under every tile instance. A named SPEF that
+# is missing stops the check, unless a placed run allows it.
 set spef_read {}
-if {[info exists ::env(TOP_SPEF)] && [file readable $::env(TOP_SPEF)]} {
-  read_spef $::env(TOP_SPEF)
-  lappend spef_read top
-}
-if {[info exists ::env(TILE_SPEF)] && [file readable $::env(TILE_SPEF)]} {
-  foreach tile $tiles {
-    read_spef -path $tile $::env(TILE_SPEF)
+foreach {name level} {TOP_SPEF top TILE_SPEF tiles} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    if {!$allow_missing} {
+      give_up input "$name [expr {[info exists ::env($name)] ? $::env($name) : {}}] not found"
+    }
+    continue
   }
-  lappend spef_read tiles
+  if {$level eq "top"} {
+    read_spef $::env($name)
+  } else {
+    foreach tile $tiles {
+      read_spef -path $tile $::env($name)
+    }
+  }
+  lappend spef_read $level
 }
 
 sta::redirect_string_begin
@@ -156,6 +162,11 @@ if {[llength $spef_read] == 0 && $allow_missing} {
 # Constraints and slack
 # ----------------------------------------------------------------------------
 
+# With a built tree the port delays count from the registers' mean clock
+# arrival, as in sign-off, so the SDC is read with clock_tree_built set
+if {[llength $spef_read]} {
+  set ::clock_tree_built 1
+}
 foreach file $sdc_files {
   read_sdc $file
 }

@@ -85,21 +85,54 @@ proc read_chains {path} {
 
 lassign [read_chains $::env(CHAINS)] ports lengths
 
-# The top's list holds its own flops; each chain that runs through the
-# tiles then has every tile's chain of the same number added
+# The top's list holds its own flops. Each top chain whose number the tile
+# also has runs on through that chain of every tile, so the tile's length is
+# added once per tile, unless the top's list already names the tiles' flops.
 set netlist [read_text $::env(NETLIST)]
-set tiles   [regexp -all -line {^\s*me_tile\s} $netlist]
+set tile_names {}
+foreach {all name} [regexp -all -inline -line {^\s*me_tile\s+\\?(\S+)\s+\(} $netlist] {
+  lappend tile_names $name
+}
+set tiles [llength $tile_names]
 if {$block eq "coburg_me"} {
   if {$tiles != 8} {
     give_up tiles "$tiles tile instances in $::env(NETLIST), 8 expected"
   }
   lassign [read_chains $::env(TILE_CHAINS)] tile_ports tile_lengths
-  dict for {chain length} $lengths {
-    if {[dict exists $tile_lengths $chain]} {
-      dict set lengths $chain [expr {$length + $tiles * [dict get $tile_lengths $chain]}]
+  set tile_entries 0
+  foreach line [split [read_text $::env(CHAINS)] "\n"] {
+    if {[string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    set instance [string map {\\ {}} [lindex $line 2]]
+    foreach name $tile_names {
+      if {[string first "$name/" $instance] == 0} {
+        incr tile_entries
+        break
+      }
     }
   }
+  set through {}
+  dict for {chain length} $lengths {
+    if {[dict exists $tile_lengths $chain] && $tile_entries == 0} {
+      dict set lengths $chain [expr {$length + $tiles * [dict get $tile_lengths $chain]}]
+      lappend through $chain
+    }
+  }
+  verdict tile_chains [expr {[llength $through] == [dict size $tile_lengths] || $tile_entries > 0}] \
+    "top chains $through run through $tiles tiles of [dict size $tile_lengths] chains each[expr {$tile_entries ? ", $tile_entries tile flops listed by the top" : ""}]"
 }
+
+# Every scan flop of the level's own netlist must be on a listed chain
+set listed 0
+foreach line [split [read_text $::env(CHAINS)] "\n"] {
+  if {[regexp {^\s*\d+\s+\d+\s+\S+\s*$} $line]} {
+    incr listed
+  }
+}
+set scan_flops [regexp -all -line {^\s*SDFH\w+\s} $netlist]
+verdict chain_flops [expr {$scan_flops > 0 && $listed == $scan_flops}] \
+  "$listed flops listed in $::env(CHAINS), $scan_flops scan flops in $::env(NETLIST)"
 
 if {![regexp -line {^\s*input\s+\[(\d+):0\]\s+scan_in;} $netlist -> top_bit]} {
   give_up netlist "no scan_in bus declared in $::env(NETLIST)"
@@ -220,8 +253,16 @@ endmodule
 # Build and run
 # ----------------------------------------------------------------------------
 
-# The tile stays one module, so that its eight copies share one model
-write_text $work/scan.vlt "`verilator_config\nno_inline -module \"me_tile\"\n"
+# At the top the tile is verilated once as a block of its own. Flattened
+# into the top, its eight copies kept Verilator busy for over half an hour
+# without an end, where the block build takes a few minutes.
+if {$block eq "coburg_me"} {
+  write_text $work/scan.vlt "`verilator_config\nhier_block -module \"me_tile\"\n"
+  set hierarchy --hierarchical
+} else {
+  write_text $work/scan.vlt "`verilator_config\nno_inline -module \"me_tile\"\n"
+  set hierarchy {}
+}
 set fakeram $::env(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 set files [list $work/scan.vlt $work/cells.v $work/cells_extra.v]
 if {$block eq "coburg_me"} {
@@ -230,12 +271,13 @@ if {$block eq "coburg_me"} {
 lappend files $::env(NETLIST) $work/scan_tb.sv
 
 file delete -force $work/obj_dir
-set command [list verilator --binary --timing -O1 --top-module scan_tb -Mdir $work/obj_dir \
+set command [list verilator --binary --timing {*}$hierarchy -O1 --top-module scan_tb -Mdir $work/obj_dir \
   -j $threads --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
   -Wno-PINMISSING -Wno-TIMESCALEMOD {*}$files]
 set start [clock seconds]
 if {[catch {exec {*}$command > $work/build.log 2>@1}]} {
-  give_up simulator "verilator failed, see $work/build.log: [lindex [split [read_text $work/build.log] \n] 0]"
+  set errors [lsearch -all -inline -glob [split [read_text $work/build.log] \n] *Error*]
+  give_up simulator "verilator failed, see $work/build.log: [lindex $errors 0]"
 }
 set built [clock seconds]
 file delete $work/stream.txt
@@ -254,8 +296,8 @@ if {[llength $stream] != $cycles} {
 }
 
 # Mismatches of chain's output against its input delayed by length and
-# inverted when invert is 1
-proc mismatches {chain length invert} {
+# inverted when invert is 1, counted up to limit
+proc mismatches {chain length invert {limit 0}} {
   set count 0
   set bit [expr {$::width - 1 - $chain}]
   for {set cycle $length} {$cycle < $::cycles} {incr cycle} {
@@ -266,6 +308,9 @@ proc mismatches {chain length invert} {
     }
     if {($out ^ $invert) != $in} {
       incr count
+      if {$limit && $count >= $limit} {
+        break
+      }
     }
   }
   return $count
@@ -284,7 +329,7 @@ dict for {chain length} [lsort -stride 2 -integer -index 0 $lengths] {
   set found "no delay up to $longest matches"
   for {set delay 1} {$delay <= $longest + 64} {incr delay} {
     foreach polarity {0 1} {
-      if {[mismatches $chain $delay $polarity] == 0} {
+      if {[mismatches $chain $delay $polarity 1] == 0} {
         set found "the stream matches a chain of $delay flops [expr {$polarity ? "inverted" : "true"}]"
         break
       }

@@ -7,7 +7,7 @@ design  = "designs/coburg_me.json"
 
 # Reading the whole RTL for mutants takes Yosys 13 minutes (proc_prune on
 # the filter points' processes), close to the stock time-out, so every
-# tool's time-out is doubled
+# tool's time-out is multiplied by six
 patience = 6
 
 [files]
@@ -61,6 +61,8 @@ driver = "BUFx4_ASAP7_75t_R"
 # Modes
 # ----------------------------------------------------------------------------
 
+# Functional mode holds scan_en at 0 by case analysis, and shift runs both
+# clocks at 100 MHz with scan_en at 1
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/func_case.sdc", "flow/constraints/coburg_me.func.sdc"]
@@ -73,6 +75,7 @@ sdc  = ["flow/constraints/coburg_me.shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The kit's SRAM, and the tile by its own routed views
 [[macro]]
 name = "fakeram_256x64"
 
@@ -102,11 +105,8 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronised by two flops into clk and into pclk"
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "the same reset synchronisers, which scan shift does not bypass"
+# Shift mode only moves the chains, and the crossing check does not search
+# it, so the resets have no entry of their own there
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,9 +116,25 @@ reason = "APB bridge handshake toggles, request from pclk into clk and acknowled
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge/access_write", "u_apb_bridge/access_address", "u_apb_bridge/access_wdata"]
-reason = "request fields held in pclk from the request toggle until the acknowledge returns; clk copies them once, in the first cycle in which the synchronised request differs from the acknowledge"
+reason = "request fields held in pclk from the request toggle until the acknowledge returns. clk copies them once, in the first cycle in which the synchronised request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge/response_error", "u_apb_bridge/response_data"]
-reason = "response held in clk from the acknowledge toggle until the next request; pclk takes it only once the synchronised acknowledge equals the request"
+reason = "response held in clk from the acknowledge toggle until the next request. pclk takes it only once the synchronised acknowledge equals the request"
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+
+# The workload run streams jobs back to back with the reference refill
+# alongside, so it gives the sustained activity. Each tile counts with the
+# power of its own level's run, and each SRAM at the locked 3 mW.
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# No feed points are listed. The specification places them on a regular
+# array of bumps on M9 but gives no pitch or position, so sign-off feeds the
+# grid at the top's own supply pins, and the drop figure does not yet follow
+# the bump array.

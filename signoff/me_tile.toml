@@ -7,7 +7,7 @@ design  = "designs/me_tile.json"
 
 # Reading the whole RTL for mutants takes Yosys 13 minutes (proc_prune on
 # the filter points' processes), close to the stock time-out, so every
-# tool's time-out is doubled
+# tool's time-out is multiplied by six
 patience = 6
 
 [files]
@@ -41,6 +41,8 @@ load_ff   = 10.0
 # Modes
 # ----------------------------------------------------------------------------
 
+# Functional mode holds scan_en at 0 by case analysis, and shift runs clk
+# at 100 MHz with scan_en at 1
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/func_case.sdc", "flow/constraints/me_tile.func.sdc"]
@@ -58,3 +60,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after synthesis and are stitched into chains after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# No crossing is listed. The tile runs on clk alone, and its rst_n and
+# tile_index come from registers and ties of the top, which the SDC times as
+# clk inputs with the bus.
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+
+# The tile's activity is that of tile 0 in the top's workload run, which
+# keeps every tile scoring one candidate pair per batch at the measured
+# batch time. The M5 straps are the tile's own supply pins, so the drop is
+# taken with each strap fed along its length, as the tile's share assumes.
+[power]
+mode     = "func"
+workload = "test=workload"

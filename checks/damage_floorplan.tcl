@@ -1,0 +1,57 @@
+# ============================================================================
+# damage_floorplan.tcl : top database copy with one floorplan fault
+# ============================================================================
+
+source flow/lib/platform.tcl
+source flow/coburg_me/setup.tcl
+
+read_db $::env(ODB)
+
+set db_block [ord::get_db_block]
+set dbu      [$db_block getDbUnitsPerMicron]
+set fault    $::env(FAULT)
+
+switch $fault {
+  utilisation {
+    set recorded [odb::dbDoubleProperty_find $db_block floorplan_cell_area]
+    if {$recorded eq "NULL"} {
+      error "no starting cell area recorded in $::env(ODB)"
+    }
+    set area [$recorded getValue]
+    $recorded setValue [expr {1.3 * $area}]
+    puts [format "damage_floorplan: starting cell area %.0f um2 raised to %.0f" $area [expr {1.3 * $area}]]
+  }
+  channel {
+    set moved 0
+    foreach inst [$db_block getInsts] {
+      if {[[$inst getMaster] getName] eq $tile_master && [$inst getOrient] eq "MX"} {
+        # Tiles are FIRM, which forbids a move
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y - round(8.0 * $dbu)}]
+        $inst setPlacementStatus $status
+        incr moved
+      }
+    }
+    puts "damage_floorplan: $moved south-row tiles moved 8 um down"
+  }
+  keepout {
+    # A cell of the band moves to the middle of the keep-out
+    set x [expr {round(($die_width - $keepout_size / 2.0) * $dbu)}]
+    set y [expr {round(($die_height - $keepout_size / 2.0) * $dbu)}]
+    foreach inst [$db_block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && [$master getType] eq "CORE" && [$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+        $inst setLocation $x $y
+        puts "damage_floorplan: [$inst getName] moved into the keep-out"
+        break
+      }
+    }
+  }
+  default {
+    error "fault $fault unknown"
+  }
+}
+
+write_db $::env(OUT)

@@ -1,0 +1,330 @@
+.. ===========================================================================
+.. signoff.rst : sign-off runs, own checks and their results
+.. ===========================================================================
+
+=========================
+Coburg-ME sign-off
+=========================
+
+1 Sign-off
+==========
+
+Both levels are signed off by the installed ``signoff`` command, the tile
+first and then the top. The top reads the tile as a hardened macro through
+its LEF, its Liberty views and its routed GDS, and its levels check accepts
+the tile only after a whole tile run has passed on the same GDS and RTL.
+The checks that the command does not make are the project's own scripts in
+``checks/``, which run on the same final databases. The design is signed off
+when one ``make signoff`` gives SIGNOFF PASS at both levels and every own
+check passes.
+
+1.1 Configurations
+------------------
+
+Each level has a configuration, ``signoff/LEVEL.toml``, that includes its
+locked limits in ``signoff/LEVEL.limits.toml``. The locked files hold the
+specification's figures and are never edited in the project. The databases
+that each configuration judges are given below.
+
+==========  ==========================  ==============================================
+Level       Configuration               Databases
+==========  ==========================  ==============================================
+me_tile     ``signoff/me_tile.toml``    ``build/me_tile/final.odb``, ``final.gds``,
+                                        ``synth.v``
+coburg_me   ``signoff/coburg_me.toml``  ``build/coburg_me/final.odb``, ``final.gds``,
+                                        ``synth.v``, and the tile's LEF, Liberty
+                                        and GDS
+==========  ==========================  ==============================================
+
+Both levels are timed in the modes ``func`` and ``shift``. ``func`` holds
+``scan_en`` at 0 by case analysis, and ``shift`` runs every clock at
+100 MHz with ``scan_en`` at 1. The scan ports are listed as inserted at
+layout, with ``scan_en`` held at 0, because the flops become scan flops
+after synthesis and are stitched after placement.
+
+Only the top has clock-domain crossings. Its entries are given below. The
+tile runs on ``clk`` alone, and its ``rst_n`` and ``tile_index`` come from a
+register and ties of the top that its SDC times as ``clk`` inputs, so it
+lists none.
+
+==============  ===============================================  ============
+Scheme          Signals                                          Modes
+==============  ===============================================  ============
+reset           ``rst_n``, ``presetn``                           func
+synchroniser    bridge toggles ``request`` and ``acknowledge``   all
+qualified       request fields ``access_write``,                 all
+                ``access_address``, ``access_wdata``
+qualified       response fields ``response_error``,              all
+                ``response_data``
+==============  ===============================================  ============
+
+The crossing check does not search ``shift``, which only moves the chains.
+The resets therefore have no entry for ``shift``.
+
+Power is taken from the bench's ``workload`` run in ``func``, which streams
+jobs back to back with the reference refill alongside. The tile's power is
+that of tile 0 in this run, and the top counts each tile with its own run's
+power and each SRAM at 3 mW. The tile's M5 straps are its supply pins, so
+its drop is taken with every strap fed along its length.
+
+The specification places the top's feed points on a regular array of bumps
+on M9 but states no pitch or position. No feed points are configured until
+it does, and the top's drop is taken from its own supply pins meanwhile.
+
+1.2 Running
+-----------
+
+``make signoff`` first brings both levels to their final database, GDS,
+netlist and parasitics at SS and FF through the flow's own targets. It then
+runs, in this order and on to the end after any failure:
+
+1. the own checks of section 2 with ``STAGE=final`` (``make signoff-own``),
+2. ``signoff run signoff/me_tile.toml --out build/signoff/me_tile``,
+3. ``signoff run signoff/coburg_me.toml --out build/signoff/coburg_me``,
+4. ``checks/verdict_table.py``, which writes the table of every verdict to
+   ``build/signoff/verdicts.md`` and fails unless every row passes.
+
+The tile's run must stay in ``build/signoff/me_tile``, where the top's
+levels check reads it. Each run takes ``-j THREADS``. A run of one check
+group while working, such as ``signoff run signoff/me_tile.toml --only
+timing``, writes to the same folder and empties it first.
+
+2 Own checks
+============
+
+Each own check prints one PASS or FAIL line per item and ends with a line
+that says it has all passed. A missing input, a tool that does not start or
+a report that cannot be read is a failed item, so a check that cannot run
+fails. ``make signoff-own STAGE=...`` runs them all, one at a time, and
+lists the failures at the end. The checks and their pass rules are given
+below.
+
+================  ======================  ===========================================
+Check             Target                  Passes when
+================  ======================  ===========================================
+Vt mix            ``check-vt-LEVEL``      SLVT is at most 25% and RVT at least 30% of
+                                          the standard cells of the level's database,
+                                          taps, fill and decaps aside
+floorplan         ``check-plan-LEVEL``    ``flow/check_floorplan.tcl`` passes: starting
+                                          utilisation within 5 points of 58% (tile)
+                                          or 54% (top, over the core less the tile
+                                          outlines and the keep-out), spine and SRAM
+                                          channels at most 12 um, nothing in the
+                                          keep-out below M6, pin sides, orientations
+latency           ``check-latency``       every path from an SRAM read output to a
+                                          tile input register, through the top's and
+                                          the tile's netlists, has at most 6 register
+                                          stages, and all eight SRAMs reach all eight
+                                          tiles
+scan shift        ``check-scan-LEVEL``    every flop of the netlist is on a listed
+                                          chain, and every chain shifts a random
+                                          stream out after exactly its listed length,
+                                          inverted once a flop
+flat timing       ``check-flat-C-M``      setup and hold slack are not negative on
+                                          the whole die at corner C (SS, FF) in mode
+                                          M (func, shift), with every driver of the
+                                          top and of every tile annotated from SPEF
+four-state        ``check-fourstate``     ``make fourstate-short`` passes
+================  ======================  ===========================================
+
+The scan shift check builds a Verilator model of the level's netlist from
+the kit's Liberty functions at TT, with a model of its own for the clock
+gate. ``scan_en`` is 1 and both clocks share one 100 MHz clock. At the top,
+each of chains 0 to 3 is expected to run through the same chain of all eight
+tiles, so its length is the top's own flops plus eight times the tile's
+chain. At the top the tile is verilated once as a block of its own
+(Verilator's hierarchical mode), because a model with all eight tiles
+flattened into the top did not finish building in over half an hour. The
+check reads the flow's ``chains.txt`` and the stitched netlist
+(``stitch.v``) up to placement, and ``final.v`` at ``STAGE=final``.
+
+The flat timing check reads the top's ``final.v`` and the tile's, links the
+tile netlist under every tile instance, and reads the tile's SPEF once for
+each instance (``read_spef -path``) beside the top's SPEF. The clocks are
+propagated, and the committed SDC of the mode is read with
+``clock_tree_built`` set, so that port delays count from the mean clock
+arrival as in sign-off. Note that the mean is taken over every register of
+the die, the tiles' included, while the top's sign-off run takes only the
+top's own registers.
+
+2.1 Damaged inputs
+------------------
+
+Every own check has a target that runs it on a damaged copy of its input
+and passes only when the check fails on the expected item. ``make
+checks-damaged`` runs them all. They are given below.
+
+=========================  ==========================================  ===================
+Target                     Damage                                      Expected failure
+=========================  ==========================================  ===================
+``damaged-vt``             every cell of a level swapped to SLVT       ``vt_slvt_share``
+``damaged-latency``        four registers ahead of one tile's bus      ``latency_max``
+                           input
+``damaged-scan``           the first listed flop of the tile's chain   ``chain_0``
+                           0 bypassed
+``damaged-scan-top``       the first listed top flop of chain 0        ``chain_0``
+                           bypassed
+``damaged-flat``           every tenth net dropped from the tile's     ``parasitics_tiles``
+                           SPEF
+``damaged-utilisation``    the top's starting cell area raised by 30%  ``utilisation``
+``damaged-channel``        the south tile row moved 8 um down          ``spine_channel``
+``damaged-keepout``        one top cell moved into the keep-out        ``keepout_cells``
+``damaged-fourstate``      ``make fourstate-short-damaged``            ``FOURSTATE FAIL``
+=========================  ==========================================  ===================
+
+3 Results
+=========
+
+No level has a routed database yet, so no whole ``signoff run`` and no own
+check on final databases has been made. The runs below were made on the
+databases of the flow's earlier stages, built from commit 077a2c9. Each
+names its target or command.
+
+3.1 Configurations
+------------------
+
+Both configurations pass ``signoff validate``. The early runs judge the
+constraints of every mode and corner with ideal clocks, and both stop at
+SIGNOFF PARTIAL, which is the best verdict such a run gives. Their items
+are given below.
+
+==========  ===================================  =========================================  ======
+Level       Command                              Items                                      Time
+==========  ===================================  =========================================  ======
+me_tile     ``signoff run signoff/me_tile.toml   lock 2/2, placement (taps) 2/2, sdc 20/20,  325 s
+            --early build/me_tile/               constrained 19/19, exceptions 3/3,
+            global_place.odb``                   28,090 endpoints
+coburg_me   ``signoff run signoff/coburg_me.     lock 2/2, sdc 21/21, constrained 19/19,     217 s
+            toml --early build/coburg_me/        exceptions 3/3, placement not
+            synth.v``                            applicable, 27,398 endpoints
+==========  ===================================  =========================================  ======
+
+The crossing check needs a final netlist, so it was run with ``--only
+crossings`` from copies of the two configurations whose ``[files]`` named
+the placed top (``build/coburg_me/place.odb``) and the stitched tile
+(``build/me_tile/stitch.odb``). The tile passed with no entry (2 of 2
+items, no crossing found). The top first failed on an entry for the resets
+in ``shift``, which matched nothing because that mode is not searched. With
+that entry removed it passed 6 of 6 items over 61 crossings: 3 reset, 2
+synchroniser and 56 qualified.
+
+3.2 Own checks on placed databases
+----------------------------------
+
+``make signoff-own STAGE=place THREADS=2`` ran every own check on the placed
+databases, with the tile's stitched netlist for the scan check. The results
+are given below. The failures are expected at this stage, and each is a
+missing input rather than a fault of the design.
+
+====================  =======  ==============================================
+Check                 Verdict  Figure
+====================  =======  ==============================================
+Vt mix, me_tile       pass     SLVT 0.00%, RVT 67.38% of 58,126 cells
+Vt mix, coburg_me     pass     SLVT 0.54%, RVT 66.97% of 40,426 cells
+floorplan, me_tile    pass     starting utilisation 57.1% against 58%
+floorplan, coburg_me  pass     starting utilisation 55.3% against 54%, spine
+                               5.84 um, SRAM channels 10.00 um, keep-out
+                               empty
+latency               pass     4 register stages on every path from all eight
+                               SRAMs to all eight tiles
+scan shift, me_tile   pass     chains of 1,746, 1,746, 1,746 and 1,745 flops,
+                               6,983 of 6,983 scan flops listed
+scan shift, top       fail     no stitched top netlist yet
+flat timing (4 runs)  fail     no SPEF at placement, so the item
+                               ``parasitics_missing`` fails by design
+four-state            fail     ``fourstate-short`` is not yet a target
+====================  =======  ==============================================
+
+The flat runs without parasitics and with ideal clocks gave a setup WNS of
++111.1 ps (SS, func) and a hold WNS of -13.3 ps at FF in both modes. These
+figures say nothing about sign-off, because the clock tree and the wires are
+missing. With ``ALLOW_MISSING_PARASITICS=0`` the same run stops at once with
+``FAIL input: TOP_SPEF build/coburg_me/place_SS.spef not found``.
+
+The path with parasitics was tried once at SS in ``func`` with SPEF files
+that ``estimate_parasitics -placement`` wrote from the two placed databases
+(``make check-flat-SS-func STAGE=place ALLOW_MISSING_PARASITICS=0``, about
+10 minutes on one thread). It linked all eight tiles, read the tile's SPEF
+under each of them and timed 204,932 endpoints. The estimates left 33 of the
+top's drivers (input ports such as ``paddr[0]``) and 28 drivers in each tile
+(outputs in the coefficient tables of the filters) without parasitics, and
+both parasitics items failed on them. Its slack (setup WNS -156,010.8 ps)
+means nothing, because the propagated clock of a placed database runs
+through an unbuffered net to every register. Whether the extracted SPEF of
+a routed level annotates every driver is not known yet.
+
+3.3 Scan shift on the flow's chains
+-----------------------------------
+
+``make check-scan-me_tile STAGE=stitch`` ran on the tile's ``stitch.v`` and
+``chains.txt`` from the flow's stitching stage. It shifted 3,620 cycles, and
+every chain gave its stream out after exactly its listed length with the
+expected polarity (chain 3, of odd length, inverted). The Verilator build
+took 227 s and the run under a second.
+
+The top has no stitched netlist from the flow yet. To try the check at the
+top, a scratch stitch outside the project chained the placed top's own
+flops by location (chains 0 to 3 of 2,188, 2,188, 2,188 and 2,187 clk
+flops, chain 4 of 63 pclk flops) and led chains 0 to 3 through the tiles'
+chains as the RTL orders them. The check, run directly on that netlist with
+the tile's stitched netlist under all eight tiles, passed every chain. The
+results are given below. The Verilator build took 739 s with three jobs and
+the run 35 s. These figures show that the check handles chains through the
+tiles, and say nothing of the flow's own stitch of the top.
+
+=======  ==============  ================================================
+Chain    Length (flops)  Result
+=======  ==============  ================================================
+0 to 2   16,156          out after exactly 16,156 cycles, true
+3        16,147          out after exactly 16,147 cycles, inverted
+4        63              out after exactly 63 cycles, inverted
+=======  ==============  ================================================
+
+3.4 Damaged inputs
+------------------
+
+The damaged runs made so far are given below, each with the line that the
+check printed.
+
+=========================  ==============  =============================================
+Target                     Database        Failure seen
+=========================  ==============  =============================================
+``damaged-vt``             tile placement  ``vt_slvt_share``: SLVT 100.00% (58,126 of
+                                           58,126), at most 25.0%
+``damaged-latency``        top and tile    ``latency_max``: smallest 4, largest 8 clk
+                           placement       cycles, at most 6
+``damaged-scan``           tile stitch     ``chain_0``: 910 of 1,874 bits wrong, the
+                                           stream matches a chain of 1,745 flops inverted
+``damaged-scan-top``       scratch top     ``chain_0``: 8,075 of 16,284 bits wrong, the
+                           stitch          stream matches a chain of 16,155 flops
+                                           inverted
+``damaged-utilisation``    top placement   ``utilisation``: starting 63.6% against
+                                           54.0% +- 5.0
+``damaged-channel``        top placement   ``spine_channel``: 13.84 um between the tile
+                                           rows, at most 12.0
+``damaged-keepout``        top placement   ``keepout_cells``: 1 instance in the keep-out
+=========================  ==============  =============================================
+
+``damaged-flat`` was not run at this stage, because the placement
+estimates already leave drivers of every tile without parasitics, so the
+damage would not be the only cause of its failure. ``damaged-fourstate``
+cannot run until verif.mk has the target ``fourstate-short-damaged``.
+
+3.5 Open points
+---------------
+
+The points below stand between these checks and a signed-off design.
+
+- No routed database, GDS, final netlist or SPEF exists, so ``make signoff``
+  stops at once with ``No rule to make target 'build/me_tile/final.odb'``.
+- The top's feed points are not configured, because the specification
+  gives no bump array.
+- The floorplan check fails ``keepout_wires`` on every routed database,
+  because it does not yet walk routed signal wires.
+- The tile views that the top reads are written from the placed tile
+  until the flow writes them from its final database.
+- The scan shift check compares only the length and polarity of each chain.
+  A chain whose flops are the listed number in another order passes.
+- The top's scan check has run only on a scratch stitch. Its Verilator
+  build takes about 12 to 17 minutes.
+- The 0.25% share of the drop inside the tile has no own check yet.
