@@ -1,43 +1,420 @@
 # ============================================================================
-# clock.tcl : coburg_me clock trees
+# clock.tcl : coburg_me clock trees and macro branches
 # ============================================================================
 
-set db_block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
-# SRAM branch
+# Settings
 # ----------------------------------------------------------------------------
 
-# The SRAMs need 50 ps of hold on every input, and the tree builder would
-# put them on one macro tree with the tiles. Their clock pins leave the net
-# here and return after the tree, on a branch of their own.
-set sram_clock_pins {}
-foreach inst [$db_block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
+# Lead of each SRAM clock pin over the earliest of its channel registers at
+# FF, so that a flop's 35 to 44 ps clock-to-output covers the SRAM's 50 ps
+# hold
+set sram_clock_lead   40
+set branch_corner     FF
+set tile_clock_driver BUFx24_ASAP7_75t_R
+set sram_clock_driver BUFx6f_ASAP7_75t_R
+set pad_buffer        BUFx2_ASAP7_75t_R
+set pad_stage_guess   12.0
+
+# ----------------------------------------------------------------------------
+# Tile insertion delay
+# ----------------------------------------------------------------------------
+
+# Clock tree path (mean of rise and fall) and the shortest clock-to-output
+# arc of a block's Liberty view, in ps
+proc liberty_clock_view {path} {
+  set handle [open $path]
+  set text   [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$path is not in ps"
   }
-  set pin [$inst findITerm clk]
-  lappend sram_clock_pins [list $pin [$pin getNet]]
-  $pin disconnect
+  set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+  if {![regexp $pattern $text -> rise fall]} {
+    error "$path has no clock tree path"
+  }
+  set outputs {}
+  foreach {match value} [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\)\s*\{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text] {
+    lappend outputs $value
+  }
+  if {![llength $outputs]} {
+    error "$path has no clock-to-output arc"
+  }
+  list [expr {($rise + $fall) / 2.0}] [tcl::mathfunc::min {*}$outputs]
+}
+
+# A view written with an ideal clock counts its arcs from the clock pin, and
+# its clock tree path is then longer than its fastest clock-to-output. The
+# tiles are balanced with the registers in that case, because an early
+# clock would only be seen as skew against arcs that already start at the
+# pin.
+set tile_view [lsearch -inline [dict get $extra_libs $branch_corner] "*${tile_master}_$branch_corner.lib"]
+lassign [liberty_clock_view $tile_view] tile_insertion tile_clock_to_output
+if {$tile_clock_to_output < $tile_insertion} {
+  set tile_clock_lead 0
+  puts [format "clock: %s gives %.1f ps of insertion but %.1f ps of clock-to-output, so its arcs\
+    start at the pin and the tiles are balanced with the registers" $tile_view $tile_insertion $tile_clock_to_output]
+} else {
+  set tile_clock_lead $tile_insertion
+  puts [format "clock: tiles lead the registers by their insertion delay, %.1f ps at %s" $tile_insertion $branch_corner]
 }
 
 # ----------------------------------------------------------------------------
-# Register and tile tree
+# Macro clock pins off the net
 # ----------------------------------------------------------------------------
 
+# The tree builder would put the tiles and SRAMs on one macro tree and
+# balance it coarsely against the registers. Their clock pins leave the
+# net here and return after the tree, each on a branch at its own target.
+proc clock_pins_of {master_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+        lappend pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+  return $pins
+}
+
+set tile_clock_pins [clock_pins_of $tile_master]
+set sram_clock_pins [clock_pins_of $sram_master]
+if {[llength $tile_clock_pins] != 8 || [llength $sram_clock_pins] != 8} {
+  error "expected 8 tile and 8 SRAM clock pins, found [llength $tile_clock_pins] and [llength $sram_clock_pins]"
+}
+
+# ----------------------------------------------------------------------------
+# Register trees of clk and pclk
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, while the trunks run on
+# M5 and above at 12 to 19
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable
-
-foreach entry $sram_clock_pins {
-  lassign $entry pin net
-  $pin connect $net
-}
+  -buf_list {BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-set ::clock_tree_built 1
-read_sdc $flow_sdc
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+proc sta_pin_name {iterm} {
+  return "[get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+}
+
+# Arrivals are read from the timer's paths, which an edit leaves stale
+# until the next full search
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+}
+
+# Late rise arrival of clk at a pin at one corner, in ps
+proc clock_arrival {name corner} {
+  set vertex  [lindex [[sta::find_pin $name] vertices] 0]
+  set paths   [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner \\S+ clk \\^ \\(clock" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "no arrival of clk at $name at $corner"
+  }
+  return $arrival
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Registers that drive an SRAM's inputs, through buffers and inverters only
+proc channel_registers {sram} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      dict set registers [$driver getInst] 1
+    }
+  }
+  set pins {}
+  foreach inst [dict keys $registers] {
+    lappend pins [sta_pin_name [$inst findITerm CLK]]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Branches of the tiles and SRAMs
+# ----------------------------------------------------------------------------
+
+# Outputs of the ungated tree of clk, which a branch can tap
+proc tree_taps {} {
+  set taps [dict create]
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        dict set taps $output 1
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $taps
+}
+
+# Ungated taps on the way from the root to the given register clock pins
+proc ancestor_taps {register_pins taps} {
+  set found [dict create]
+  foreach name $register_pins {
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[dict exists $taps $driver]} {
+        dict set found $driver 1
+      }
+      set inst  [$driver getInst]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set net   [[$inst findITerm $input] getNet]
+    }
+  }
+  dict keys $found
+}
+
+proc location_um {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Register clock pins of clk nearest to a pin
+proc nearest_registers {pin register_pins count} {
+  lassign [location_um $pin] x y
+  set ranked {}
+  foreach name $register_pins {
+    lassign [location_um [sta::sta_to_db_pin [sta::find_pin $name]]] register_x register_y
+    lappend ranked [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $name]
+  }
+  lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}
+}
+
+# Each branch is a clock pin, the driver beside it, the taps it may hang
+# on (those above its reference registers), the reference registers and
+# its lead over the earliest of them. An empty reference stands for the
+# mean of every register of clk. Targets are read again after each edit,
+# because a branch's load moves the arrivals of its tap's other sinks.
+proc branch_target {branch} {
+  lassign $branch pin driver candidates references lead
+  if {![llength $references]} {
+    return [expr {[mean_clock_arrival clk $::branch_corner] - $lead}]
+  }
+  expr {[tcl::mathfunc::min {*}[lmap name $references {clock_arrival $name $::branch_corner}]] - $lead}
+}
+
+# The tap is chosen three times, the branch's own delay from tap to pin
+# measured on each choice and used for the next
+proc hang_branches {branches} {
+  set corner $::branch_corner
+  set delays [dict create]
+
+  foreach pass {1 2 3} {
+    update_arrivals
+    set choices {}
+    foreach branch $branches {
+      lassign $branch pin driver candidates
+      set target [branch_target $branch]
+      set delay  [expr {[dict exists $delays $pin] ? [dict get $delays $pin] : 0.0}]
+      set best   ""
+      foreach tap $candidates {
+        set error [expr {abs([clock_arrival [sta_pin_name $tap] $corner] + $delay - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best       $tap
+          set best_error $error
+        }
+      }
+      lappend choices [list [$driver findITerm A] $best]
+    }
+
+    foreach choice $choices {
+      lassign $choice input tap
+      if {[$input getNet] ne [$tap getNet]} {
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect [$tap getNet]
+      }
+    }
+    estimate_parasitics -placement
+    update_arrivals
+
+    foreach branch $branches {
+      lassign $branch pin driver
+      set tap [[[$driver findITerm A] getNet] getFirstOutput]
+      dict set delays $pin [expr {[clock_arrival [sta_pin_name $pin] $corner] - [clock_arrival [sta_pin_name $tap] $corner]}]
+    }
+  }
+}
+
+# A branch still early by more than half a stage after its tap is chosen
+# gets buffers in series ahead of its driver. The first round adds one to
+# measure a stage, the second adds the rest.
+proc pad_branches {branches} {
+  set corner $::branch_corner
+  set stage  [dict create]
+  foreach round {1 2} {
+    update_arrivals
+    set counts {}
+    foreach branch $branches {
+      lassign $branch pin driver
+      set early [expr {[branch_target $branch] - [clock_arrival [sta_pin_name $pin] $corner]}]
+      if {$round == 1} {
+        set step  $::pad_stage_guess
+        set count 1
+        dict set stage $pin $early
+      } else {
+        set step  [expr {[dict get $stage $pin] - $early}]
+        set count [expr {$step > 1.0 ? int($early / $step) : 0}]
+      }
+      if {$early >= 0.5 * $step} {
+        lappend counts [list $driver $count]
+      }
+    }
+
+    foreach entry $counts {
+      lassign $entry driver count
+      for {set added 0} {$added < $count} {incr added} {
+        insert_buffer -buffer_cell $::pad_buffer -load_pins [list [get_pins [sta_pin_name [$driver findITerm A]]]] \
+          -location [location_um [$driver findITerm A]] -buffer_name clock_pad -net_name clock_pad_net
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+
+proc driver_beside {pin master_name name} {
+  set db_block [ord::get_db_block]
+  set driver   [odb::dbInst_create $db_block [[ord::get_db] findMaster $master_name] $name]
+  set net      [odb::dbNet_create $db_block "${name}_net"]
+  $net setSigType CLOCK
+  lassign [$pin getAvgXY] found x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm Y] connect $net
+  $pin connect $net
+  return $driver
+}
+
+update_arrivals
+set taps [tree_taps]
+
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] ni [list $tile_master $sram_master]} {
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend register_pins [get_full_name $pin]
+    }
+  }
+}
+
+set branches {}
+set index 0
+foreach pin $tile_clock_pins {
+  set driver     [driver_beside $pin $tile_clock_driver "tile_clock_driver_$index"]
+  set candidates [ancestor_taps [nearest_registers $pin $register_pins 40] $taps]
+  lappend branches [list $pin $driver $candidates {} $tile_clock_lead]
+  incr index
+}
+
+set channels [dict create]
+set index 0
+foreach pin $sram_clock_pins {
+  set registers [channel_registers [$pin getInst]]
+  if {![llength $registers]} {
+    error "no channel registers found for [[$pin getInst] getName]"
+  }
+  dict set channels $pin $registers
+  set driver [driver_beside $pin $sram_clock_driver "sram_clock_driver_$index"]
+  lappend branches [list $pin $driver [ancestor_taps $registers $taps] $registers $sram_clock_lead]
+  incr index
+}
+
+hang_branches $branches
+pad_branches $branches
+update_arrivals
+
+# ----------------------------------------------------------------------------
+# Sink groups
+# ----------------------------------------------------------------------------
+
+proc spread {names corner} {
+  set values [lmap name $names {clock_arrival $name $corner}]
+  format "%8.1f %8.1f %8.1f" [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]
+}
+
+set report [open build/$block/clock_groups.rpt w]
+puts $report "Arrival of clk (ps, late, rise) by sink group: minimum, mean, maximum"
+puts $report [format "%-28s %6s %26s %26s" group pins "SS" "FF"]
+set groups [list \
+  "registers"          $register_pins \
+  "tile clock pins"    [lmap pin $tile_clock_pins {sta_pin_name $pin}] \
+  "SRAM clock pins"    [lmap pin $sram_clock_pins {sta_pin_name $pin}] \
+  "SRAM channel regs"  [lsort -unique [concat {*}[dict values $channels]]]]
+foreach {group names} $groups {
+  puts $report [format "%-28s %6d %26s %26s" $group [llength $names] [spread $names SS] [spread $names FF]]
+}
+puts $report ""
+puts $report [format "Lead over the registers at %s: tiles %.1f ps (target %.1f)" $branch_corner \
+  [expr {[mean_clock_arrival clk $branch_corner] - [mean [lmap pin $tile_clock_pins {clock_arrival [sta_pin_name $pin] $branch_corner}]]}] \
+  $tile_clock_lead]
+puts $report [format "%-44s %10s %10s %10s %10s" "SRAM lead over its channel registers" \
+  "SS mean" "FF mean" "FF first" "target"]
+dict for {pin registers} $channels {
+  set line [format "%-44s" [[$pin getInst] getName]]
+  foreach corner {SS FF} {
+    set lead [expr {[mean [lmap register $registers {clock_arrival $register $corner}]] - [clock_arrival [sta_pin_name $pin] $corner]}]
+    append line [format " %10.1f" $lead]
+  }
+  set first [tcl::mathfunc::min {*}[lmap register $registers {clock_arrival $register FF}]]
+  append line [format " %10.1f" [expr {$first - [clock_arrival [sta_pin_name $pin] FF]}]]
+  puts $report [format "%s %10.1f" $line $sram_clock_lead]
+}
+close $report
+
+set report [open build/$block/clock_groups.rpt]
+puts [read $report]
+close $report

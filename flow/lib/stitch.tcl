@@ -135,6 +135,12 @@ proc port_buffer {bterm direction} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+# A block whose chains run on through hardened blocks frees its scan ports
+# of them first
+if {[llength [info procs open_block_chains]]} {
+  open_block_chains
+}
+
 # ASAP7's scan flops have QN only, so SI takes the previous flop's QN and
 # the data inverts at every stage of a chain
 dict for {number chain} $chains {
@@ -179,6 +185,12 @@ dict for {number chain} $chains {
   }
 }
 
+# and strings the hardened blocks in behind its own flops
+set chain_passes {}
+if {[llength [info procs close_block_chains]]} {
+  set chain_passes [close_block_chains $chains]
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
@@ -190,7 +202,11 @@ if {![info exists detail_displacement]} {
   set detail_displacement {500 100}
 }
 detailed_placement -max_displacement $detail_displacement
-check_placement
+if {[llength [$db_block getRegions]] == 0} {
+  check_placement
+} else {
+  puts "check_placement skipped: the block has a fence"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -211,6 +227,8 @@ set handle [open build/$block/chains.txt w]
 puts $handle "# $block scan chains in shift order: chain, position, instance"
 puts $handle "# Each SI takes the previous flop's QN (or the scan_in port), so data"
 puts $handle "# inverts at every flop. Position 0 is next to scan_in."
+puts $handle "# A pass line names a hardened block whose own chain of the same number"
+puts $handle "# follows the flops listed before it, in the order given."
 dict for {number chain} $chains {
   puts $handle "# chain $number: scan_in\[$number\] to scan_out\[$number\], [llength $chain] flops"
 }
@@ -219,6 +237,11 @@ dict for {number chain} $chains {
   foreach inst $chain {
     puts $handle "$number $position [get_full_name [sta::find_instance [$inst getName]]]"
     incr position
+  }
+  if {[dict exists $chain_passes $number]} {
+    foreach pass [dict get $chain_passes $number] {
+      puts $handle "# pass $number $pass"
+    }
   }
 }
 close $handle
