@@ -84,16 +84,16 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   global_route -end_incremental -congestion_report_file build/$block/congestion_eco.rpt
 
-  filler_placement {
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  set fill_cells {}
+  foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
   }
+  filler_placement $fill_cells
   global_connect
 
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $max_routing_layer \
     -output_drc build/$block/eco_drc.rpt \
     -verbose 1
 }

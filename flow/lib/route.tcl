@@ -21,6 +21,13 @@ if {![grt::have_routes]} {
 
 # Fill and decap go in ahead of the router, which then keeps its wires clear
 # of their metal; decap added after routing can break spacing to wires
+# Each row gap takes fill of its neighbours' Vt implant
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 filler_placement $fill_cells
 check_legal
 global_connect
@@ -30,8 +37,6 @@ global_connect
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $max_routing_layer \
   -output_drc build/$block/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
