@@ -425,7 +425,10 @@ two of the top's via stacks. Same-net M8 straps over the tiles are therefore
 at most 25 um apart (DR15, SR4). Sign-off holds the tile to the
 specification's 0.5%, so the 0.25% share inside the tile is held by a check
 of the project's own. Each SRAM is
-taken at 3 mW. The feed points are a regular array of bumps on M9.
+taken at 3 mW. The feed points are the SoC's supply bumps, modelled as a square array of
+37 um pitch from (0, 18.5 um), with VDD and VSS alternating as on a
+checkerboard. Each bump is a pad of 16 um centred on an M9 strap of its own
+net, and feeds that strap over the pad's length.
 
 The first closure keeps SLVT at or below 25% of cells at every level. An ECO
 on the closed databases then swaps cells to RVT by slack until RVT is at least

@@ -337,10 +337,30 @@ if {$is_top} {
   verdict keepout_routing [expr {![llength $low_shapes]}] \
     "[llength $low_shapes] supply shapes or pins below M6 in the keep-out [lrange $low_shapes 0 4]"
 
-  # Signal wires are judged on routed databases only, where this script has
-  # no shape walk yet, so a routed database fails here until it has one
-  verdict keepout_wires [expr {$wired == 0}] \
-    "$wired routed signal nets; [expr {$wired ? "routed wires are not checked by this script" : "none routed yet"}]"
+  # Signal wire segments below M6 inside the keep-out
+  set low_wires {}
+  set shape [odb::new_dbShape]
+  foreach net [$db_block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      $wire getShape $index $shape
+      if {![$shape isSegment]} {
+        continue
+      }
+      if {[[$shape getTechLayer] getRoutingLevel] < 6 && \
+          [$shape xMin] < $keepout_x2 && [$shape xMax] > $keepout_x1 && \
+          [$shape yMin] < $keepout_y2 && [$shape yMax] > $keepout_y1} {
+        lappend low_wires "[$net getName] on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+  odb::delete_dbShape $shape
+  verdict keepout_wires [expr {![llength $low_wires]}] \
+    "$wired routed signal nets, [llength $low_wires] with wires below M6 in the keep-out [lrange $low_wires 0 4]"
 
   # Pins
   set keepout_bottom [expr {$die_height - $keepout_size}]

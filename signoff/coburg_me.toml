@@ -2,7 +2,7 @@
 # coburg_me.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/coburg_me.limits.toml"
+include = ["signoff/coburg_me.limits.toml", "signoff/coburg_me.bumps.toml"]
 design  = "designs/coburg_me.json"
 
 # Reading the whole RTL for mutants takes Yosys 13 minutes (proc_prune on
@@ -134,7 +134,5 @@ reason = "response held in clk from the acknowledge toggle until the next reques
 mode     = "func"
 workload = "test=workload"
 
-# No feed points are listed. The specification places them on a regular
-# array of bumps on M9 but gives no pitch or position, so sign-off feeds the
-# grid at the top's own supply pins, and the drop figure does not yet follow
-# the bump array.
+# The feed points lie under the supply bumps of the specification's array,
+# in signoff/coburg_me.bumps.toml, which flow/coburg_me/bumps.py writes

@@ -38,7 +38,14 @@ proc repair_setup_hold {setup_margin hold_margin passes} {
   # route overflowed.
   set delay_cells [get_lib_cells */HB*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_passes $passes
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_passes $passes} message]} {
+    # The buffer cap (RSZ-0060) ends the repair with the misses that remain,
+    # which the stage's report and sign-off then show
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at the buffer cap: $message"
+  }
   set_dont_use $delay_cells
 }
 
