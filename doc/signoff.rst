@@ -67,9 +67,10 @@ that of tile 0 in this run, and the top counts each tile with its own run's
 power and each SRAM at 3 mW. The tile's M5 straps are its supply pins, so
 its drop is taken with every strap fed along its length.
 
-The specification places the top's feed points on a regular array of bumps
-on M9 but states no pitch or position. No feed points are configured until
-it does, and the top's drop is taken from its own supply pins meanwhile.
+The top is fed at the bumps of the specification's array (section 6), a
+37 um checkerboard of 16 um pads on the M9 straps. Each pad gives five feed
+points 4 um apart along its strap, 240 a net, which
+``flow/coburg_me/bumps.py`` writes into ``signoff/coburg_me.bumps.toml``.
 
 1.2 Running
 -----------
@@ -239,7 +240,8 @@ The flat runs without parasitics and with ideal clocks gave a setup WNS of
 +111.1 ps (SS, func) and a hold WNS of -13.3 ps at FF in both modes. These
 figures say nothing about sign-off, because the clock tree and the wires are
 missing. With ``ALLOW_MISSING_PARASITICS=0`` the same run stops at once with
-``FAIL input: TOP_SPEF build/coburg_me/place_SS.spef not found``.
+``FAIL input: TOP_SPEF`` and the missing file's name. The flow now writes
+one extracted SPEF a level (``final.spef``), read at both corners.
 
 The path with parasitics was tried once at SS in ``func`` with SPEF files
 that ``estimate_parasitics -placement`` wrote from the two placed databases
@@ -315,14 +317,10 @@ cannot run until verif.mk has the target ``fourstate-short-damaged``.
 
 The points below stand between these checks and a signed-off design.
 
-- No routed database, GDS, final netlist or SPEF exists, so ``make signoff``
-  stops at once with ``No rule to make target 'build/me_tile/final.odb'``.
-- The top's feed points are not configured, because the specification
-  gives no bump array.
-- The floorplan check fails ``keepout_wires`` on every routed database,
-  because it does not yet walk routed signal wires.
-- The tile views that the top reads are written from the placed tile
-  until the flow writes them from its final database.
+- The top has no routed database, GDS, final netlist or SPEF yet, so
+  ``make signoff`` cannot finish at the top.
+- The keep-out check of routed signal wires has not yet run on a routed
+  top.
 - The scan shift check compares only the length and polarity of each chain.
   A chain whose flops are the listed number in another order passes.
 - The top's scan check has run only on a scratch stitch. Its Verilator

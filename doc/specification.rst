@@ -32,6 +32,9 @@ The port list, the formats, the registers and the ordering rules are given in
 the interface document. This document gives the function, the clocking, the
 structure and the physical plan.
 
+The RTL is frozen at commit 781a6e3. A later change to it needs a reason
+from a report, a review or a failing test, stated in its commit.
+
 2 Function
 ==========
 

@@ -29,4 +29,10 @@ r03c    coburg_me  placement         -1,220    -436,193   n/a     n/a       n/a 
 r04     coburg_me  placement         +13.5     0          n/a     n/a       n/a   n/a         r04_top_timing
 r05     me_tile    clock tree        -111.3    -12,107    -49.4   n/a       n/a   n/a         r05_tile_clock
                    (stopped)
+r06a    me_tile    global route      +10.1     0          -14.5   3,402     n/a   n/a         r06_tile_route
+                   (stopped)
+r06b    me_tile    global route      -37.7     -2,440     -21.9   not       n/a   n/a         r06_tile_route
+                   (stopped)                                      removed
+r06e    me_tile    global route      +9.6      0          +1.1    0         n/a   8,196       r06_tile_route
+r07     coburg_me  clock tree        -445      -151,460   -244.6  n/a       n/a   n/a         r07_top_clock
 ======  =========  ================  ========  =========  ======  ========  ====  ==========  ======================

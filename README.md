@@ -11,49 +11,58 @@ compare, result queue and APB registers, and drives eight copies of the
 hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
-The design is **not signed off**. Both levels have reached detailed
-placement and meet setup there in the flow's estimate. The tile's scan chains
-are stitched and its first clock tree was built; routing, the GDS and the
-sign-off run are still open.
+The design is **not signed off**. The tile is routed with no router marker
+(run r06). The top is placed, stitched and has its first clock tree (run
+r07), but is not routed. No whole `signoff run` has finished at either level.
 
-![me_tile after detailed placement, units in colour](runs/images/me_tile_place.png)
+![me_tile after its clock tree, units in colour](runs/images/me_tile_cts.png)
 
-*me_tile after detailed placement (run r02), 103.68 x 129.60 um.*
+*me_tile after its clock tree (run r06), 103.68 x 129.60 um.*
+
+## RTL freeze
+
+The RTL is frozen at commit 781a6e3, its last change. The routed tile, the
+bench, coverage and the proofs are all on this RTL. From here on an RTL
+change needs a reason from a report, a review or a failing test, given in
+its commit.
 
 ## Targets and results
 
-Flow figures come from runs r01 to r05 in `runs/` (table in
-`runs/index.rst`): the tile's placement from run r03c at commit 770439e, the
-top's from run r04 at commit f3bdf2b. Bench, mutant and latency figures
-come from `make test` on a clean clone of commit e580fc3 (8 passed, 0
-failed, 26 minutes).
+Flow figures come from runs r01 to r07 in `runs/` (table in
+`runs/index.rst`): the tile's routing from run r06e at commit ac5a70f and
+later flow commits, the top's tree from run r07 at commit 788459e. Function
+figures come from signoff 1.6d on RTL 781a6e3 (runs named in
+`doc/verification.rst`). CI figures come from `make test` on a clean clone
+(see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact to the model | every result word | 9 of 9 bench runs pass | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | check passes, 4 survivors (2 shown equivalent by SAT proof, 2 open) | bench, doc/verification.rst section 5 |
-| Coverage of lines and branches | 90% | 99.83% and 99.77% on the RTL of 6f038d4, not repeated since | doc/verification.rst section 4 |
-| No unknown control output after reset | four-state simulation | passes on a netlist of the RTL of 6f038d4, not run since | doc/verification.rst section 6 |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 proved equivalent by `make prove-promote`, 15 and 107 shown equivalent by an earlier SAT proof that is not kept as a script | doc/verification.rst sections 5 and 6 |
+| Coverage of lines and branches | 90% | 100% and 100% (1,211 lines, 437 branches) | doc/verification.rst section 4 |
+| No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top: long run not repeated | doc/verification.rst section 7 |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
-| Filter width | 2 to 4 | 2 | r01 |
-| Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +12.0 ps after placement (estimate) | r03c |
-| Top setup at SS, 842 ps | WNS >= 0 at sign-off | +13.5 ps after placement (estimate) | r04 |
-| Hold at SS and FF | no violation | tile after its first tree -49.4 ps at SS, repair not finished | r05 |
-| Tile cells | estimate 26,000 | 57,263 after synthesis | r01 |
-| Top's own cells | estimate 15,000 (limit file 30,000) | 35,126 after synthesis with the column repeater banks, 4,866 um2 | r04 |
-| Tile starting utilisation | 58% | 57.1% | r02 |
+| Tile setup at SS, 842 ps | WNS >= 0 at sign-off | -52.6 ps after detailed route (OpenRCX), +0.1 ps estimated after the ECO's repair | r06e |
+| Tile hold at SS and FF | no violation | -3.1 ps at FF after detailed route; the ECO inserted 18 hold buffers | r06e |
+| Tile routing | no router marker, no overflow | 0 markers, 0 overflow | r06e |
+| Top setup and hold | WNS >= 0 at sign-off | -445 ps setup at SS and -244.6 ps hold at FF after its first tree | r07 |
+| Tile cells | estimate 26,000 | 57,263 after synthesis, 63,237 after the tree | r01, r06e |
+| Top's own cells | estimate 15,000 (limit file 30,000) | 35,126 after synthesis | r04 |
+| Tile starting utilisation | 58% | 57% (61% after the tree and hold buffers) | r06e |
 | Top starting utilisation | 54% | 55.3% | r04 |
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
 | Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r04 |
 | Latency SRAM read to tile input | at most 6 cycles | 4 on every path (own check on both synthesised netlists) | `make check-latency STAGE=synth` |
-| Vt mix at placement | SLVT <= 25%, RVT >= 30% | tile SLVT 0%, RVT 67.3% (r03c); top SLVT 0.5%, RVT 66.9% (r04) | r03c, r04 |
+| Vt mix | SLVT <= 25%, RVT >= 30% | tile SLVT 0.3%, RVT 69.1% after routing (r06e); top SLVT 0.7%, RVT 67.6% after its tree (r07) | r06e, r07 |
+| Top scan enable slew | 250 ps | 237.2 ps worst after stitching | r07 |
 | Static IR drop | 2% per rail | not run | open |
 
 ## Using the repository
 
 The tools needed are the installed `signoff` command (the project's
-sign-off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Python 3
-with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
+sign-off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus
+Verilog, SymbiYosys with z3, KLayout's Python module, Python 3 with pytest,
+and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and may be
 a link to a cache folder.
 
@@ -66,26 +75,31 @@ on the top and `--only lock,design,bench` on the tile, the tile's flow
 through global placement with the constraint and floorplan checks (and the
 floorplan check on a damaged database, which must fail), the own Vt mix
 check on the tile and the own latency check on both synthesised netlists
-(each also on a damaged input, which must fail), and `signoff run --early` on
-both levels. Other targets:
+(each also on a damaged input, which must fail), the tile's views from its
+placed database, and `signoff run --early` on both levels. Other targets:
 
 | Target | Effect |
 |---|---|
-| `make me_tile-place`, `make coburg_me-place` | flow of one level through detailed placement |
-| `make me_tile-stitch`, `make me_tile-cts` | scan chains by location, then the clock tree with repair at SS and FF |
-| `make me_tile-abstract` | tile LEF and Liberty at SS, TT and FF for the top |
-| `make check-floorplan-BLOCK` | floorplan and scan targets on a placed database |
-| `make picture-BLOCK` | layout picture into `runs/images` |
-| `make signoff-own STAGE=...` | the project's own checks: Vt mix, latency, scan shift simulation, flat timing (`checks.mk`) |
+| `make BLOCK-place` | flow of one level through detailed placement |
+| `make BLOCK-stitch`, `BLOCK-cts` | scan chains by location, then the clock tree with repair at SS and FF |
+| `make BLOCK-global-route`, `BLOCK-route`, `BLOCK-eco` | global route with repair, fill and detailed route, repair on extracted parasitics |
+| `make BLOCK-final`, `BLOCK-gds` | final database, DEF, netlist, SDC and SPEF; GDS stream in KLayout |
+| `make me_tile-abstract` | tile LEF and Liberty at SS, TT and FF, one corner a session, from `ABSTRACT_STAGE` (default final) |
+| `make signoff` | the own checks on the final databases, then `signoff run` on the tile and the top, and a verdict table (`checks.mk`) |
+| `make signoff-own STAGE=...` | the own checks alone: Vt mix, latency, floorplan, scan shift, flat timing, four-state |
 | `make checks-damaged` | each own check on a damaged input, which must fail |
-| `make fourstate` | four-state reset simulation in Icarus on a Yosys netlist of the RTL (about an hour and 13 GB) |
+| `make fourstate-short`, `make fourstate` | four-state reset simulation in Icarus, of the tile (7 min) or of the top (about an hour and 13 GB) |
+| `make prove-promote` | proofs that mutant 94 is equivalent (6 minutes) |
+| `make picture-BLOCK PICTURE_STAGE=...` | layout picture into `runs/images` |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
+| `python3 flow/coburg_me/bumps.py` | regenerates the top's feed points in `signoff/coburg_me.bumps.toml` |
 
 ## Documents
 
-- `doc/specification.rst`: the function bit for bit, clocks and resets, structure, floorplan, power and the verification plan.
+- `doc/specification.rst`: the function bit for bit, clocks and resets, structure, floorplan, power, bump array and the verification plan.
 - `doc/interface.rst`: ports, formats, registers and the ordering rules.
-- `doc/verification.rst`: model, vector files and bench.
+- `doc/verification.rst`: model, vector files, bench, coverage, mutants, proofs and four-state runs.
+- `doc/signoff.rst`: sign-off configurations, the own checks and their results.
 - `doc/design_review.rst`: faults found in the plan, their fixes and cover.
 - `runs/`: run table and records.
 
@@ -93,17 +107,18 @@ both levels. Other targets:
 
 Closed:
 - Specification, interface and review table; Python model with 132 unit tests; vectors for nine bench runs.
-- RTL of both levels at full size; the top-level bench passes all nine runs bit-exact at a filter width of 2, and the mutant check passes.
-- Both levels synthesised, scan-swapped, floorplanned and placed on their designed floorplans with setup met in the flow's estimate (tile +12.0 ps in r03c, top +13.5 ps in r04, both within the -42 ps bar); the floorplan check passes at both levels.
+- RTL of both levels at full size, frozen at 781a6e3; the bench passes all nine runs bit-exact; coverage 100% of lines and branches; mutant 94 proved equivalent, and mutant 104 now caught by the bench.
+- Both levels synthesised, scan-swapped, floorplanned and placed; the floorplan check passes at both levels.
+- Scan chains stitched at both levels: four tile chains of 1,745 to 1,746 flops, four top chains running through the eight tiles, and one pclk chain; the tile's chains pass the own scan shift simulation.
+- The tile's clock tree and routing: hold clean after the tree with the hold delay cells freed, no global-route overflow after its pins were spread along the edge, detailed route with no marker (r06).
 
 Open:
-- The tile's scan chains are stitched (four of 1,745 to 1,746 flops), but no shift simulation has run on them. Its first clock tree has 252 ps of setup skew between the clock gates and the registers, and hold repair did not finish (r05).
-- Routing, GDS, hand-off views and the first full `signoff run` at both levels; the top's stitching and tree.
-- The project's own checks exist for the Vt mix, latency, scan shift and flat timing (`checks.mk`), and each fails on its damaged input. Scan shift has passed only on a scratch stitch of the tile, not on the flow's chains or the top, and flat timing has not run on routed views (none exist). The tile's IR share has no check yet.
-- The four-state simulation and the coverage figure come from the RTL before commit 781a6e3 and have not been repeated.
-- 483 scan enable pins of the top are up to 61 ps over the SDC's 250 ps slew limit after placement (r04), and 177 of the tile's up to 9.4 ps; scan enable is a shift-mode net that the second electrical repair does not see.
-- Cell counts are about twice the plan's estimates (r01); the tile's filter points dominate.
-- Two mutant survivors without a killing test: the tile scaler's promote of the vertical phase and the negate load of the vertical filter's coefficient table, both in the cycles around row 0 of a batch. Two more survive but were shown equivalent by SAT proof (the snap step select bit and the window select's row hit under the offsets that scored candidates can have).
-- The bench's nine runs took 36 s in a run of their own on the RTL of 6f038d4; the mutant check's Yosys read of the whole RTL takes about 13 minutes, so the sign-off time-outs are doubled.
-- A configuration cannot tighten the tile's locked IR limit of 0.5% to its 0.25% share, so that share needs a check of the project's own.
-- check_placement crashes on the fenced top and is skipped there, and the keep-out is held without a placement blockage (r04).
+- The tile's ECO, final database, GDS and views, and its whole `signoff run` (the function items were started on RTL 781a6e3 at landing; see `doc/signoff.rst`).
+- The top: its clock tree spreads 324 ps over the registers and reaches the tile pins 157 ps later than their lead (r07); setup -445 ps and hold -244.6 ps after repair. Global and detailed route, GDS and its whole `signoff run` are open. The tree builder's coarse balance of clock gates against ungated flops is the first cause to fix.
+- The top is built on the tile's clock-tree views (r06e), not yet on its routed views.
+- Flat timing of the whole die has not run on routed views, and the scan shift check has not run on the flow's top chains (its Verilator build takes 12 to 17 minutes).
+- The proofs that mutants 15 and 107 are equivalent are not kept as scripts.
+- Static IR drop has not run at either level; the tile's 0.25% share needs a check of the project's own, since a configuration cannot tighten the locked 0.5% limit.
+- Cell counts are about twice the plan's estimates (r01); the top's own cells exceed the limit file's 30,000.
+- check_placement crashes on the fenced top and is skipped there, and the keep-out is held without a placement blockage (r04). The top's global placement needed moved reweighting points against RSZ-2008 (r07).
+- Stage signatures of the tile were rewritten by hand three times in r06 after changes that could not alter its result (a comment, a wrapper around check_placement, a cap on hold repair that was not reached); a clean build redoes every stage.
