@@ -67,3 +67,14 @@ Setup repair went from -714 to -445 ps at SS with 1,219 endpoints left, and
 hold repair inserted 6,356 buffers and left -244.6 ps at FF. The tile pins
 reach only 70 of the 227 ps lead, and the SRAM leads range from -65 to
 +80 ps against 40 ps.
+
+4 Stopped in legalisation
+=========================
+
+Legalising the 6,356 hold buffers ran for over an hour on one thread and
+17 GB, at a design area of 93% of the core with the macros counted, and
+was stopped before the landing. No clock tree database was written, so
+global route, detailed route and the GDS of the top have not been reached.
+The next attempt balances the clock gates first, as the tile needed, since
+the 324 ps spread of the register tree is the cause of most of the hold
+buffers.

@@ -12,8 +12,8 @@ hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
 The design is **not signed off**. The tile is routed with no router marker
-(run r06). The top is placed, stitched and has its first clock tree (run
-r07), but is not routed. No whole `signoff run` has finished at either level.
+(run r06). The top is placed and stitched, and its first clock tree was built, but
+legalising its hold buffers did not finish (run r07), so it is not routed. No whole `signoff run` has finished at either level.
 
 ![me_tile after its clock tree, units in colour](runs/images/me_tile_cts.png)
 
@@ -114,7 +114,7 @@ Closed:
 
 Open:
 - The tile's ECO, final database, GDS and views, and its whole `signoff run` (the function items were started on RTL 781a6e3 at landing; see `doc/signoff.rst`).
-- The top: its clock tree spreads 324 ps over the registers and reaches the tile pins 157 ps later than their lead (r07); setup -445 ps and hold -244.6 ps after repair. Global and detailed route, GDS and its whole `signoff run` are open. The tree builder's coarse balance of clock gates against ungated flops is the first cause to fix.
+- The top: its clock tree spreads 324 ps over the registers and reaches the tile pins 157 ps later than their lead (r07); setup -445 ps and hold -244.6 ps after repair, and legalising 6,356 hold buffers was stopped after an hour. Global and detailed route, GDS and its whole `signoff run` are open. The tree builder's coarse balance of clock gates against ungated flops is the first cause to fix.
 - The top is built on the tile's clock-tree views (r06e), not yet on its routed views.
 - Flat timing of the whole die has not run on routed views, and the scan shift check has not run on the flow's top chains (its Verilator build takes 12 to 17 minutes).
 - The proofs that mutants 15 and 107 are equivalent are not kept as scripts.
