@@ -176,10 +176,41 @@ Target                     Damage                                      Expected 
 3 Results
 =========
 
-No level has a routed database yet, so no whole ``signoff run`` and no own
-check on final databases has been made. The runs below were made on the
-databases of the flow's earlier stages, built from commit 077a2c9. Each
-names its target or command.
+No whole ``signoff run`` has finished at either level. The tile was run
+in two parts, which together leave out gatesim, equiv, rtl, frozen, power,
+ir, rebuilt, levels, goals, faults and record. Both ran with signoff 1.6d.
+
+Run ``me_tile.func`` (``--only lock,design,bench,coverage,mutants,size``,
+RTL 781a6e3, flow and bench of commit 88f1025) passed every item: bench 12
+of 12, mutants 2 of 2 (survivors 2 and 19 in ``mvd_scaler.sv`` at the tile
+level), coverage 3 of 3, size 2 of 2.
+
+Run ``me_tile.layout`` read the routed tile of run r06e before its ECO,
+finished and streamed by ``finish.tcl`` and ``stream.py`` in a build of its
+own. The table gives the items that had ended at the landing.
+
+============  ======  ==================================================
+Check         Result  Figure
+============  ======  ==================================================
+placement     pass    4 of 4
+structure     pass    6 of 6
+grid          pass    7 of 7
+lvs           pass    7 of 7 (no LVS deck: metal and vias traced to pins)
+crossings     pass    2 of 2
+parasitics    pass    3 of 3
+corners       pass    11 of 11
+antenna       N/A     the kit has no antenna rules
+electrical    fail    137 scan enable pins up to 258.9 ps against 250 ps
+slack         fail    setup -54.3 ps at SS on 31 bus input endpoints;
+                      hold -4.0 ps at FF on one scan_in path
+============  ======  ==================================================
+
+The flow's own extracted figure after routing was -52.6 ps at SS, within
+2 ps of sign-off's. The routing, drc, clocks, sdc, constrained and
+exceptions items had not ended at the landing and are not judged here.
+
+The runs below were made on the databases of the flow's earlier stages,
+built from commit 077a2c9. Each names its target or command.
 
 3.1 Configurations
 ------------------

@@ -84,8 +84,49 @@ FF hold TNS (ps)            -847        -3,228      0
 Instances                   65,564      65,205      63,237
 ==========================  ==========  ==========  ==========
 
-4 Open points
+4 Detailed route
+================
+
+With the hold delay cells (run r06e), global route ended with no overflow
+before and after its repair, which added 763 hold buffers on placement
+estimates. Fill and decap of all three Vt flavours went in ahead of the
+router (60,173 cells; one flavour alone stopped with DPL-0050, no fillers
+for LVTN). Detailed route took 4,890 s at 8 threads, 16 to 20 GB, and
+ended with no marker::
+
+   [INFO DRT-0199]   Number of violations = 11963.     (first pass)
+   [INFO DRT-0199]   Number of violations = 1317.
+   [INFO DRT-0199]   Number of violations = 881.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Extracted with OpenRCX, the routed tile reads:
+
+==========  =========  =========  ========  ========
+Corner      setup WNS  setup TNS  hold WNS  hold TNS
+==========  =========  =========  ========  ========
+SS          -52.6 ps   -323.3 ps  -1.9 ps   -1.9 ps
+FF          +157.7 ps  0          -3.1 ps   -4.0 ps
+==========  =========  =========  ========  ========
+
+The setup misses end on the bus input registers (``beat_data[91]``), whose
+inputs come from the spine edge. The Vt mix is R 69.1%, L 30.6%, SL 0.3%.
+
+5 ECO
+=====
+
+The ECO stage read the extracted parasitics and repaired setup with 27 Vt
+swaps (+0.1 ps estimated) and hold with 18 buffers, then rerouted 1,063
+nets. Its detailed route reported 5,709 markers after its first pass,
+which took about 20 minutes, and had not ended at the landing, so no ECO
+database exists. The final database, GDS and views for sign-off were
+written from the routed database before the ECO, in a build of their own,
+with the same finish and stream scripts.
+
+6 Open points
 =============
 
-The stage times are in ``build/me_tile/runtimes.txt`` of each run: tree
-493 to 611 s, global placement 419 s and placement 94 s at 8 threads.
+- The ECO's detailed route, and the tile views from the final database.
+- The stage times are in ``build/me_tile/runtimes.txt`` of each run: tree
+  493 to 611 s, global placement 419 s, placement 94 s, global route 439 s
+  and detailed route 4,890 s at 8 threads.

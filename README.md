@@ -12,7 +12,9 @@ hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
 The design is **not signed off**. The tile is routed with no router marker
-(run r06). The top is placed and stitched, and its first clock tree was built, but
+(run r06), and sign-off on it so far fails only on setup (-54.3 ps), hold
+(-4.0 ps) and scan enable slew (`signoff/pending`, `doc/signoff.rst`
+section 3). The top is placed and stitched, and its first clock tree was built, but
 legalising its hold buffers did not finish (run r07), so it is not routed. No whole `signoff run` has finished at either level.
 
 ![me_tile after its clock tree, units in colour](runs/images/me_tile_cts.png)
@@ -32,8 +34,9 @@ Flow figures come from runs r01 to r07 in `runs/` (table in
 `runs/index.rst`): the tile's routing from run r06e at commit ac5a70f and
 later flow commits, the top's tree from run r07 at commit 788459e. Function
 figures come from signoff 1.6d on RTL 781a6e3 (runs named in
-`doc/verification.rst`). CI figures come from `make test` on a clean clone
-(see Status).
+`doc/verification.rst`). `make test` on a clean clone of commit 88f1025
+passed 8 of 8 steps in 33 minutes; later commits change only documents,
+records and `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,8 +45,9 @@ figures come from signoff 1.6d on RTL 781a6e3 (runs named in
 | Coverage of lines and branches | 90% | 100% and 100% (1,211 lines, 437 branches) | doc/verification.rst section 4 |
 | No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top: long run not repeated | doc/verification.rst section 7 |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
-| Tile setup at SS, 842 ps | WNS >= 0 at sign-off | -52.6 ps after detailed route (OpenRCX), +0.1 ps estimated after the ECO's repair | r06e |
-| Tile hold at SS and FF | no violation | -3.1 ps at FF after detailed route; the ECO inserted 18 hold buffers | r06e |
+| Tile setup at SS, 842 ps | WNS >= 0 at sign-off | -54.3 ps at sign-off on the routed tile before its ECO (31 endpoints); flow -52.6 ps | r06e, sign-off run me_tile.layout |
+| Tile hold at SS and FF | no violation | -4.0 ps at FF at sign-off on one scan_in path | r06e, sign-off run me_tile.layout |
+| Tile sign-off, layout and function items | pass | placement, structure, grid, lvs, crossings, parasitics, corners, bench, coverage, mutants, size pass; routing, drc and the rest of timing had not ended at landing | doc/signoff.rst section 3 |
 | Tile routing | no router marker, no overflow | 0 markers, 0 overflow | r06e |
 | Top setup and hold | WNS >= 0 at sign-off | -445 ps setup at SS and -244.6 ps hold at FF after its first tree | r07 |
 | Tile cells | estimate 26,000 | 57,263 after synthesis, 63,237 after the tree | r01, r06e |
@@ -113,7 +117,8 @@ Closed:
 - The tile's clock tree and routing: hold clean after the tree with the hold delay cells freed, no global-route overflow after its pins were spread along the edge, detailed route with no marker (r06).
 
 Open:
-- The tile's ECO, final database, GDS and views, and its whole `signoff run` (the function items were started on RTL 781a6e3 at landing; see `doc/signoff.rst`).
+- The tile's ECO: its detailed route had 5,709 markers after the first pass and had not ended at landing, so the final database, GDS and views of the flow's own build, and the tile's whole `signoff run`, are open. Sign-off ran in two parts on a final database written from the routed tile before the ECO; its routing, drc, clocks, sdc, constrained and exceptions items had not ended at landing, and gatesim, equiv, rtl, power and ir were not run.
+- Tile scan enable slew: 137 pins up to 258.9 ps against 250 ps.
 - The top: its clock tree spreads 324 ps over the registers and reaches the tile pins 157 ps later than their lead (r07); setup -445 ps and hold -244.6 ps after repair, and legalising 6,356 hold buffers was stopped after an hour. Global and detailed route, GDS and its whole `signoff run` are open. The tree builder's coarse balance of clock gates against ungated flops is the first cause to fix.
 - The top is built on the tile's clock-tree views (r06e), not yet on its routed views.
 - Flat timing of the whole die has not run on routed views, and the scan shift check has not run on the flow's top chains (its Verilator build takes 12 to 17 minutes).
