@@ -199,6 +199,11 @@ lvs           pass    7 of 7 (no LVS deck: metal and vias traced to pins)
 crossings     pass    2 of 2
 parasitics    pass    3 of 3
 corners       pass    11 of 11
+routing       pass    6 of 6 (no marker, open or short)
+clocks        pass    10 of 10
+sdc           pass    20 of 20
+constrained   pass    19 of 19
+exceptions    pass    3 of 3
 antenna       N/A     the kit has no antenna rules
 electrical    fail    137 scan enable pins up to 258.9 ps against 250 ps
 slack         fail    setup -54.3 ps at SS on 31 bus input endpoints;
@@ -206,8 +211,8 @@ slack         fail    setup -54.3 ps at SS on 31 bus input endpoints;
 ============  ======  ==================================================
 
 The flow's own extracted figure after routing was -52.6 ps at SS, within
-2 ps of sign-off's. The routing, drc, clocks, sdc, constrained and
-exceptions items had not ended at the landing and are not judged here.
+2 ps of sign-off's. The drc item had not ended at the landing and is not
+judged here.
 
 The runs below were made on the databases of the flow's earlier stages,
 built from commit 077a2c9. Each names its target or command.

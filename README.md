@@ -47,7 +47,7 @@ records and `signoff/pending`.
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | -54.3 ps at sign-off on the routed tile before its ECO (31 endpoints); flow -52.6 ps | r06e, sign-off run me_tile.layout |
 | Tile hold at SS and FF | no violation | -4.0 ps at FF at sign-off on one scan_in path | r06e, sign-off run me_tile.layout |
-| Tile sign-off, layout and function items | pass | placement, structure, grid, lvs, crossings, parasitics, corners, bench, coverage, mutants, size pass; routing, drc and the rest of timing had not ended at landing | doc/signoff.rst section 3 |
+| Tile sign-off, layout and function items | pass | placement, structure, grid, lvs, crossings, routing, parasitics, corners, clocks, sdc, constrained, exceptions, bench, coverage, mutants, size pass; drc had not ended at landing | doc/signoff.rst section 3 |
 | Tile routing | no router marker, no overflow | 0 markers, 0 overflow | r06e |
 | Top setup and hold | WNS >= 0 at sign-off | -445 ps setup at SS and -244.6 ps hold at FF after its first tree | r07 |
 | Tile cells | estimate 26,000 | 57,263 after synthesis, 63,237 after the tree | r01, r06e |
@@ -117,7 +117,7 @@ Closed:
 - The tile's clock tree and routing: hold clean after the tree with the hold delay cells freed, no global-route overflow after its pins were spread along the edge, detailed route with no marker (r06).
 
 Open:
-- The tile's ECO: its detailed route had 5,709 markers after the first pass and had not ended at landing, so the final database, GDS and views of the flow's own build, and the tile's whole `signoff run`, are open. Sign-off ran in two parts on a final database written from the routed tile before the ECO; its routing, drc, clocks, sdc, constrained and exceptions items had not ended at landing, and gatesim, equiv, rtl, power and ir were not run.
+- The tile's ECO: its detailed route had 5,709 markers after the first pass and had not ended at landing, so the final database, GDS and views of the flow's own build, and the tile's whole `signoff run`, are open. Sign-off ran in two parts on a final database written from the routed tile before the ECO; its drc item had not ended at landing, and gatesim, equiv, rtl, power and ir were not run.
 - Tile scan enable slew: 137 pins up to 258.9 ps against 250 ps.
 - The top: its clock tree spreads 324 ps over the registers and reaches the tile pins 157 ps later than their lead (r07); setup -445 ps and hold -244.6 ps after repair, and legalising 6,356 hold buffers was stopped after an hour. Global and detailed route, GDS and its whole `signoff run` are open. The tree builder's coarse balance of clock gates against ungated flops is the first cause to fix.
 - The top is built on the tile's clock-tree views (r06e), not yet on its routed views.
