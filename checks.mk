@@ -90,6 +90,44 @@ check-legal-%:
 	$(call run_check,placement_legal $*,BLOCK=$* ODB=$(BUILD)/$*/$(STAGE).odb $(CHECK_OR) checks/placement_legal.tcl,$(CHECK_LOGS)/placement_legal_$*.log)
 
 # ----------------------------------------------------------------------------
+# Static tile_index
+# ----------------------------------------------------------------------------
+
+# The proof of the tile's exception on tile_index: the top's RTL, elaborated
+# with me_tile and the SRAM model as black boxes, ties each tile's index to
+# its copy number. STATIC_INDEX_TOP names the top's source to read, so that
+# the damaged copy below goes through the same check.
+KIT_SEQ_LIB_TT      := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+STATIC_INDEX_TOP    ?= rtl/top/coburg_me.sv
+static_index_rtl     = $(COMMON_RTL) $(TILE_RTL) $(filter-out rtl/top/coburg_me.sv,$(TOP_RTL)) $(1)
+
+define static_index_json
+	@mkdir -p $(CHECK_LOGS)
+	@yosys -q -l $(CHECK_LOGS)/$(2).yosys.log -p " \
+	  read_liberty -lib $(KIT_SEQ_LIB_TT); \
+	  read_verilog -sv -lib tb/models/fakeram_256x64.sv; \
+	  read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top coburg_me \
+	    --blackboxed-module fakeram_256x64 --blackboxed-module me_tile $(call static_index_rtl,$(1)); \
+	  hierarchy -check -top coburg_me; proc; opt_clean; \
+	  write_json $(CHECK_LOGS)/$(2).json" > /dev/null
+endef
+
+.PHONY: check-static-index damaged-static-index
+check-static-index:
+	$(call static_index_json,$(STATIC_INDEX_TOP),static_index)
+	$(call run_check,static_index,$(PYTHON) checks/static_index.py $(CHECK_LOGS)/static_index.json,$(CHECK_LOGS)/static_index.log)
+
+# Tile 5's index taken from the bus row of its column instead of its copy
+# number
+damaged-static-index:
+	@mkdir -p $(CHECK_LOGS)
+	@sed 's/\.tile_index *(3.(tile)),/.tile_index (tile == 5 ? bus_row[1][2:0] : 3'"'"'(tile)),/' \
+	  rtl/top/coburg_me.sv > $(CHECK_LOGS)/damaged_coburg_me.sv
+	@! cmp -s rtl/top/coburg_me.sv $(CHECK_LOGS)/damaged_coburg_me.sv || { echo "damaged-static-index: the damage matched nothing"; exit 1; }
+	$(call static_index_json,$(CHECK_LOGS)/damaged_coburg_me.sv,damaged_static_index)
+	$(call expect_failure,static_index,$(PYTHON) checks/static_index.py $(CHECK_LOGS)/damaged_static_index.json,$(CHECK_LOGS)/damaged_static_index.log,tie/g_tile\[5\].u_tile)
+
+# ----------------------------------------------------------------------------
 # Latency from SRAM read to tile input
 # ----------------------------------------------------------------------------
 
@@ -183,7 +221,7 @@ check-fourstate:
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS := $(addprefix check-vt-,$(LEVELS)) $(addprefix check-plan-,$(LEVELS)) $(addprefix check-legal-,$(LEVELS)) check-latency \
-  $(addprefix check-scan-,$(LEVELS)) check-ir-me_tile $(addprefix check-flat-,$(FLAT_RUNS)) check-fourstate
+  $(addprefix check-scan-,$(LEVELS)) check-ir-me_tile $(addprefix check-flat-,$(FLAT_RUNS)) check-fourstate check-static-index
 
 # Every check runs even after a failure, one at a time. Each verdict goes
 # into own_status.txt for the table.
@@ -243,7 +281,7 @@ DAMAGED_BLOCK ?= me_tile
 .PHONY: checks-damaged damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat
 .PHONY: damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir
 checks-damaged: damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat \
-  damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir
+  damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir damaged-static-index
 
 # One cell moved by half a site
 damaged-legal:

@@ -20,9 +20,12 @@ step() {
 
 THREADS=${THREADS:-6}
 
-# Model, then the top's early run on its netlist
+# Model and the proof of the tile's static index, then the top's early run
+# on its netlist
 (
   step model    python3 -m pytest -q model
+  step static_index bash -c "make --no-print-directory check-static-index \
+    && make --no-print-directory damaged-static-index"
   step early_top make --no-print-directory early-coburg_me THREADS=2
 ) &
 
@@ -55,7 +58,7 @@ step latency bash -c "make --no-print-directory check-latency STAGE=synth THREAD
 
 passed=0
 failed=0
-for name in model early_top bench_top bench_tile flow_tile early_tile tile_views latency; do
+for name in model static_index early_top bench_top bench_tile flow_tile early_tile tile_views latency; do
   verdict=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))

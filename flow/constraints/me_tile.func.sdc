@@ -34,9 +34,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Bus from the spine repeaters, with half the period left inside the tile
-set bus_inputs [get_ports {bus_valid bus_kind[*] bus_row[*] bus_data[*] rst_n tile_index[*]}]
+set bus_inputs [get_ports {bus_valid bus_kind[*] bus_row[*] bus_data[*] rst_n}]
 set_input_delay {*}$outside -min 0   $bus_inputs
 set_input_delay {*}$outside -max 420 $bus_inputs
+
+# tile_index is the copy number, tied to a constant at each tile instance of
+# the top (specification, section on the tile's ports), so it never switches
+# once the supply is up and no edge of clk launches it. It is kept to one
+# period from the pin to any register, with no clock latency counted, and
+# has no hold check. The top's ties are proved by 'make check-static-index'.
+set static_inputs [get_ports {tile_index[*]}]
+set_max_delay 842 -ignore_clock_latency -from $static_inputs
+# Static input: no edge to hold against (see above)
+set_false_path -hold -from $static_inputs
 
 # Result towards the cost compare
 set result_outputs [get_ports {result_valid result_scored result_cost[*] result_satd[*]}]

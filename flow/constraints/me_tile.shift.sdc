@@ -32,9 +32,17 @@ source [file dirname [info script]]/derates.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set shift_inputs [get_ports {scan_in[*] rst_n tile_index[*] bus_valid bus_kind[*] bus_row[*] bus_data[*]}]
+set shift_inputs [get_ports {scan_in[*] rst_n bus_valid bus_kind[*] bus_row[*] bus_data[*]}]
 set_input_delay {*}$outside -min 0    $shift_inputs
 set_input_delay {*}$outside -max 4000 $shift_inputs
+
+# tile_index is tied to a constant at each tile instance of the top and
+# never switches (see the functional mode's SDC); proved by
+# 'make check-static-index'
+set static_inputs [get_ports {tile_index[*]}]
+set_max_delay 842 -ignore_clock_latency -from $static_inputs
+# Static input: no edge to hold against (see above)
+set_false_path -hold -from $static_inputs
 
 set shift_outputs [get_ports {scan_out[*] result_valid result_scored result_cost[*] result_satd[*]}]
 set_output_delay {*}$outside -min 0    $shift_outputs
