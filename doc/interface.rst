@@ -331,7 +331,8 @@ Port            Dir    Width  Description
 ==============  =====  =====  ================================================
 clk             in     1      compute clock
 rst_n           in     1      synchronous reset from the top, active low
-tile_index      in     3      copy number, tied at the top
+tile_index      in     3      copy number, tied at the top; static, so the
+                              tile's SDC gives it no hold check
 bus_valid       in     1      beat valid
 bus_kind        in     2      0 row, 1 context C0, 2 context C1, 3 unused
 bus_row         in     5      row number within the batch, for row beats

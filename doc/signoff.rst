@@ -43,9 +43,15 @@ layout, with ``scan_en`` held at 0, because the flops become scan flops
 after synthesis and are stitched after placement.
 
 Only the top has clock-domain crossings. Its entries are given below. The
-tile runs on ``clk`` alone, and its ``rst_n`` and ``tile_index`` come from a
-register and ties of the top that its SDC times as ``clk`` inputs, so it
-lists none.
+tile runs on ``clk`` alone, so it lists none. Its ``rst_n`` comes from a
+register of the top, which its SDC times as a ``clk`` input. Its
+``tile_index`` comes from ties of the top and never switches, so its SDC
+bounds it to one period from the pin to any register, without clock
+latency, and gives it no hold check. ``make check-static-index`` is the
+proof: it elaborates the top's RTL with the tile as a black box and passes
+only when each of the eight tiles' ``tile_index`` is a constant equal to
+its copy number. On a copy of the RTL that feeds tile 5's index from a bus
+row it fails (``make damaged-static-index``), and both run in CI.
 
 ==============  ===============================================  ============
 Scheme          Signals                                          Modes

@@ -65,9 +65,10 @@ reason = "flops become scan flops after synthesis and are stitched into chains a
 # Crossings
 # ----------------------------------------------------------------------------
 
-# No crossing is listed. The tile runs on clk alone, and its rst_n and
-# tile_index come from registers and ties of the top, which the SDC times as
-# clk inputs with the bus.
+# No crossing is listed. The tile runs on clk alone. Its rst_n comes from a
+# register of the top, which the SDC times as a clk input with the bus, and
+# its tile_index from ties of the top, a static input that the SDC bounds
+# to one period without a hold check (proof: make check-static-index).
 
 # ----------------------------------------------------------------------------
 # Power and drop
