@@ -142,6 +142,10 @@ flat timing       ``check-flat-C-M``      setup and hold slack are not negative 
                                           top and of every tile that reaches a load
                                           annotated from SPEF
 four-state        ``check-fourstate``     ``make fourstate-short`` passes
+static index      ``check-static-index``  the top's RTL, elaborated with the tile and
+                                          the SRAM model as black boxes, holds eight
+                                          tiles, and each tile's ``tile_index`` is a
+                                          constant equal to its copy number
 ================  ======================  ===========================================
 
 The scan shift check builds a Verilator model of the level's netlist from
@@ -227,6 +231,8 @@ Target                     Damage                                      Expected 
 ``damaged-ir``             three of every four M5 straps of each tile  ``ir_VSS``
                            net removed, with their via stacks and pin
                            shapes
+``damaged-static-index``   tile 5's index taken from a bus row of its  ``tie/g_tile[5]``
+                           column in a copy of the top's RTL
 =========================  ==========================================  ===================
 
 3 Results
