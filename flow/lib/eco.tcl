@@ -21,7 +21,7 @@ if {![info exists detail_displacement]} {
 # worse than the flow (r06e: setup 1.7 ps, hold 0.9 ps), and hold the few
 # more that flat timing of the whole die finds inside a block.
 foreach {name value} {eco_repair 1 eco_setup_margin 5 eco_hold_margin 8 eco_slew_margin 5
-                      eco_route_passes 12 eco_marker_rounds 3} {
+                      eco_route_passes 12} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -120,31 +120,6 @@ proc nets_of {insts} {
   return $nets
 }
 
-# Signal nets named by the router's markers; a marker's sources also name
-# cells and supply nets, which keep their shapes
-proc marker_nets {drc_report} {
-  set nets [dict create]
-  if {![file exists $drc_report]} {
-    return {}
-  }
-  set handle [open $drc_report]
-  set text [read $handle]
-  close $handle
-  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: a marker names net $name, which the database does not know"
-    }
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return [dict values $nets]
-}
-
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -210,7 +185,11 @@ if {$eco_repair && ($setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_
   # also on nets that the repair did not touch: those nets lose their wires
   # too and the router runs again
   # r11t's ECO reached 321 markers in its sixth pass and kept them for 58
-  # more, so each run of the router stops after eco_route_passes passes
+  # more, and r12t's reached 328 in its seventh, so each run of the router
+  # stops after eco_route_passes passes. Routing again the nets that the
+  # markers name (trials on r11t and r12t) ran the router's pin access and
+  # first pass over the whole tile once more: on r11t that round had 1,508
+  # markers after its first pass, 45 minutes in, and was stopped.
   for {set attempt 1} {1} {incr attempt} {
     set log build/$block/eco_route_$attempt.log
     utl::teeFileBegin $log
@@ -245,24 +224,6 @@ if {$eco_repair && ($setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_
     global_route -end_incremental
   }
 
-  # Markers that the passes leave: the signal nets named in them lose their
-  # wires and are routed again from a new global route, up to
-  # eco_marker_rounds times. What is left then stands in the stage's report.
-  for {set round 1} {$round <= $eco_marker_rounds} {incr round} {
-    set nets [marker_nets build/$block/eco_drc.rpt]
-    if {![llength $nets]} {
-      break
-    }
-    puts "eco: marker round $round routes [llength $nets] nets again"
-    global_route -start_incremental
-    destroy_wires $nets
-    global_route -end_incremental
-    utl::teeFileBegin build/$block/eco_markers_$round.log
-    file delete -force build/$block/eco_drc.rpt
-    detailed_route -output_drc build/$block/eco_drc.rpt -verbose 1 \
-      -droute_end_iter $eco_route_passes
-    utl::teeFileEnd
-  }
 }
 
 # ----------------------------------------------------------------------------
