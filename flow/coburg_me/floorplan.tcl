@@ -292,3 +292,193 @@ place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 1.0 -min_distanc
 # result repeaters and the buffers beside them (r09)
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Repeater banks in front of their pins
+# ----------------------------------------------------------------------------
+
+# Each bus bit of a tile column leaves its repeater bank through a flop and
+# an inverter (the scan flop has only QN) and joins the pins of the north
+# and the south tile, which face each other at the same x across the spine.
+# Left to the placer, the banks spread along the spine: in r11e bank 2 ran
+# from x 205 to 347 um, and the 2,048 bus_data nets held 30.6 mm of wire
+# along the spine, 319 of them across x 290 um in the overflow window. So
+# each bit's flop and inverter are set here, fixed, on the spine's rows in
+# front of the pins they drive, by a greedy legaliser that takes the bits
+# in the order of their pins and puts each on the row where it lands
+# nearest its pin. Rows at the spine's edges stay free for clock and repair
+# buffers. The placed cells keep their size (dont_touch); their input nets,
+# the broadcast, stay open to buffering.
+proc bank_units {tiles} {
+  set units {}
+  set skipped 0
+  foreach tile [lrange $tiles 0 3] {
+    foreach iterm [$tile getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match bus_* $pin]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        incr skipped
+        continue
+      }
+      # Only nets of one driver and the two tiles of the column
+      set driver ""
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        } else {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads != 2 || [llength [$net getBTerms]] != 0} {
+        incr skipped
+        continue
+      }
+      set cells {}
+      set last [$driver getInst]
+      set master [$last getMaster]
+      if {[regexp {^(INV|BUF)} [$master getName]]} {
+        set input ""
+        foreach other [$last getITerms] {
+          if {[$other isInputSignal]} {
+            set input [$other getNet]
+          }
+        }
+        set source ""
+        if {$input ne "" && $input ne "NULL"} {
+          foreach other [$input getITerms] {
+            if {[$other isOutputSignal]} {
+              set source [$other getInst]
+            }
+          }
+        }
+        # Before stitching, the scan swap ties each flop's SI to its own QN
+        set others 0
+        if {$source ne ""} {
+          foreach other [$input getITerms] {
+            if {[$other getInst] ne $source && [$other getInst] ne $last} {
+              incr others
+            }
+          }
+        }
+        if {$source eq "" || ![[$source getMaster] isSequential] || $others != 0} {
+          incr skipped
+          continue
+        }
+        set cells [list $source $last]
+      } elseif {[$master isSequential]} {
+        set cells [list $last]
+      } else {
+        incr skipped
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] $cells]
+    }
+  }
+  return [list $units $skipped]
+}
+
+proc place_bank_units {units row_first row_count} {
+  set block [ord::get_db_block]
+  set spine_rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    if {$origin_y >= $::bank_spine_y1 && $origin_y < $::bank_spine_y2} {
+      lappend spine_rows [list $origin_y $row]
+    }
+  }
+  set spine_rows [lsort -integer -index 0 $spine_rows]
+  set used [lrange $spine_rows $row_first [expr {$row_first + $row_count - 1}]]
+  if {[llength $used] != $row_count} {
+    error "bank placement: the spine holds [llength $spine_rows] rows, $row_count wanted from row $row_first"
+  }
+
+  # Occupied spans of each row (taps and end caps), and a cursor each
+  set rows {}
+  foreach entry $used {
+    lassign $entry origin_y row
+    set box [$row getBBox]
+    set spans {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        continue
+      }
+      set ib [$inst getBBox]
+      if {[$ib yMin] < [$box yMax] && [$ib yMax] > [$box yMin] && [$ib xMax] > [$box xMin] && [$ib xMin] < [$box xMax]} {
+        lappend spans [list [$ib xMin] [$ib xMax]]
+      }
+    }
+    lappend rows [dict create row $row y $origin_y x1 [$box xMin] x2 [$box xMax] \
+      site [[$row getSite] getWidth] orient [$row getOrient] spans [lsort -integer -index 0 $spans] cursor [$box xMin]]
+  }
+  set middle [expr {($row_count - 1) / 2.0}]
+
+  set moved 0
+  set worst 0
+  set total 0
+  foreach unit [lsort -integer -index 0 $units] {
+    lassign $unit target cells
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set want [expr {$target - $width / 2}]
+    set best ""
+    for {set index 0} {$index < $row_count} {incr index} {
+      set r [lindex $rows $index]
+      set site [dict get $r site]
+      set x1 [dict get $r x1]
+      set x [expr {max($want, [dict get $r cursor])}]
+      set x [expr {$x1 + int(ceil(double($x - $x1) / $site)) * $site}]
+      # step past taps
+      foreach span [dict get $r spans] {
+        lassign $span s1 s2
+        if {$x < $s2 && $x + $width > $s1} {
+          set x [expr {$x1 + int(ceil(double($s2 - $x1) / $site)) * $site}]
+        }
+      }
+      if {$x + $width > [dict get $r x2]} {
+        continue
+      }
+      set cost [expr {abs($x - $want) + abs($index - $middle)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $index $x]
+      }
+    }
+    if {$best eq ""} {
+      error "bank placement: no room left on the spine's rows near x [expr {$target / 1000.0}] um"
+    }
+    lassign $best cost index x
+    set r [lindex $rows $index]
+    set offset [expr {abs($x - $want)}]
+    set worst [expr {max($worst, $offset)}]
+    set total [expr {$total + $offset}]
+    foreach inst $cells {
+      $inst setOrient [dict get $r orient]
+      $inst setLocation $x [dict get $r y]
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+      incr x [[$inst getMaster] getWidth]
+      incr moved
+    }
+    dict set r cursor $x
+    lset rows $index $r
+  }
+  return [list $moved $worst $total [llength $units]]
+}
+
+if {$bank_pin_placement} {
+  set ::bank_spine_y1 [expr {round(($north_y - $spine_height) * $dbu)}]
+  set ::bank_spine_y2 [expr {round($north_y * $dbu)}]
+  lassign [bank_units $tiles] units skipped
+  lassign [place_bank_units $units $bank_free_rows_below $bank_rows] moved worst total count
+  puts [format "bank placement: %d bits, %d cells fixed in front of their pins, %d tile bus pins left to the placer, offset mean %.2f um, worst %.2f um" \
+    $count $moved $skipped [expr {$total / double($count) / $dbu}] [expr {$worst / double($dbu)}]]
+  if {$count < 4 * 512} {
+    error "bank placement: only $count bus bits traced to a bank flop"
+  }
+}

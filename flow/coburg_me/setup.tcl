@@ -69,6 +69,9 @@ set apb_region         {200.0 289.44 290.0 310.5}
 # Band register fence at the band's south edge, east of the SRAM bank
 # (which ends at 191.76 um) and west of the compare fence.
 set feeder_fences         0
+# Each bank bit's flop and inverter fixed in front of the pins it drives
+# (floorplan, section on repeater banks); rows as for the fences
+set bank_pin_placement    1
 set bank_fence_x          {1.08 87.48}
 set bank_free_rows_below  3   ;# row heights from the spine's south edge, halo included
 set bank_rows             15
