@@ -307,8 +307,10 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # front of the pins they drive, by a greedy legaliser that takes the bits
 # in the order of their pins and puts each on the row where it lands
 # nearest its pin. Rows at the spine's edges stay free for clock and repair
-# buffers. The placed cells keep their size (dont_touch); their input nets,
-# the broadcast, stay open to buffering.
+# buffers. The cells are fixed for the global placer only, which builds the
+# rest around them, and then released to the legaliser, since a cell that
+# repair resizes must be free to move; dont_touch on them would also bar
+# buffering the broadcast ahead of their inputs (RSZ-3006).
 proc bank_units {tiles} {
   set units {}
   set skipped 0
@@ -461,7 +463,7 @@ proc place_bank_units {units row_first row_count} {
       $inst setOrient [dict get $r orient]
       $inst setLocation $x [dict get $r y]
       $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
+      odb::dbBoolProperty_create $inst release_after_global_place 1
       incr x [[$inst getMaster] getWidth]
       incr moved
     }

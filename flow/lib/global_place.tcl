@@ -26,6 +26,17 @@ if {![info exists global_place_timing_driven]} {
 set timing_flag [expr {$global_place_timing_driven ? {-timing_driven} : {}}]
 global_placement {*}$timing_flag -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_args
 
+# Cells that the floorplan fixed for the global placer alone go to the
+# legaliser like any other from here on
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[odb::dbBoolProperty_find $inst release_after_global_place] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "global_place: $released cells fixed by the floorplan released"
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
