@@ -511,6 +511,15 @@ at the band's south edge, west of the result queue, so that its comparison
 tree stays compact. The tile results reach it through a register bank in the
 spine and one at the band's edge.
 
+Each bit of a repeater bank leaves it through a flop and an inverter, whose
+output joins the pins of the north and the south tile of the column at the
+same x. The floorplan places that pair on the spine's rows in front of the
+two pins, 2,076 bits in 15 of the 19 rows, and holds them for the global
+placer, which builds the rest of the spine around them. The legaliser is
+then free to move them as it moves any other cell. Left to the placer, the
+banks spread up to 36 um beyond their columns (run r11e), and the
+2,048 data nets held 30.6 mm of wire along the spine.
+
 Reference and job ports are on the west edge at the band, result ports on the
 east edge below the keep-out, and the APB ports on the south edge. Tiles route
 M1 to M5 and the top M1 to M7. M8 and M9 carry the top's grid.

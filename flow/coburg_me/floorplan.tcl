@@ -252,6 +252,13 @@ if {$feeder_fences} {
     }
   }
 
+}
+
+# The band register leaves the spine to the banks, their tree and the
+# broadcast's buffers: after the tree of r12a the spine's rows were 93%
+# full, the legaliser moved bank cells up to 145 um into the band, and the
+# band register took 187 um2 of the spine's 2,128
+if {$feeder_fences || $band_fence} {
   fence_instances band_fence $band_register_fence [list \
     {^u_feeder/band_(data|kind|row|valid)} {^u_feeder/u_band_gate/}]
 }
@@ -307,10 +314,10 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # front of the pins they drive, by a greedy legaliser that takes the bits
 # in the order of their pins and puts each on the row where it lands
 # nearest its pin. Rows at the spine's edges stay free for clock and repair
-# buffers. The cells are fixed for the global placer only, which builds the
-# rest around them, and then released to the legaliser, since a cell that
-# repair resizes must be free to move; dont_touch on them would also bar
-# buffering the broadcast ahead of their inputs (RSZ-3006).
+# buffers. The cells stay fixed through the flow: released to the legaliser
+# after global placement (r12a), they were pushed out of the full spine by
+# the tree's buffers. dont_touch on them would bar buffering the broadcast
+# ahead of their inputs (RSZ-3006).
 proc bank_units {tiles} {
   set units {}
   set skipped 0
@@ -463,7 +470,9 @@ proc place_bank_units {units row_first row_count} {
       $inst setOrient [dict get $r orient]
       $inst setLocation $x [dict get $r y]
       $inst setPlacementStatus FIRM
-      odb::dbBoolProperty_create $inst release_after_global_place 1
+      if {$::bank_release_after_global_place} {
+        odb::dbBoolProperty_create $inst release_after_global_place 1
+      }
       incr x [[$inst getMaster] getWidth]
       incr moved
     }

@@ -72,6 +72,7 @@ set feeder_fences         0
 # Each bank bit's flop and inverter fixed in front of the pins it drives
 # (floorplan, section on repeater banks); rows as for the fences
 set bank_pin_placement    1
+set bank_release_after_global_place 0
 set bank_fence_x          {1.08 87.48}
 set bank_free_rows_below  3   ;# row heights from the spine's south edge, halo included
 set bank_rows             15
@@ -79,6 +80,7 @@ set bank_rows             15
 # 19 rows of 90 um hold them at 44%, below the placement density (in a
 # fence of 13 rows they filled 73%, and the placer did not spread them)
 set band_register_fence   {193.0 265.14 283.0 270.81}
+set band_fence            1
 
 # Macro index in the SRAM's instance name: window 0 holds macros 0 to 3 and
 # window 1 macros 4 to 7, and column group g lies in macro g of each window
