@@ -61,4 +61,8 @@ r11c    coburg_me  global route      -240.8    -32,856     -103.7  28,792    n/a
 r11d    coburg_me  global route      -297.4    -106,417    -107.4  45,730    n/a     n/a         r11_closure
 r11e    coburg_me  global route      -294.4    -109,287    -84.3   44,004    n/a     n/a         r11_closure
 r11t    me_tile    ECO               -28.5     -67.4       +4.7    0         321     8,127       r11_closure
+r12a    coburg_me  global route      n/a       n/a         -98.6   440,353   n/a     n/a         r12_closure
+                   (stopped after
+                   its first pass)
+r12b    coburg_me  global route      -249.8    -7,385      -84.8   4,699     n/a     n/a         r12_closure
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================
