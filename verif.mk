@@ -121,11 +121,20 @@ prove-promote:
 # it, since an empty mutation would compare the design with itself. Each
 # proof also has a run with a wrong input or a wrong claim that must find a
 # counterexample (bit 6 in place of bit 5, offsets up to 20, a row limit of
-# 18, zero cost claimed for a scored result), and make checks that each of
-# the last two fails on its own claim and not on a step of its argument.
-# tests/formal/scaled_offset.sby is left out, because its induction has not
-# closed within the time limit of a proof.
-SURVIVOR_PROOFS := step_select window_offset scored_offset unscored_result
+# 18, a scaler one cycle short, row 0 six cycles after C1, the C1 of the
+# next batch claimed for row 0, zero cost claimed for a scored result), and
+# make checks that each of the last five fails on its own claim and not on
+# a step of its argument. The point of the scaler stand-in must be a solver
+# constant, which make checks in the model of every task that uses it.
+SURVIVOR_PROOFS := step_select window_offset scored_offset scaled_offset tile_offset context_batch \
+                   unscored_result
+POINT_TASKS     := $(foreach proof,scaled_offset tile_offset,$(proof)_prove $(proof)_cover) \
+                   scaled_offset_short_latency tile_offset_early_row_zero
+
+# Two checks of mutant 107 read netlists with Yosys instead of a solver:
+# the input cone of the tile's result flags, and the register stages of the
+# scaler. Each has a wrong claim that must fail on its own assertion.
+TILE_CHECK := TILE_SOURCES="$(me_tile_RTL)" $(YOSYS) -c tests/formal/pick_cone.tcl
 
 # Source lines of the assertions that a wrong run must break
 define failed_lines
@@ -152,6 +161,10 @@ prove-survivors:
 	  grep -q 'Add output constant 1 at .*u_mutant\.[^ ]*\.Y\[0\]\.' $(FORMAL_DIR)/$$task/model/design.log \
 	    || { echo "$$task: mutation not applied"; exit 1; }; \
 	done
+	@for task in $(POINT_TASKS); do \
+	  [ "$$(grep -c 'cell $$anyconst .*u_scaler_y\.u_point\.' $(FORMAL_DIR)/$$task/model/design.il)" -eq 2 ] \
+	    || { echo "$$task: scaler point is not a constant"; exit 1; }; \
+	done
 	@check() { \
 	  proof=$$1; task=$$2; claim=$$3; lines=$$4; \
 	  [ -n "$$lines" ] || { echo "$${proof}_$$task: no failed assertion"; exit 1; }; \
@@ -161,5 +174,26 @@ prove-survivors:
 	  done; \
 	}; \
 	check scored_offset limit_18 ROW_LIMIT "$$($(call failed_lines,scored_offset))" && \
+	check scaled_offset short_latency tile_dy1 "$$($(call failed_lines,scaled_offset))" && \
+	check tile_offset early_row_zero expected_dy "$$($(call failed_lines,tile_offset))" && \
+	check context_batch next_batch BATCH_OFFSET "$$($(call failed_lines,context_batch))" && \
 	check unscored_result scored result_cost "$$($(call failed_lines,unscored_result))"
+	@echo "== pick_cone"
+	@$(TILE_CHECK) > $(FORMAL_DIR)/pick_cone.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/pick_cone.log; exit 1; }
+	@grep "^pick_cone:" $(FORMAL_DIR)/pick_cone.log
+	@CHECKED_OUTPUTS=result_cost $(TILE_CHECK) > $(FORMAL_DIR)/pick_cone_cost.log 2>&1 \
+	  && { echo "pick_cone_cost: passed a cone that holds the pick"; exit 1; }; \
+	  grep -q "ERROR: Assertion failed: selection is not empty: @cone @pick_cells %i" $(FORMAL_DIR)/pick_cone_cost.log \
+	    || { echo "pick_cone_cost: failed for another reason"; tail -20 $(FORMAL_DIR)/pick_cone_cost.log; exit 1; }; \
+	  echo "pick_cone_cost: FAIL as required, the cone of result_cost holds the pick"
+	@echo "== scaler_stages"
+	@$(YOSYS) -c tests/formal/scaler_stages.tcl > $(FORMAL_DIR)/scaler_stages.log 2>&1 \
+	  || { tail -20 $(FORMAL_DIR)/scaler_stages.log; exit 1; }
+	@grep "^scaler_stages:" $(FORMAL_DIR)/scaler_stages.log
+	@CLAIMED_STAGES=4 $(YOSYS) -c tests/formal/scaler_stages.tcl > $(FORMAL_DIR)/scaler_stages_4.log 2>&1 \
+	  && { echo "scaler_stages_4: passed a claim of 4 stages"; exit 1; }; \
+	  grep -q "ERROR: Assertion failed: selection is not empty: @cone_1 t:\$$dff %i" $(FORMAL_DIR)/scaler_stages_4.log \
+	    || { echo "scaler_stages_4: failed for another reason"; tail -20 $(FORMAL_DIR)/scaler_stages_4.log; exit 1; }; \
+	  echo "scaler_stages_4: FAIL as required, a register lies before stage 1"
 	@echo "prove-survivors: every mutation applied, every wrong run failed on its own claim"

@@ -323,12 +323,10 @@ snap (tile 6, x, ``me_pkg.sv`` line 34)     because bit 5 never decides
 107: ``row >= offset_y`` stuck at 1 in the  differs only at an offset of 20
 window select (tile 2, reference 1,         or more, and candidate_gen
 ``window_select.sv`` line 34)               scores no candidate at such an
-                                            offset (both proved). That an
-                                            unscored result has zero cost is
-                                            proved. That the tile forms the
-                                            same offsets has a proof whose
-                                            induction is open, and the rest
-                                            is argued (section 6.3)
+                                            offset. Steps 1 to 6b of the
+                                            argument are checked by machine
+                                            and step 7 is argued
+                                            (section 6.3)
 ==========================================  ==================================
 
 ``make prove-survivors`` holds the proofs of mutants 15 and 107. The RTL
@@ -442,25 +440,32 @@ Step  Claim                                               Covered by
       C1 beat is still to be sent has a row offset of at
       most 19 in both references, and such a plan has
       16 to 32 rows
-4a    for such a candidate, the offset in reference 1     proof scaled_offset,
-      that the tile forms from the C1 fields equals the   base case only, its
-      offset of step 3, for every function that gives     induction is open
+4a    for such a candidate, the offset in reference 1     proof scaled_offset
+      that the tile forms from the C1 fields equals the
+      offset of step 3, for every function that gives
       MVD1 from MVD0, td0 and td1 five cycles later
-4b    ``mvd_scaler`` gives MVD1 as a function of its      argued from
-      inputs five cycles earlier, and the tile's copy     ``mvd_scaler.sv``, with
-      has held its C1 inputs for six cycles when row 0    the lead proved by
-      reads the offset                                    context_lead
-5     the feeder sends that mask and those fields         argued from
-      unchanged in C1, and each tile uses the C1 of its   ``feeder.sv``, with the
-      own batch                                           order proved by
-                                                          context_lead
+4b    every path from an input of ``mvd_scaler`` to       check scaler_stages
+      ``mvd1`` passes exactly five registers, each
+      loaded in every cycle, so MVD1 is such a function
+4c    the tile picks row 0 with the offsets and scored    proof tile_offset
+      flag that it forms from the latest C1 beat on its
+      bus, and every later row of the batch with the
+      copy that row 0 loads
+5     C1 leaves only for a plan with candidates whose     proof context_batch
+      C1 is still to be sent, every bus carries its
+      word unchanged, and each row 0 reaches the buses
+      after the C1 of its own batch and before the next
+      C1
 6a    an unscored result leaves the tile with cost and    proof unscored_result
       SATD of 0
-6b    ``result_valid`` and ``result_scored`` do not       argued from
-      depend on the pick                                  ``me_tile.sv``
+6b    ``result_valid`` and ``result_scored`` do not       check pick_cone
+      depend on the pick
 7     the extra picks of an unscored candidate change     argued, not proved
       no result of another batch
 ====  ==================================================  ======================
+
+Steps 1 to 6b are checked by machine under the conditions given with each
+proof below. Step 7 is argued at the end of this section.
 
 The proof window_offset starts the two copies of ``window_select`` in the
 same state, which is otherwise free, because every register of the module is
@@ -478,9 +483,10 @@ the tile forms it (p0_y + MVD0 / 8 - 2 - oy0, low five bits). For reference
 that k-induction needs: the candidate pipeline from ``feed_index`` to the s
 stage holds one run of consecutive indices, every slot written in the batch
 lies at or above the running minimum, and the window registers equal that
-minimum. A run with a row limit of 18 must fail on that limit, and the proof's cover
-reaches a scored candidate at offset 19 in both references. The row count of
-16 to 32 is the one that context_lead assumes (section 6.1).
+minimum. A run with a row limit of 18 must fail on that limit, and the
+proof's cover reaches a scored candidate at offset 19 in both references.
+The row count of 16 to 32 is the one that context_lead assumes (section
+6.1).
 
 The proof scaled_offset covers the offset in reference 1. It runs the same
 generator and context flag as scored_offset, and takes the steps of
@@ -488,40 +494,101 @@ scored_offset as assumptions, because that proof shows them for scaler
 outputs that are free in every cycle. Its ``mvd_scaler``
 (``tests/formal/point_vectors.sv``) keeps its inputs for five cycles and then
 returns a fixed value for one fixed argument and any value for every other.
-Argument and value are free constants, so the claim holds for every function
-of the inputs five cycles back. For each candidate of the scored mask whose
-C1 fields give that argument, the offset p1_y + MVD1[7:3] - 2 - oy1 that the
-tile forms must equal candidate_gen's stored row less oy1. The proof also
-asserts that each stage of the stand-in holds the MVD0 of the candidate in
-the matching pipeline stage with the job's td0 and td1, that the s stage and
-every written slot keep the row p1_y + MVD1[7:3] - 2, and that all eight
-slots are written while C1 is still to be sent. A run whose stand-in
-returns its value one cycle early must fail at the s stage, and the cover
-reaches a scored candidate at the fixed argument with offset 19.
+Argument and value are solver constants, so the claim holds for every
+function of the inputs five cycles back. For each candidate of the scored
+mask whose C1 fields give that argument, the offset p1_y + MVD1[7:3] - 2 -
+oy1 that the tile forms must equal candidate_gen's stored row less oy1. The
+proof also asserts that each stage of the stand-in holds the MVD0 of the
+candidate in the matching pipeline stage with the job's td0 and td1, that
+the s stage and every written slot keep the row p1_y + MVD1[7:3] - 2, and
+that all eight slots are written while C1 is still to be sent. A run whose
+stand-in returns its value one cycle early leaves out these steps and must
+fail on the offset itself, and the cover reaches a scored candidate at the
+fixed argument with offset 19.
 
-The induction of scaled_offset is open. At a depth of 4 and of 6 steps the
-slot step fails in a state that starts mid-batch, in which two written slots
-hold the same MVD0 y with different rows. At a depth of 8 the base case
-passes, and the induction step had not finished when the run was stopped
-after 17 minutes, beyond the limit of 10 minutes for a proof. The proof is
-therefore left out of ``make prove-survivors`` and step 4a stays argued.
+The induction of scaled_offset had not closed in the earlier runs because
+the fixed point was not constant. read_slang keeps the ``anyconst``
+attribute of a wire but leaves the wire undriven, and SymbiYosys then gives
+an undriven wire a new free value in every step. A slot written for one
+point was therefore compared with another, which the induction reported as
+two slots with the same MVD0 y and different rows. The stand-ins now take
+their constants and free values from ``tests/formal/free_values.v``, which
+Yosys reads with ``read_verilog -formal``, and ``make prove-survivors``
+checks that the model of every task that uses the point holds its two
+``$anyconst`` cells. With a constant point the induction closes at a depth
+of 4 steps, and no further step had to be asserted. The earlier cover and
+wrong run of scaled_offset used the free point as well, and the results
+below replace them.
 
 The stand-in of ``candidate_mvd`` in scaled_offset registers its free value,
 as the RTL unit does. With an unregistered free value the value could change
 between the two clock edges of a solver cycle, and the generator's delay line
 then took another sample than the scaler stand-in, which no hardware does.
 
+The check scaler_stages justifies that stand-in for the RTL scaler. Yosys
+reads ``mvd_scaler``, maps its reciprocal table to logic and requires every
+register to be a plain rising-edge register on ``clk``, with no enable,
+reset or latch. From the register of ``mvd1`` back, it collects the logic in
+front of each stage up to the registers of the stage before. The logic in
+front of stages 5 to 2 must reach no input port, and the logic in front of
+stage 1 must reach input ports and no register. Every path from ``mvd0``,
+``td0`` or ``td1`` to ``mvd1`` then holds exactly five registers, so from
+the fifth cycle on MVD1 is a function of the inputs five cycles earlier. The
+stages hold 1, 2, 3, 3 and 4 register cells, counted from ``mvd1``. A run
+that claims 4 stages must fail, and fails because the logic in front of its
+last stage still reaches a register. An earlier attempt at this step with
+two copies of the scaler, whose inputs agree five cycles back, had not
+finished its base case at step 5 after 15 minutes in z3, because the solver
+must show two copies of the 13 by 20 bit product equal.
+
+The proof tile_offset runs ``me_tile`` from a reset with every bus input
+free, except for the rule that context_lead proves for every bus (section
+6.1). Row 0 comes at least 8 cycles after the latest C1 beat, with a C1 beat
+since the previous row 0. Its ``mvd_scaler`` is the stand-in of
+scaled_offset, its tile index is a solver constant, and the datapath blocks
+that no offset depends on are black boxes. At every row 0, ``pending_dy`` of
+reference 0 must equal p0_y + MVD0[7:3] - 2 - oy0 formed from the fields of
+the latest C1 on the bus, and ``pending_dy`` of reference 1 must equal p1_y +
+MVD1[7:3] - 2 - oy1 with the stand-in's value whenever those fields give its
+argument. The pending scored flag must equal the tile's own bit of the C1
+mask. In the cycles after a row 0, the active copies must hold what row 0
+loaded. The proof also asserts the steps that induction needs, which follow
+the C1 fields from the bus through the input register and the C1 registers
+into each stage of the stand-in. A run that lets row 0 come 6 cycles after
+C1 leaves out these steps and must fail on the offset of reference 1, and a
+run by hand with 7 cycles passed, so the tile needs 7 cycles and the feeder
+gives 8. The cover reaches row 0 at the fixed argument 8 cycles after C1.
+
+The proof context_batch runs ``feeder`` from a reset. Its plan inputs
+behave as candidate_gen's plan register, which holds a plan until it is
+taken, and the take follows ``window_ctrl``, which takes a plan with
+candidates only with ``context_ready`` and issues its row 0 in the cycle of
+the take. Both are read from the RTL. The captured rows are free, except
+that a row 0 arrives only while the feeder waits for one, which context_lead
+proves. Plans with candidates are numbered in the order of their take. The
+proof asserts that C1 leaves only while the plan is valid, has candidates
+and has no C1 sent, which is the state in which scored_offset and
+scaled_offset check the mask and the fields. Every C1 beat on a bus must
+carry ``{86'd0, plan_mask, rate, lambda, context_fields}`` of the cycle in
+which it left, no plan with candidates may be taken while the row 0 of the
+one before has not reached the buses, and every row 0 on a bus must follow a
+C1 of the batch taken last. A run that claims the C1 of the next batch for
+row 0 must fail on that claim, and the cover reaches row 0 on the buses
+after a C1.
+
 The proof unscored_result runs ``cost_calc`` from a reset with every input
 free and asserts that a result with ``result_scored`` at 0 has cost and SATD
 of 0. A run that claims the same for a scored result must fail.
 
-Step 4b was tried as a proof with two copies of ``mvd_scaler`` whose inputs
-agree five cycles back. z3 had not finished the base case at step 5 after 15
-minutes, because it must show two copies of the 13 by 20 bit product equal,
-so the step stays argued. The scaler has five register stages, every one
-loaded in every cycle and fed only by the stage before it. Step 6b is read
-from ``me_tile``, where ``cost_calc`` takes its strobe from the row markers
-and its scored flag from ``tile_scaler``, and neither reads
+The check pick_cone reads ``me_tile`` with Yosys, flattens it with the
+latch and gate model of the clock gate, and maps its memories to registers,
+because the cone of a read port does not reach the writes of its memory. It
+collects the input cone of ``result_valid`` and ``result_scored`` through
+every input of every cell, clock and enable included, and requires that the
+cone holds no cell of the two ``window_select`` copies and neither of their
+``hit`` signals. The mutant changes a cell inside
+``window_select``, so its flags come from the same logic as the design's.
+The same check on ``result_cost`` must fail, and fails on the cells of
 ``window_select``.
 
 Step 7 rests on cycle counts of the tile. The mutant adds picks at rows 0 to
@@ -540,22 +607,82 @@ it, and the absolute sum takes only column data. The mutant survived the nine
 bench runs of run mutants_r1, and window_edges holds unscored candidates more
 than 19 rows into the batch window (section 3).
 
+Step 7 stays argued. A check by machine would run the design's tile and the
+mutant's on the same beats over an unscored batch and the batch next to it,
+and compare the scored result. Of the tile's 7,044 register bits, 6,932
+have no reset (counted with Yosys ``stat`` on the netlist that pick_cone
+builds, after ``opt -fast``), so both copies would have to start from one
+free state, with an equality assumption on each of those bits. Two batches
+of 16 rows take 128 cycles of row beats, and the later result leaves the
+tile 28 cycles after its last row reaches the input register, so the check
+would need more than 150 cycles, or 300 solver steps with the clock gates'
+half cycles. Such a check was not attempted.
+
+``make prove-survivors`` passed on the RTL of commit 954f522 in 15 min 5 s
+with at most 1.31 GB of memory (output folder ``build/formal``), with the
+results below for the proofs and checks of this section. A step of
+scored_offset, scaled_offset, tile_offset and context_batch is half a clk
+cycle, because their clock gates need both edges. In the other proofs a step
+is one cycle.
+
+===========================  =========  ==============================================
+Task                         Time       Result
+===========================  =========  ==============================================
+window_offset, prove         under 1 s  PASS, successful proof by k-induction
+window_offset, cover         under 1 s  PASS, row 31 picked at offset 19 at step 1
+window_offset, limit_20      under 1 s  FAIL as required, assertion fails at step 1
+scored_offset, prove         184 s      PASS, successful proof by k-induction
+scored_offset, cover         45 s       PASS, scored candidate at offset 19 in both
+                                        references at step 51
+scored_offset, limit_18      88 s       FAIL as required, row limit fails at step 51
+scaled_offset, prove         8 s        PASS, successful proof by k-induction
+scaled_offset, cover         88 s       PASS, scored candidate at the fixed argument
+                                        with offset 19 at step 51
+scaled_offset,               188 s      FAIL as required, offset of reference 1 fails
+short_latency                           at step 51
+tile_offset, prove           21 s       PASS, successful proof by k-induction
+tile_offset, cover           3 s        PASS, row 0 at the fixed argument 8 cycles
+                                        after C1 at step 23
+tile_offset, early_row_zero  19 s       FAIL as required, offset of reference 1 fails
+                                        at step 19
+context_batch, prove         2 s        PASS, successful proof by k-induction
+context_batch, cover         4 s        PASS, row 0 on the buses after a C1 at step 31
+context_batch, next_batch    26 s       FAIL as required, batch of row 0 fails at
+                                        step 31 on all four buses
+unscored_result, prove       under 1 s  PASS, successful proof by k-induction
+unscored_result, cover       under 1 s  PASS, unscored result at step 2
+unscored_result, scored      under 1 s  FAIL as required, zero cost of a scored result
+                                        fails at step 2
+pick_cone                    95 s       PASS, no cell of ``window_select`` in the cone
+                                        of the flags
+pick_cone, result_cost       121 s      FAIL as required, the cone holds cells of
+                                        ``window_select``
+scaler_stages                under 1 s  PASS, five stages from every input
+scaler_stages, 4 stages      under 1 s  FAIL as required, the logic in front of stage 1
+                                        reaches a register
+===========================  =========  ==============================================
+
+Yosys takes most of the time of pick_cone, in reading and flattening the
+tile. A copy of tile_offset whose rule lets row 0 come 7 cycles after C1 was
+run by hand with ``sby`` on the same RTL and passed in 15 s.
+
 6.4 Runs
 --------
 
-``make prove-survivors`` runs four proofs in turn with SymbiYosys and the
-solver z3. It checks in each Yosys log that the mutation was applied, and
-that each wrong run failed on its own claim, the row limit of scored_offset
-and the zero cost of unscored_result. The run with the row limit of 18 takes
-the steps of the argument as assumptions, because the first run proves them.
-With them as assertions, a trial run had reached only step 41 after 6
-minutes.
+``make prove-survivors`` runs seven proofs in turn with SymbiYosys and the
+solver z3, and then the checks pick_cone and scaler_stages with Yosys. It
+checks in each Yosys log that the mutation was applied, that the point of
+the scaler stand-in is a solver constant in every task that uses it, and
+that each wrong run failed on its own claim, the row limit of scored_offset,
+the offset of scaled_offset and tile_offset, the batch of context_batch, the
+zero cost of unscored_result and the assertion of each Yosys check. The run
+with the row limit of 18 takes the steps of the argument as assumptions,
+because the first run proves them. With them as assertions, a trial run had
+reached only step 41 after 6 minutes.
 
-``make prove-survivors`` passed with the mutant numbers of signoff 1.6d on the
-RTL of commit 781a6e3 (unchanged at commit c4f0e97) in 6 min 49 s with at
-most 0.24 GB of memory, with the results below. A step of scored_offset is
-half a clk cycle, because its clock gates need both edges. The other three
-proofs have no clock gate, and a step there is one cycle.
+``make prove-survivors`` passed on the RTL of commit 954f522 in 15 min 5 s
+with at most 1.31 GB of memory. Its results for mutant 107 are listed in
+section 6.3, and those for mutant 15 below.
 
 =========================  =========  ================================================
 Task                       Time       Result
@@ -563,35 +690,7 @@ Task                       Time       Result
 step_select, prove         under 1 s  PASS, successful proof by k-induction
 step_select, cover         under 1 s  PASS, reached at step 0
 step_select, wrong_bit     under 1 s  FAIL as required at step 0
-window_offset, prove       under 1 s  PASS, successful proof by k-induction
-window_offset, cover       under 1 s  PASS, row 31 picked at offset 19 at step 1
-window_offset, limit_20    under 1 s  FAIL as required, assertion fails at step 1
-scored_offset, prove       219 s      PASS, successful proof by k-induction
-scored_offset, cover       57 s       PASS, scored candidate at offset 19 in both
-                                      references at step 51
-scored_offset, limit_18    126 s      FAIL as required, row limit assertion fails at
-                                      step 51
-unscored_result, prove     under 1 s  PASS, successful proof by k-induction
-unscored_result, cover     under 1 s  PASS, unscored result at step 2
-unscored_result, scored    under 1 s  FAIL as required, zero cost of a scored result
-                                      fails at step 2
 =========================  =========  ================================================
-
-The proof scaled_offset was run by hand with ``sby`` on the same RTL, outside
-make, with the results below.
-
-=============================  =========  ============================================
-Task                           Time       Result
-=============================  =========  ============================================
-scaled_offset, prove, depth 4  17 s       UNKNOWN, induction fails on the slot step
-scaled_offset, prove, depth 6  25 s       UNKNOWN, induction fails on the slot step
-scaled_offset, prove, depth 8  17.6 min   stopped, base case PASS, induction step
-                                          not finished
-scaled_offset, cover           40 s       PASS, scored candidate at the fixed argument
-                                          with offset 19 at step 51
-scaled_offset, short_latency   105 s      FAIL as required, s stage row fails at step
-                                          29
-=============================  =========  ============================================
 
 7 Four-state simulation
 =======================

@@ -11,7 +11,11 @@ module candidate_mvd (
 
   // Registered as in the real unit, so that every reader of mvd sees one
   // value per cycle
-  (* anyseq *) logic signed [12:0] value;
+  logic signed [12:0] value;
+
+  free_mvd0 u_value (
+    .value (value)
+  );
 
   always_ff @(posedge clk) begin
     mvd <= value;
@@ -38,9 +42,18 @@ module mvd_scaler (
   localparam int TAP = 4;
 `endif
 
-  (* anyconst *) logic [24:0] point_argument;
-  (* anyconst *) logic [17:0] point_value;
-  (* anyseq *)   logic [17:0] other_value;
+  logic [24:0] point_argument;
+  logic [17:0] point_value;
+  logic [17:0] other_value;
+
+  scaler_point u_point (
+    .argument (point_argument),
+    .value    (point_value)
+  );
+
+  free_mvd1 u_other (
+    .value (other_value)
+  );
 
   logic [4:0][24:0] argument;
 

@@ -205,6 +205,9 @@ module scaled_offset
   assign point_argument = u_gen.u_scaler_y.point_argument;
   assign point_row      = u_gen.u_scaler_y.point_value[7:3];
 
+  // The run with the short scaler leaves these lemmas out, so that it must
+  // fail on the offset itself and not on a stage of the pipeline
+`ifndef SHORT_LATENCY
   always_comb begin
     if (checking) begin
       for (int stage = 0; stage < 5; stage++) begin
@@ -232,6 +235,7 @@ module scaled_offset
       end
     end
   end
+`endif
 
   // ==========================================================================
   // Property
