@@ -1,0 +1,611 @@
+.. ===========================================================================
+.. integration.rst : placing, feeding and timing coburg_me in a chip
+.. ===========================================================================
+
+=============================
+Coburg-ME integration guide
+=============================
+
+1 Block
+=======
+
+``coburg_me`` is a hard block on ASAP7 that contains the top level of the
+engine, eight ``fakeram_256x64`` SRAM macros and eight copies of the hardened
+scoring tile ``me_tile``. Its compute clock ``clk`` runs at 1,188 MHz and its
+register clock ``pclk`` at 100 MHz. The block is not signed off (section
+9.3). Figures of the top level come from run r10c and figures of the tile
+from run r11t, unless another run is named.
+
+1.1 Outline and orientation
+---------------------------
+
+The block is a rectangle of 414.72 x 311.04 um (128,994.5 um2) with its
+origin at the lower left corner. Both sides are whole multiples of the site
+width (0.054 um), the row height (0.270 um) and the M7 track pitch
+(0.064 um). The LEF declares the block as ``CLASS BLOCK`` with ``FOREIGN``
+at 0 0 and gives no ``SYMMETRY``.
+
+The block is designed for orientation R0 (N), with the reference and job
+ports on the west edge, the result ports on the east edge and the APB on
+the south edge. The power grid and the bump model of section 4 assume R0,
+and no other orientation has been checked. The origin must lie on the
+parent's site grid and on a row boundary, so that the block's M1 and M2
+rails meet parent rails of the same net at its west and east edges.
+Counted from the origin, VSS lies on the even row boundaries and VDD on the
+odd ones. The origin must also lie where the SoC's bump array places a VDD
+bump at (17.28, 17.28 um) in block coordinates (section 4.3).
+
+1.2 Regions
+-----------
+
+The regions of the block are given below in block coordinates. The tiles
+are 103.68 x 129.60 um each and abut within a row at x 0, 103.68, 207.36
+and 311.04 um. Their pin edges face the spine.
+
+==============  ================  ================  ==========================
+Region          x (um)            y (um)            Content
+==============  ================  ================  ==========================
+band            0 to 414.72       265.04 to 311.04  top logic, SRAM bank at
+                                                    x 10.00 to 189.76 um
+north tile row  0 to 414.72       135.44 to 265.04  tiles 0 to 3, placed R0
+spine           0 to 414.72       129.60 to 135.44  repeater banks, result
+                                                    repeaters, clock buffers
+south tile row  0 to 414.72       0 to 129.60       tiles 4 to 7, placed MX
+keep-out        379.72 to 414.72  276.04 to 311.04  no cells, no routing
+                                                    below M6
+==============  ================  ================  ==========================
+
+1.3 Cell rows
+-------------
+
+The top's standard cell rows (site ``asap7sc7p5t``, 0.054 x 0.270 um) lie
+only in the band and in the spine. The band holds 169 rows from y 265.41 um
+to the north edge, split around the SRAMs, and the spine holds 19 rows from
+y 129.87 to 135.00 um. Rows under the keep-out stop at x 379.67 um. The
+tiles carry their own rows. Rows alternate N and FS, with the N rows at even
+multiples of the row height from the origin. No row of the block is left
+for the parent.
+
+1.4 Keep-out and routing over the block
+---------------------------------------
+
+The north-east corner of 35 x 35 um is reserved for the SoC's process and
+thermal monitor. The block places no cell there and has routing blockages
+there on M1 to M5. The rows are cut back at its west edge instead of being
+covered by a placement blockage, because the global placer counts the area
+of a placement blockage inside each fence. In r10c nothing of the block
+lies below M6 in the keep-out, while 12 wire segments of the block cross it
+on M6 and M7. The M8 and M9 straps of the grid also cross it.
+
+Apart from the keep-out below M6, the parent may route nothing over the
+block. The block routes signals on M1 to M7 over its whole outline and uses
+M8 and M9 for its grid, and its hand-off LEF obstructs M1 to M9 over the
+whole outline. Note that the LEF of r10c obstructs the keep-out as well
+(section 9.2). A parent that places the monitor there needs a view with the
+keep-out cut out of the obstructions below M6, which is not yet built.
+
+2 Pins
+======
+
+2.1 Pins of coburg_me
+---------------------
+
+The pins are placed by ``flow/coburg_me/floorplan.tcl``. The west and east
+pins are spread by the pin placer within the band's height (west from y
+266.04 to 310.04 um, east from y 266.04 to 275.04 um, below the keep-out),
+at least two tracks apart. The APB pins, with ``pclk`` and ``presetn``, are
+set by the script in the middle of the south edge on every fourth M7 track,
+because the pin placer counts the south tile row as blocking all layers
+there. The table below gives the pins of the r10c LEF by interface.
+
+====================  =====  ===========  ====  ============================
+Interface             Edge   Layer        Pins  Span (um)
+====================  =====  ===========  ====  ============================
+reference write       west   M4 and M6    259   y 266.13 to 290.75
+job and source        west   M4 and M6    131   y 266.08 to 284.30
+clock and reset       west   M4           2     ``clk`` at y 308.70,
+                                                ``rst_n`` at y 275.10
+test                  west   M4           11    y 275.39 to 309.95
+result                east   M6           66    y 266.13 to 274.45
+APB                   south  M7           83    x 196.75 to 217.74
+====================  =====  ===========  ====  ============================
+
+Of the reference pins, 70 bits of ``ref_data`` lie on M6 and the rest on
+M4. Of the job pins, 58 bits of ``job_data`` lie on M4, and ``job_valid``,
+``job_first``, ``job_ready`` and the other 70 bits lie on M6. The block has
+552 signal pins.
+
+The pin shapes and pitches are given below. M4 and M6 run horizontally and
+M7 vertically.
+
+=====  ===========  ===============  ===========  =========================
+Layer  Edges        Shape (um)       Pitch (um)   Tracks
+=====  ===========  ===============  ===========  =========================
+M4     west         0.084 x 0.024    0.096        every second (0.048 um)
+M6     west, east   0.069 x 0.032    0.128        every second (0.064 um)
+M7     south        0.032 x 0.512    0.256        every fourth (0.064 um)
+=====  ===========  ===============  ===========  =========================
+
+The west and east positions are chosen by the pin placer and can move
+within these limits in the next run. The APB positions follow from the port
+count alone.
+
+Note that 23 APB inputs are not read inside the block: ``penable``,
+``paddr[1:0]`` and ``pwdata[31:12]``. The bridge takes an access in its
+setup phase, and the registers are word aligned and at most 12 bits wide.
+
+2.2 Pins of me_tile
+-------------------
+
+The tile's pins matter only to a user of the tile's own views. All 567
+signal pins of r11t lie on its south edge on M5, on every third M5
+track (0.144 um), stepping over the supply strap pairs. The shapes are
+0.024 x 0.288 um and span x 1.452 to 101.532 um. From the west the order
+is ``scan_in``, ``tile_index``, ``rst_n``, ``bus_valid``, ``bus_kind``,
+``bus_row`` and ``bus_data`` (with ``clk`` among the data pins at
+x 49.548 um), then ``result_valid``, ``result_scored``, ``result_cost``,
+``result_satd``, ``scan_en`` and ``scan_out``. The tiles inside r10c are
+those of run r08, whose pins end at x 93.036 um because their straps stand
+5.4 um apart.
+
+3 Routing layers
+================
+
+The layers of each level are given below. M1 holds the rails and cell pins,
+so the router starts signal wires on M2 at both levels.
+
+=========  ==============  ==============================  =====================
+Level      Signal layers   Supply layers                   Over the level
+=========  ==============  ==============================  =====================
+coburg_me  M1 to M7        M1 and M2 rails, M5 straps,     nothing of the parent
+                           M8 and M9 grid
+me_tile    M1 to M5        M1 and M2 rails, M5 straps      M6 and M7 of the top,
+                                                           M8 and M9 of its grid
+=========  ==============  ==============================  =====================
+
+The top routes over the tiles on M6 and M7 and lands via stacks from its M8
+straps on the M5 straps of the tiles. The current flow blocks M5 over each
+tile at the top, in pieces of one global routing cell (0.57 um), instead of
+reading an M5 obstruction from the tile view as r10c did (specification,
+section 5.2).
+
+The parent must respect the block's obstruction of M1 to M9 over its whole
+outline. Its wires reach the west and east pins on M4 and M6 from outside
+the west and east edges, and the APB pins on M7 from below the south edge.
+
+4 Supply
+========
+
+4.1 Nets and pins
+-----------------
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``, with no
+power domains. The supply pins of each view are given below.
+
+================  =====  =================================================
+View              Net    Pin shapes
+================  =====  =================================================
+coburg_me, r10c   VDD    31 ends of 1.6 um M8 straps at the west and east
+                         edges, 125 M1 and 125 M2 rail ends at the same
+                         edges
+coburg_me, r10c   VSS    32 ends of M8 straps, 125 M1 and 125 M2 rail ends
+me_tile, r11t     VDD    32 M5 straps of 0.12 um, 3.24 um apart, over the
+                         whole height, 478 M1 and 478 M2 rail ends
+me_tile, r11t     VSS    32 M5 straps, 480 M1 and 480 M2 rail ends
+================  =====  =================================================
+
+The supply enters the block from the SoC's bumps on its M9 straps, which
+are not pin shapes in the r10c LEF (section 9.2).
+
+4.2 Grid
+--------
+
+M1 and M2 rails follow the rows, and M5 straps of 0.12 um run every 5.4 um
+per net in the band and spine. M8 and M9 carry the top's grid, and each M8
+strap meets the M5 straps below it through via stacks. The grid of the
+current flow (specification, section 6.3) differs from that of r10c, as
+given below. The current grid has been taken through a global route of the
+top (r11e) but not yet routed in detail.
+
+===========  ===================================  ==========================
+Layer        Current flow                         r10c
+===========  ===================================  ==========================
+M9           2.0 um straps, one per net every     1.6 um straps, one per net
+             6.912 um, VSS from x 1.856 um and    every 37 um
+             VDD 3.2 um east of each
+M8 (tiles)   pairs of 2.0 um straps every         1.6 um straps, one per net
+             22.573 um, centred on the middle of  every 21.2 um over the
+             each tile row and on the spine       whole height
+M8 (band)    8 pairs of 2.0 um straps 6.0 um      as above
+             apart from y 262 um
+M8 (edge)    one pair centred on y 2.6 um         as above
+===========  ===================================  ==========================
+
+4.3 Bump array
+--------------
+
+The block assumes the SoC's supply bumps in the array below, which
+``flow/coburg_me/bumps.py`` writes into ``signoff/coburg_me.bumps.toml`` as
+the feed points of the drop analysis (specification, section 6.2).
+
+=========================  =================================================
+Item                       Value
+=========================  =================================================
+pitch                      34.56 um in x and y
+array                      12 columns by 9 rows
+first bump                 centred at (17.28, 17.28 um), VDD
+nets                       checkerboard, VDD where column plus row is even
+pad                        16 um
+feed                       five points 4 um apart on the M9 strap of the
+                           bump's net, 1.6 um beside the bump centre (VSS
+                           strap to the west, VDD strap to the east)
+bumps per net              54, with 270 feed points
+mean current per bump      4.8 mA at TT
+=========================  =================================================
+
+The SoC's bumps must fall on these positions relative to the block origin.
+With any other array the drop must be analysed again. Run r10c was judged
+with the earlier array of 37 um pitch (48 bumps a net), which its grid
+matches.
+
+4.4 Drop budget and current
+---------------------------
+
+Static IR drop is limited to 2% per rail, counted from the bumps to the
+cell supply pins. Because the drops of the two levels add, the limit is
+split between them as given below. The share along the tile's M5 straps
+covers the drop between two via stacks of the top. Each SRAM is taken at
+3 mW above its Liberty power.
+
+=======================  ===============  ==================================
+Share                    Limit            Result
+=======================  ===============  ==================================
+top, bumps to tile pins  1.5% (10.5 mV)   VDD 8.68% (60.7 mV) and VSS 6.45%
+                                          at r10c sign-off. VDD 9.59 mV
+                                          (1.37%) and VSS 9.54 mV (1.36%)
+                                          in a study of the current grid on
+                                          the r10c placement
+tile, along M5 straps    0.25%            not measured
+tile, inside             0.25% (1.75 mV)  VDD 1.129 mV (0.161%) and VSS
+                                          1.050 mV (0.150%) in r11t
+tile, whole              0.5%             r11t sign-off passes
+=======================  ===============  ==================================
+
+The study solved the drop on the r10c placement with the current grid and
+bump array and is not a routed result (specification, section 6.4). The
+block draws 181.7 mW at TT in the bench's sustained workload (r10c sign-off
+power), about 260 mA. The SRAMs' share of this power rests on the kit's
+typical-only SRAM view, so the figure is an estimate.
+
+5 Clocks
+========
+
+5.1 Clock pins
+--------------
+
+The two clocks are asynchronous to each other. The only crossing between
+them is the APB bridge inside the block, so the parent needs no relation
+between them. The clock pins are given below with the capacitance of the
+r10c SS view.
+
+=====  =========================  ===================  ========  ============
+Clock  Pin                        func                 shift     Cap at SS
+=====  =========================  ===================  ========  ============
+clk    west edge, M4, y 308.70    1,188 MHz (842 ps)   100 MHz   19.09 fF
+pclk   south edge, M7, x 196.75   100 MHz (10 ns)      100 MHz   19.05 fF
+=====  =========================  ===================  ========  ============
+
+5.2 Insertion delay
+-------------------
+
+The Liberty views give the insertion delay of each clock pin as a minimum
+and a maximum clock tree path, for a rising and a falling clock edge. The
+paths of the tile views of r11t are given below as rise / fall. The clock
+pin of the tile has 11.98 fF at SS.
+
+======  ===============  ===============  ===============
+Corner  Conditions       Minimum (ps)     Maximum (ps)
+======  ===============  ===============  ===============
+SS      0.63 V, 100 C    250.2 / 251.8    338.7 / 344.4
+TT      0.70 V, 25 C     182.2 / 184.0    254.8 / 259.9
+FF      0.77 V, 0 C      143.0 / 145.0    207.2 / 214.5
+======  ===============  ===============  ===============
+
+The means of rise and fall of the maximum are 341.6 ps at SS and 210.9 ps
+at FF. The tiles inside r10c are those of r08, whose views give 335.3 ps
+and 198.5 ps, the figures that the top's tree is built to.
+
+The views of the block were written from the final database of r10c, whose
+route stopped with router markers and whose clock tree has since been
+replaced (specification, section 3.5). Their clock tree paths are given
+below, also as rise / fall, and must not be used to balance the block.
+
+======  =====  ===============  =================
+Corner  Clock  Minimum (ps)     Maximum (ps)
+======  =====  ===============  =================
+SS      clk    425.4 / 427.2    1,008.4 / 1,015.6
+SS      pclk   287.9 / 300.4    400.5 / 422.0
+TT      clk    332.4 / 335.6    795.7 / 837.7
+TT      pclk   226.6 / 238.2    325.5 / 348.4
+FF      clk    270.8 / 280.4    672.1 / 722.8
+FF      pclk   189.6 / 200.3    281.4 / 303.1
+======  =====  ===============  =================
+
+5.3 Balancing
+-------------
+
+The port budgets of section 6 count from the clock edge at the mean arrival
+of the block's own registers. The parent's registers that drive or capture
+the block's ports must therefore see the clock at that arrival, and the
+parent brings the block's clock pin ahead of them by the block's insertion
+delay. The top treats each tile in the same way (specification, section
+3.5). OpenROAD's tree builder reads that delay from the clock tree path of
+the Liberty view when the block is one of its macro sinks. It balances one
+corner only, so the advance must be checked at SS and at FF. The same rule
+holds for ``pclk``, whose budgets leave more room.
+
+The figure to balance to is not yet available. No view carries the mean
+arrival, and the r10c tree missed the limit on its port registers, which
+must lie within 42.1 ps (5% of the period) of the mean at each corner. It
+read 238 ps at SS, with the registers of ``clk`` spread from 453 to 970 ps.
+
+6 Port budgets
+==============
+
+6.1 Budgets by interface and mode
+---------------------------------
+
+Each budget is the time taken outside the block. An input figure is the
+delay from the clock edge to the block pin that the parent may use. An
+output figure is the time that the parent needs from the block pin to its
+capturing register. Both count from the clock edge at the mean arrival of
+the block's registers at the corner being timed. The SDCs set them through
+``at_mean_arrival`` of the sign-off command, which gives the clock alone
+before the tree and adds a reference pin at the mean arrival after it. In
+the final SDC of r10c that pin is ``u_feeder/bus_data[1953]$_DFF_P_/CLK``
+for ``clk`` and ``u_apb_bridge/access_address[2]$_DFFE_PP_/CLK`` for
+``pclk``.
+
+The budgets below come from ``flow/constraints/coburg_me.func.sdc`` and
+``coburg_me.shift.sdc`` and match the ``[[timing.port]]`` entries of the
+sign-off configuration. Each is given as minimum and maximum. The ready
+signal of each interface carries that interface's budget.
+
+===============  ====  ==============================  =====  ==========  ==========
+Interface        Dir   Ports                           Clock  func        shift
+===============  ====  ==============================  =====  ==========  ==========
+reference write  in    ``ref_valid``, ``ref_first``,   clk    0 / 420 ps  0 / 4.0 ns
+                       ``ref_data``
+reference write  out   ``ref_ready``                   clk    0 / 420 ps  0 / 4.0 ns
+job and source   in    ``job_valid``, ``job_first``,   clk    0 / 380 ps  0 / 4.0 ns
+                       ``job_data``
+job and source   out   ``job_ready``                   clk    0 / 380 ps  0 / 4.0 ns
+result           in    ``res_ready``                   clk    0 / 340 ps  0 / 4.0 ns
+result           out   ``res_valid``, ``res_data``     clk    0 / 340 ps  0 / 4.0 ns
+APB              in    ``paddr``, ``psel``,            pclk   0 / 4.0 ns  0 / 4.0 ns
+                       ``penable``, ``pwrite``,
+                       ``pwdata``
+APB              out   ``prdata``, ``pready``,         pclk   0 / 4.0 ns  0 / 4.0 ns
+                       ``pslverr``
+scan, clk        in    ``scan_in[3:0]``                clk    0 / 420 ps  0 / 4.0 ns
+scan, clk        in    ``scan_en``                     clk    0 / 420 ps  held at 1
+scan, clk        out   ``scan_out[3:0]``               clk    0 / 420 ps  0 / 4.0 ns
+scan, pclk       in    ``scan_in[4]``                  pclk   0 / 4.0 ns  0 / 4.0 ns
+scan, pclk       out   ``scan_out[4]``                 pclk   0 / 4.0 ns  0 / 4.0 ns
+===============  ====  ==============================  =====  ==========  ==========
+
+``clk``, ``pclk``, ``rst_n`` and ``presetn`` carry no budget. The resets
+are bounded to 842 ps from the pin to their synchronisers, with no hold
+check, so the parent can drive them from any clock.
+
+6.2 Drive, load and margins
+---------------------------
+
+The block is timed with the assumptions below in both modes.
+
+=====================  =====================================================
+Setting                Value
+=====================  =====================================================
+input driver           ``BUFx4_ASAP7_75t_R`` on all inputs, clocks and
+                       resets included
+output load            10 fF on all outputs
+clock uncertainty      25 ps for setup and 10 ps for hold, on both clocks
+derates                5% early and late on cells and nets, 10% on the SRAM
+                       cells, which have a typical view only
+maximum transition     250 ps
+maximum fanout         32
+=====================  =====================================================
+
+The hand-off Liberty views are written without the input driver, because
+the driver's delay would otherwise be counted into each arc of the view.
+The parent's own driver therefore counts at the parent.
+
+7 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, asserted and released asynchronously, and each enters only
+two-flop synchronisers. Both clocks must run during any reset. At power-up
+both resets are asserted together for at least the overlap below. The
+minimum lengths and the window in which each domain is in reset are given
+below (interface document, section 5).
+
+==========  ==================================  ===============================
+Reset       Minimum length                      Domain in reset
+==========  ==================================  ===============================
+rst_n       8 pclk periods (80 ns)              from the third rising edge of
+                                                ``clk`` after ``rst_n`` falls
+                                                to the third after it rises
+presetn     8 pclk periods (80 ns)              from the second rising edge of
+                                                ``pclk`` after ``presetn``
+                                                falls to the second after it
+                                                rises
+both        overlapping for 8 pclk periods      both domains
+==========  ==================================  ===============================
+
+No order is required between the two resets, and either may be asserted
+alone at any time. What the parent sees in each case is given below, and
+the interface document (sections 5.2 to 5.4) gives the full outcome. An
+access in the first ``pclk`` cycle after a domain leaves reset completes
+normally.
+
+=============  ===========================================================
+Case           Seen at the ports
+=============  ===========================================================
+rst_n alone    ``ref_ready``, ``job_ready`` and ``res_valid`` are 0 while
+               the ``clk`` domain is in reset, and results of accepted jobs
+               are lost. Afterwards both input interfaces drop beats until
+               one with ``ref_first`` or ``job_first``. An APB access during
+               the reset completes with PSLVERR = 1, except that one whose
+               setup phase starts within two ``pclk`` periods of the
+               release may complete either way.
+presetn alone  PREADY and PSLVERR are 0. A held register write or FLUSH
+               that has not landed is cancelled. Jobs, reference writes and
+               results go on.
+both           both domains start clean
+=============  ===========================================================
+
+8 Scan
+======
+
+All flops are scan flops, and each scan input takes the inverted output of
+the flop before it, so data inverts at each flop. ``scan_en`` drives the
+scan enable of all flops and the test enable of all clock gates. The
+modes are given below. Capture is not a sign-off mode, so no capture timing
+is given.
+
+=====  ===========  =======  =======  ============================================
+Mode   ``scan_en``  clk      pclk     Constraints
+=====  ===========  =======  =======  ============================================
+func   0            842 ps   10 ns    ``func_case.sdc``, ``coburg_me.func.sdc``
+shift  1            10 ns    10 ns    ``coburg_me.shift.sdc``
+=====  ===========  =======  =======  ============================================
+
+Both values of ``scan_en`` are set by case analysis. The block has five
+chains, stitched by location after placement and by clock domain. Chains 0
+to 3 run from ``scan_in[k]`` through chain k of tiles 0 to 7 in turn, then
+through the top's own ``clk`` flops to ``scan_out[k]``. Chain 4 holds the
+``pclk`` flops. The chains of r10c are given below, with the tiles of r08,
+whose chains have the lengths of r11t (1,746, 1,746, 1,746 and 1,745
+flops).
+
+=====  ======  ==========================  ======  ========
+Chain  Clock   Content                     Length  Output
+=====  ======  ==========================  ======  ========
+0      clk     8 tiles, then 2,188 flops   16,156  true
+1      clk     8 tiles, then 2,188 flops   16,156  true
+2      clk     8 tiles, then 2,188 flops   16,156  true
+3      clk     8 tiles, then 2,187 flops   16,147  inverted
+4      pclk    63 flops                    63      inverted
+=====  ======  ==========================  ======  ========
+
+A full load of the longest chain takes 16,156 shift cycles, 161.56 us at
+100 MHz. The project's scan shift check passed on the final database of
+r10c (sign-off document, section 3.10).
+
+9 Views and status
+==================
+
+9.1 Views
+---------
+
+The views are built by make (``BLOCK-final``, ``BLOCK-gds``,
+``me_tile-abstract`` and ``coburg_me-abstract``) into ``build/coburg_me``
+and ``build/me_tile``. The table below gives what exists for each level.
+
+===========  =========================  ========================  ======================
+View         Files                      coburg_me                 me_tile
+===========  =========================  ========================  ======================
+GDS          ``final.gds``              r10c, 393 cells, with     r11t, 160 cells
+                                        the tiles of r08
+LEF          ``coburg_me.lef``,         r10c, hand-off view       r11t, M5 kept in the
+             ``me_tile.lef``                                      obstruction
+Liberty      ``LEVEL_SS.lib``,          r10c                      r11t
+             ``_TT``, ``_FF``
+netlist      ``final.v``,               r10c                      r11t
+             ``final_pg.v``
+SPEF         ``final.spef``             r10c, one file for        r11t, one file for
+                                        all corners               all corners
+SDC          committed, by mode         func and shift            func and shift
+DEF          ``final.def``              r10c                      r11t
+===========  =========================  ========================  ======================
+
+The Liberty views are written from the final database and its SPEF, one
+corner a session, because with several corners loaded each view would
+carry the slow clock-to-output. Their conditions are those of section 5.2.
+The SPEF is one file a level, because the kit has one set of extraction
+rules, and it is read at all corners. The committed SDCs are
+``flow/constraints/coburg_me.func.sdc`` (after ``func_case.sdc``) and
+``coburg_me.shift.sdc``, with ``me_tile.func.sdc`` and ``me_tile.shift.sdc``
+for the tile. The flow also writes ``final.sdc``, the functional SDC with
+its reference pins resolved.
+
+9.2 Known limits
+----------------
+
+The views have the limits below.
+
+- The top's views are of r10c, whose detailed route stopped after three
+  router passes with 19,710 markers and had no repair after the route. Its
+  SS view gives ``ref_ready`` a clock-to-output of over 1.4 ns, more than a
+  period. They are of the RTL at its freeze and of the tiles of r08. The
+  later RTL change at the ports (specification, section 3.2), the current
+  clock tree, grid and bump array, and the tile of r11t have not been
+  routed at the top.
+- The top's LEF obstructs M1 to M9 over the whole outline, the keep-out
+  included. Its obstructions reach y 311.063 um, 23 nm beyond the north
+  edge. Its supply pins are the ends of the M8 straps and rails, and the M9
+  straps that take the bumps are not pin shapes.
+- The tile's LEF of r11t keeps M5 in its obstruction, so it serves as the
+  hand-off view. The abstract stage now writes the top's view without M5
+  beside a hand-off LEF with it (``me_tile_handoff.lef``), and neither has
+  been written from r11t. Its obstructions stop at y 129.533 um, 67 nm
+  short of the north edge.
+- The Liberty views are of the functional mode only, and they are written
+  from the functional SDC without the case analysis that holds ``scan_en``
+  at 0, so their arcs cover the scan paths as well. No view carries power
+  or leakage.
+- Timing and power that involve the SRAMs rest on the kit's typical-only
+  SRAM view and are estimates.
+
+9.3 Sign-off status
+-------------------
+
+The block is not signed off. The top's sign-off run on r10c ended
+``SIGNOFF OPEN`` with 20 checks passed and placement, routing, ir, drc, lvs,
+slack, clocks, electrical and levels open. The tile's run on r11t ended
+``SIGNOFF FAIL`` with 25 checks passed, slack open, and rtl failed only on a
+stale pending row that has since been removed (sign-off document, sections
+3.10 and 3.11). The items that stand open in ``signoff/pending`` are given
+below.
+
+==========================  ===================================================
+Item                        Figure
+==========================  ===================================================
+me_tile:slack               setup -28.6 ps at SS on 7 of 14,012 endpoints, from
+                            the input ``tile_index[2]`` (r11t)
+coburg_me:placement:legal   the tool's legality check stops with a vector
+                            range error and gives no verdict, and the
+                            project's own legality check passes (r10c)
+coburg_me:routing           detailed route stops after three passes with
+                            19,710 markers, and sign-off counts 19,796 breaks,
+                            6,150 of them shorts (r10c)
+coburg_me:lvs               321 shorts (r10c)
+coburg_me:slack             setup -339.8 ps at SS, output setup -384.5 ps on
+                            ``ref_ready``, hold -216 ps at SS and 2,179 hold
+                            endpoints failing at FF (r10c)
+coburg_me:clocks            port register skew 238 ps at SS against 42.1 ps,
+                            clock slew 369 ps at TT at 2,718 of 8,814 pins
+                            against 60 ps (r10c)
+coburg_me:electrical        2,182 slew violations at SS, and 3 fanouts of 36
+                            and 37 against 32 (r10c)
+coburg_me:ir                VDD 8.68% (60.7 mV) and VSS 6.45% against 1.5%
+                            (r10c)
+coburg_me:drc               20 of 23 items fail with 44,859 breaks, 40,462 of
+                            them V6 spacing (r10c)
+==========================  ===================================================
+
+The following are not yet available: a routed top without router markers
+and its views, the mean clock arrival to balance to, a top built with the
+tiles of r11t, a block view with the keep-out open below M6, timing views
+of the shift mode, and the drop of the current grid on a routed top.
