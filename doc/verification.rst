@@ -57,7 +57,13 @@ Op     Action
        asserted data[15:0] clk cycles after the previous op completes, for
        data[31:16] pclk periods (at least the minimum length). The bench
        stops the streams of the segment where they stand, then goes on.
-0x06   res_ready held at 0 (arg = 1), or back to its random pattern (arg = 0)
+       With res_ready held, data[39:32] gives the results that wait in the
+       result queue as rst_n falls and data[47:40] the jobs behind them in
+       the intake, as the model counts them (section 3.3). Both are 0
+       otherwise.
+0x06   res_ready held at 0 (arg = 1), or back to its random pattern (arg = 0).
+       A reset ends the hold, and one with rst_n ends it only once the clk
+       domain is in reset.
 0x07   APB write of data[31:0] to data[43:32] that presetn cancels: the bench
        starts the write, asserts presetn for data[63:48] pclk periods after
        data[47:44] pclk cycles, and expects no effect
@@ -228,41 +234,116 @@ sample after the domain leaves it                          domain left reset (in
 =============================================  ==========  ==================================================
 
 The first damage passed reset_clk, because the strip under the write pointer
-was full at both of its resets, so that the correct ``ref_ready`` was 0 there
-as well. It raised ``ref_ready`` at the second sample after the domain left
-reset, which the bound allows. The same damage on the ``res_valid`` flop
-passed reset_clk, reset_both and framing, and a ``res_valid`` flop without any
-reset passed reset_clk. No run asserts ``rst_n`` while a result waits on the
-result interface, and the simulator starts every register at 0 in these runs,
-so neither damage shows at the port. The
-resets-judged check was not shown failing, because it guards the bench itself
-and no change to the design can make it fail.
+was full at both of the resets that the run then had, so that the correct
+``ref_ready`` was 0 there as well. It raised ``ref_ready`` at the second
+sample after the domain left reset, which the bound allows. The same damage on
+the ``res_valid`` flop passed reset_clk, reset_both and framing, and a
+``res_valid`` flop without any reset passed reset_clk. At that time no run
+asserted ``rst_n`` while a result waited on the result interface, and the
+simulator started every register at 0 in these runs, so neither damage showed
+at the port. Both now fail reset_clk (section 3.3). The resets-judged check
+was not shown failing, because it guards the bench itself and no change to
+the design can make it fail.
 
-3.3 Run times
+3.3 Results held at a reset
+---------------------------
+
+The run reset_clk ends its third and fourth segments with ``rst_n`` while
+``res_ready`` is held at 0. Each of these segments programs the registers,
+fills two strips and sends two jobs, then reads STATUS, which waits for every
+result, so the result queue is empty when the hold starts. One job follows
+under the hold in the third segment. Five follow in the fourth, so four
+results fill the queue and the fifth job waits in the intake (interface
+document, section 4.2). ``rst_n`` falls 400 clk cycles after the last job
+beat has been accepted, which leaves every job that can start time to finish.
+The hold lasts until the clk domain is in reset. ``res_ready`` then returns to
+its random pattern, so a result offered during the reset or after it is taken
+at once. The segment after each of these resets programs the registers, fills
+strips and sends new jobs, whose results are compared with the model as in
+every other run.
+
+The checks below are added to those of section 3.1. Each of them fails the
+run.
+
+==============  ==============================================================
+Check           Rule
+==============  ==============================================================
+held            as ``rst_n`` falls, ``res_valid`` is 1 and the bench owes
+                exactly the results that the vectors give as waiting and in
+                the intake
+cut results     no result of a job accepted before a reset arrives after it.
+                The bench keeps every expected result that a reset dropped and
+                names the reset when a later result matches one of them
+                instead of its own expected record
+==============  ==============================================================
+
+The generator requires every result word of reset_clk to be distinct, so
+that a result from before a reset cannot pass as a later one. The number of
+results that wait cannot be seen at the ports and rests on the model and the
+delay. The interface document (section 4.2) says that ``job_ready`` falls once
+the intake holds a job behind a full queue, but not whether the port takes
+one more beat first. On the design ``job_ready`` was still 1 as ``rst_n``
+fell in the fourth segment, so the bench does not check ``job_ready`` there.
+
+Each check was shown to fail on a damaged copy of the RTL, built outside the
+repository with plusargs that switched each damage of the result queue on
+alone. With every damage off, reset_clk passed on that copy. With each damage
+on, the current bench passed reset_clk with its earlier vectors, which have
+no held segment, and failed it with the current vectors as below.
+
+=============================================  =================================================
+Damage                                         Verdict line of reset_clk
+=============================================  =================================================
+``res_valid`` flop without any reset           BENCH FAIL interface rule at 6430.775 ns:
+                                               res_valid is 1 while the clk domain is in reset
+                                               (interface rule violations: 7)
+``res_valid`` flop cleared by the register     BENCH FAIL interface rule at 6430.775 ns:
+after the synchroniser                         res_valid is 1 while the clk domain is in reset
+                                               (interface rule violations: 2)
+count of waiting entries kept through every    BENCH FAIL result 16 (tag 10 status 0 index 2
+reset after power-up, so that the queue        mvd0 (14, 36) satd 9061 cost 9061) belongs to a
+keeps its contents                             job accepted before reset 4 and arrived after it
+credit counter kept through a reset after      BENCH FAIL watchdog: no progress for 10000 clk
+power-up while it is 0, that is with the       cycles while waiting for control record 258:
+queue full                                     job_ready (16 results in, result record 32 next)
+``res_valid`` raised only in a cycle with      BENCH FAIL reset 3: res_valid is 0 as rst_n falls
+``res_ready`` at 1                             with 1 results owed
+=============================================  =================================================
+
+The queue that kept its contents delivered the same word four times after
+reset 4, because its entries shifted towards the output during the reset.
+With the credit counter at 0, the first job after reset 4 never started, and
+the bench stalled on the first source beat of the second job. That is how a
+design fails that takes no new job after such a reset.
+
+3.4 Run times
 -------------
 
 All nine runs passed in the bench item of run signoff_bench (signoff 1.6d,
-RTL of commit 639f957 with the bench of section 3.1, output folder
-``build/signoff_bench``). Each run judged the power-up reset and every reset
-with ``rst_n`` (18 in all), and both ready outputs were 1 at the first sample
-after each of them. The wall times below are those that each run printed, on
-a machine busy with other jobs, and signoff gave no warning of the 40 s
-limit.
+RTL of commit 954f522 with the bench and vectors of section 3.3, output
+folder ``build/signoff_bench``). Each run judged the power-up reset and every
+reset with ``rst_n`` (20 in all), and both ready outputs were 1 at the first
+sample after each of them. The wall times below are those that each run
+printed, on a machine busy with other jobs. signoff reported 29.2 s of RTL
+simulation and gave no warning of the 40 s limit.
 
-==============  ===========  =========  ====================
-Run             Simulated    Wall time  clk domain resets
-==============  ===========  =========  ====================
-workload        6 us         2.6 s      1
-two_batch       10 us        4.0 s      1
-window_edges    9 us         3.9 s      1
-backpressure    6 us         2.5 s      1
-params_flush    7 us         3.2 s      1
-reset_clk       7 us         3.0 s      3
-reset_apb       5 us         2.0 s      1
-reset_both      10 us        4.3 s      7
-framing         6 us         2.4 s      2
-total           66 us        27.9 s     18
-==============  ===========  =========  ====================
+==============  ===========  =========  =================  ===========
+Run             Simulated    Wall time  clk domain resets  Results cut
+==============  ===========  =========  =================  ===========
+workload        6 us         2.3 s      1                  0
+two_batch       10 us        4.1 s      1                  0
+window_edges    9 us         3.7 s      1                  0
+backpressure    6 us         2.5 s      1                  0
+params_flush    7 us         3.0 s      1                  0
+reset_clk       11 us        4.7 s      5                  12
+reset_apb       5 us         2.0 s      1                  0
+reset_both      10 us        4.4 s      7                  11
+framing         6 us         2.4 s      2                  0
+total           70 us        29.2 s     20                 23
+==============  ===========  =========  =================  ===========
+
+Of the 12 results that resets cut in reset_clk, 5 waited in the result queue
+at resets 3 and 4, and none of the 23 arrived after its reset.
 
 4 Coverage
 ==========
@@ -704,18 +785,19 @@ The items below were not run for this document.
 - The long four-state simulation of the top (section 7.2), because its
   netlist takes about 55 minutes and 13 GB to write. Its last pass was on
   the RTL of commit 6f038d4.
-- ``make test`` from start to end. The top's bench of section 3.1 passed
-  with the current vectors in run signoff_bench (section 3.3), and the tile's
-  configuration (lock, design and bench only) passed in run tile_bench_r1,
-  where signoff reported the nine runs at 43 s in all.
-- The coverage item with the bench of section 3.1. Its last run, coverage_r1
-  (section 4), had the bench that modelled a reset of two flops.
+- ``make test`` from start to end. The top's bench of sections 3.1 and 3.3
+  passed with the current vectors in run signoff_bench (section 3.4), and
+  the tile's configuration (lock, design and bench only) passed in run
+  tile_bench_r1, where signoff reported the nine runs at 43 s in all.
+- The coverage item with the bench of sections 3.1 and 3.3. Its last run,
+  coverage_r1 (section 4), had the bench that modelled a reset of two flops.
 - Gate-level simulation of the bench (the gatesim item), which needs the
   synthesised and final netlists.
 - The proofs of section 6 on the RTL of commit 639f957. They take the mutant
   numbers and descriptions from run mutants_r1 (signoff 1.6d), whose RTL
   equals that of commit 781a6e3. The mutant item of run signoff_mutants
-  (signoff 1.6d, RTL of commit 639f957 with the bench of section 3.1, output
-  folder ``build/signoff_mutants``) passed with 29 of 30 caught in all (96.7%,
-  1 set aside, bar 85) and 18 of 20 in control (90.0%, bar 70). Its survivors
-  are again mutants 15, 94 and 107, with the descriptions of section 5.
+  (signoff 1.6d, RTL of commit 954f522 with the bench and vectors of
+  sections 3.1 and 3.3, output folder ``build/signoff_mutants``) passed in
+  1,940 s with 29 of 30 caught in all (96.7%, 1 set aside, bar 85) and 18 of
+  20 in control (90.0%, bar 70). Its survivors are again mutants 15, 94 and
+  107, with the descriptions of section 5.

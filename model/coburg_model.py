@@ -734,6 +734,7 @@ class RunOutcome:
     results: list
     expected: dict
     engine: CoburgEngine
+    held: dict = field(default_factory=dict)
 
 
 def run_streams(control, reference, eager=True):
@@ -743,10 +744,13 @@ def run_streams(control, reference, eager=True):
     only as far as the control stream needs otherwise. Both orders are legal
     for the bench, so a run whose expectations differ between them is not
     deterministic. Returns the expected result records and, per control
-    index, the expected (PRDATA, PSLVERR) of every APB access.
+    index, the expected (PRDATA, PSLVERR) of every APB access and, for a
+    reset while res_ready is held, the results waiting in the result queue
+    and the jobs waiting in the intake when rst_n falls.
     """
     engine = CoburgEngine()
     expected = {}
+    held = {}
     records = []
     state = {"ref": 0, "resets": 0, "hold": False, "delivered": 0,
              "pending": None, "settled": True}
@@ -869,6 +873,12 @@ def run_streams(control, reference, eager=True):
             else:
                 while progress():
                     pass
+                if state["hold"]:
+                    if engine.queue:
+                        raise ModelError(f"control record {index}: reset with res_ready held "
+                                         "and jobs waiting for reference data")
+                    waiting = min(undelivered(), QUEUE_ENTRIES)
+                    held[index] = (waiting, undelivered() - waiting)
                 for word in engine.results[state["delivered"]:]:
                     records.append(Record(RES_RESULT, 0, word))
                 state["delivered"] = len(engine.results)
@@ -912,4 +922,4 @@ def run_streams(control, reference, eager=True):
     if state["ref"] < len(reference) and reference[state["ref"]].op != OP_END:
         raise DeadlockError(f"reference stream stops at record {state['ref']}")
     records.append(Record(OP_END))
-    return RunOutcome(records, expected, engine)
+    return RunOutcome(records, expected, engine, held)

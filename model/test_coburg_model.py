@@ -675,6 +675,23 @@ def test_missing_fill_is_a_deadlock():
         simple_run(job_records(far, block) + [read(m.STATUS)], fills=3)
 
 
+def test_reset_counts_held_results():
+    block = [[60] * 8 for _ in range(8)]
+    descriptor = m.Descriptor(p0=(40, 20), p1=(40, 20))
+    reference = [r for f in range(4) for r in fill_records(f, fill_value)]
+    reference += [m.Record(m.REF_MARK, 1), m.Record(m.OP_END)]
+    jobs = [r for _ in range(m.HELD_JOBS) for r in job_records(descriptor, block)]
+    control = [m.Record(m.CTL_HOLD, 1)] + jobs + [m.Record(m.CTL_RESET, m.RESET_CLK, 8 << 16)]
+    outcome = simple_run(control[:-1] + [m.Record(m.CTL_HOLD, 0)])
+    assert outcome.held == {}
+    for eager in (True, False):
+        outcome = m.run_streams(control + [m.Record(m.OP_END)], reference, eager)
+        assert outcome.held == {len(control) - 1: (m.QUEUE_ENTRIES, 1)}
+        assert [r.op for r in outcome.results] == [m.RES_RESULT] * m.HELD_JOBS + [m.RES_MARK, m.OP_END]
+    with pytest.raises(m.DeadlockError, match="job beat while res_ready is held"):
+        simple_run(control[:-1] + job_records(descriptor, block)[:1])
+
+
 def test_timing_dependent_status_is_detected():
     reference = fill_records(0, fill_value) + [m.Record(m.REF_BEAT, 0, 0), m.Record(m.OP_END)]
     control = [read(m.STATUS), m.Record(m.OP_END)]
@@ -708,3 +725,7 @@ def test_vectors_match_model(run):
         assert record.arg & 1 == error
         if record.op == m.CTL_READ:
             assert record.data & 0xFFFFFFFF == value
+    for index, record in enumerate(control):
+        if record.op == m.CTL_RESET:
+            held = ((record.data >> 32) & 0xFF, (record.data >> 40) & 0xFF)
+            assert held == outcome.held.get(index, (0, 0))

@@ -279,6 +279,12 @@ module coburg_me_tb;
   bit          res_hold       = 1'b0;
   bit          bench_started  = 1'b0;
 
+  // Expected results that a reset cut, which must never arrive
+  logic [63:0] cut_word  [$];
+  int          cut_reset [$];
+  int          held_resets  = 0;
+  int          held_results = 0;
+
   // Reset checks
   int          first_cycle_checks = 0;
   int          apb_transfer_length = 0;
@@ -695,6 +701,13 @@ module coburg_me_tb;
 
     pass_result_markers();
     op = res_index < RES_DEPTH ? res_records[res_index][71:64] : OP_END;
+    if ((op != OP_BEAT || word !== res_records[res_index][63:0]) && cut_result(word) > 0) begin
+      fail_check($sformatf("result %0d (%s) belongs to a job accepted before reset %0d and arrived after it",
+                           results_total - 1, describe_result(word), cut_result(word)));
+      if (op == OP_BEAT)
+        res_index = res_index + 1;
+      return;
+    end
     if (op != OP_BEAT) begin
       fail_check($sformatf("result %0d (%s) arrived where no further result is expected",
                            results_total - 1, describe_result(word)));
@@ -713,14 +726,27 @@ module coburg_me_tb;
       check_result(res_data);
   end
 
+  // Reset number whose cut results hold this word, 0 for none
+  function automatic int cut_result(input logic [63:0] word);
+    foreach (cut_word[index])
+      if (cut_word[index] === word)
+        return cut_reset[index];
+    return 0;
+  endfunction
+
   // Drops the rest of the segment that a reset cut short
   task automatic skip_results(input int number);
     if (res_marker_passed >= number)
       return;
     while (res_index < RES_DEPTH && res_records[res_index][71:64] != OP_END &&
            !(res_records[res_index][71:64] == OP_SEGMENT &&
-             int'(res_records[res_index][7:0]) == number))
+             int'(res_records[res_index][7:0]) == number)) begin
+      if (res_records[res_index][71:64] == OP_BEAT) begin
+        cut_word.push_back(res_records[res_index][63:0]);
+        cut_reset.push_back(number);
+      end
       res_index = res_index + 1;
+    end
     if (res_index < RES_DEPTH && res_records[res_index][71:64] == OP_SEGMENT) begin
       res_marker_passed = number;
       res_index = res_index + 1;
@@ -794,6 +820,26 @@ module coburg_me_tb;
              $realtime, number, count);
   endtask
 
+  // Results that wait at the result port as rst_n falls
+  task automatic check_held_results(input string label, input logic [7:0] kind,
+                                    input int waiting, input int intake);
+    int owed;
+    owed = jobs_complete - results_seen;
+    if (kind == 1 || !res_hold)
+      fail_check($sformatf("%s: vectors hold %0d results at a reset without rst_n or res_ready held",
+                           label, waiting));
+    else if (owed != waiting + intake)
+      fail_check($sformatf("%s: %0d results owed as rst_n falls, vectors expect %0d waiting and %0d in the intake",
+                           label, owed, waiting, intake));
+    else if (res_valid !== 1'b1)
+      fail_check($sformatf("%s: res_valid is %b as rst_n falls with %0d results owed",
+                           label, res_valid, owed));
+    held_resets  = held_resets + 1;
+    held_results = held_results + waiting;
+    $display("bench: %0.3f ns: %s: rst_n with %0d results waiting and %0d jobs in the intake",
+             $realtime, label, waiting, intake);
+  endtask
+
   // A transfer without side effects, used to place both resets inside it
   task automatic start_probe_transfer(input int number);
     string label;
@@ -813,7 +859,8 @@ module coburg_me_tb;
     return random_below(RANDOM_MISC, apb_transfer_length);
   endfunction
 
-  task automatic apply_reset(input logic [7:0] kind, input int delay_cycles, input int length_pclk);
+  task automatic apply_reset(input logic [7:0] kind, input int delay_cycles, input int length_pclk,
+                             input int waiting, input int intake);
     int          number;
     int          offset;
     realtime     release_time;
@@ -871,6 +918,9 @@ module coburg_me_tb;
     else
       @(negedge clk);
 
+    if (waiting > 0)
+      check_held_results(label, kind, waiting, intake);
+
     if (kind != 1) begin
       rst_n              = 1'b0;
       clk_resets_applied = clk_resets_applied + 1;
@@ -879,15 +929,18 @@ module coburg_me_tb;
       presetn = 1'b0;
     references_held = kind != 1;
     resets_asserted = number;
-    res_hold        = 1'b0;
     if (kind != 1)
       stream_reset_number = number;
     release_time = $realtime + length_pclk * PCLK_PERIOD_NS;
     pass_result_markers();
 
-    // Hold
-    if (kind != 1) begin
+    // res_ready stays held until the clk domain is in reset, so that no
+    // waiting result can leave in the cycles after rst_n falls
+    if (kind == 1)
+      res_hold = 1'b0;
+    else begin
       enter_clk_reset(number);
+      res_hold = 1'b0;
       if (kind == 0)
         access_during_clk_reset(release_time, number);
     end
@@ -994,7 +1047,7 @@ module coburg_me_tb;
 
         OP_RESET: begin
           waiting_for = {label, ": reset"};
-          apply_reset(arg, int'(data[15:0]), int'(data[31:16]));
+          apply_reset(arg, int'(data[15:0]), int'(data[31:16]), int'(data[39:32]), int'(data[47:40]));
         end
 
         OP_RES_HOLD:
@@ -1210,9 +1263,10 @@ module coburg_me_tb;
       fail_check($sformatf("the monitor judged the ports in %0d clk domain resets, the bench applied %0d",
                            clk_resets_judged, clk_resets_applied + 1));
 
-    end_run($sformatf("%s: %0d results, %0d resets, %0d clk domain resets judged, %0d first-cycle accesses, %0d accesses in clk reset",
+    end_run($sformatf("%s: %0d results, %0d resets, %0d clk domain resets judged, %0d first-cycle accesses, %0d accesses in clk reset, %0d results cut, %0d of them held at %0d resets",
                       test_name, results_total, resets_asserted, clk_resets_judged,
-                      first_cycle_checks, clk_reset_accesses));
+                      first_cycle_checks, clk_reset_accesses, cut_word.size(), held_results,
+                      held_resets));
   end
 
 endmodule
