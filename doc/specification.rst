@@ -843,7 +843,9 @@ params_flush        LAMBDA, RATE and PATTERN writes in traffic, a write
                     between a descriptor and its source beats (DR13), FLUSH
                     with a part-written strip and waiting jobs (DR6, case 1)
 reset_clk           rst_n alone in mid-traffic, after odd and even numbers of
-                    accesses, with an access in the first cycle after (DR4)
+                    accesses, with an access in the first cycle after (DR4),
+                    and while one result and then a full result queue wait
+                    with res_ready low
 reset_apb           presetn alone during a held register write (case 2),
                     with an access in the first cycle after
 reset_both          both resets at the minimum length from a random start
