@@ -112,6 +112,36 @@ constrained, exceptions, sdc and electrical with the new SDC read setup
 ``g_reference[0].u_select/pixels[17]``), and constrained (19 of 19),
 exceptions (3 of 3) and sdc (20 of 20) passed.
 
-The ECO's router now stops after 12 passes and routes again the signal
-nets that its markers name, up to three times. r11t's second ECO route had
-reached 321 markers in its sixth pass and kept them for 58 more (8,705 s).
+The tile was built with ``make me_tile-gds me_tile-abstract`` at 8
+threads from an empty build folder, with no ``-o``, at commit f4001f4.
+
+=========================  ==================  ==================
+Stage                      r11t                r12t
+=========================  ==================  ==================
+setup / hold at the tree,  +3.7 / +5.7 ps      +11.2 / +5.4 ps
+SS / FF
+hold buffers at the tree   2,391               2,352
+global route overflow      0                   0
+setup at global route, SS  -52.5 / -156.9 ps   -30.7 / -52.1 ps
+(first pass / repaired)
+hold buffers at global     915                 1,177
+route
+detailed route markers     0 after 9 passes    0 after 9 passes
+                           (5,074 s, 6         (4,162 s, 8
+                           threads)            threads)
+setup / hold after route   -171.1 ps / n/a     -72.5 / -13.4 ps
+=========================  ==================  ==================
+
+Without the hold buffers on ``tile_index``, repair at global route cost
+21 ps of setup instead of 104 ps. The ECO repaired the extracted route and
+moved or added 228 cells, whose 384 nets it routed again. Its first
+detailed route stopped on a pin without an access point (``DRT-1231``,
+``u_average/g_entry[0].entry[1][12]$_DFF_P_/SI``, a scan input in the
+compound average as in r11t), and its second started from 13,368 markers
+and reached 328 in its seventh pass, where it stayed, as r11t's stayed at
+321. The router now stops after 12 passes. A further round that routed
+again the 215 signal nets named by the markers ran the router's pin access
+over the whole tile once more. On r11t's ECO database the same round had
+1,508 markers after its first pass, 45 minutes in, so the round was taken
+out of the flow, r12t's ECO was stopped in it and run again from the
+routed database at commit 1ceea6b.
