@@ -49,6 +49,8 @@ r12a        bank bits at their pins, fixed for the global   -21.1        -951.4 
             placer only (commit 9ca2ef4)                                 -98.6                 (first pass)
 r12b        bank bits fixed through the flow, band          +10.9        -212.8 / -76.5 /      4,699         -249.8
             register fenced in the band (commit ccef9bb)                 -91.3                 (M6 3,945)
+r12c        r12b on the tile of r12t, views from its        +3.1         -164.4 / -79.8 /      5,270         -172.4
+            routed database, no ``-o`` (commit 6e937e2)                  -95.9                 (M6 4,290)
 ==========  ==============================================  ===========  ====================  ============  =========
 
 The first try of r12a set the bank cells ``dont_touch`` as well, and the
@@ -83,6 +85,15 @@ and in short stripes under the M8 pairs beside the spine.*
 *coburg_me of r12b at global route, cells coloured by unit, tiles and SRAMs
 grey. The bank cells fill the middle rows of the spine.*
 
+r12c rebuilt r12b from synthesis on the tile of r12t, whose views were
+written from its routed database (``ABSTRACT_STAGE=route``) while the
+tile's ECO ran, with no ``-o``. Its overflow (5,270 segments, worst square
+27) lies where r12b's does.
+
+.. image:: images/coburg_me_congestion_r12c.png
+
+*Global route overflow of r12c, drawn as that of r12b.*
+
 3 Top timing after r12b
 =======================
 
@@ -95,7 +106,10 @@ late: the registers of ``clk`` arrive from 769 to 876 ps at SS (5th to 95th
 percentile, median 814 ps, 8,815 registers), the ungated ones over the
 whole die, and the subtree of one split gate spreads 22 to 118 ps
 (``u_ref_buffer/u_capture_gate`` 774 to 892 ps). The tree stage inserted
-3,273 hold buffers. The next change is the tree, not the floorplan: a
+3,273 hold buffers. In r12c the worst path runs from the input
+``res_ready`` through a hold delay cell of 169 ps into the result queue,
+whose registers the tree clocks 93 ps before the mean arrival that the
+port's budget counts from. The next change is the tree, not the floorplan: a
 skew small enough that hold repair needs no delay cell on a setup-critical
 pin.
 
