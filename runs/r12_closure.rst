@@ -159,3 +159,22 @@ over the whole tile once more. On r11t's ECO database the same round had
 1,508 markers after its first pass, 45 minutes in, so the round was taken
 out of the flow, r12t's ECO was stopped in it and run again from the
 routed database at commit 1ceea6b.
+
+The second ECO repeated the first up to its twelfth router pass: the same
+228 cells and 384 nets, the same stop on the pin without access, and
+13,368 markers at the first pass of the second route, 328 from the
+seventh. It took 6,103 s at 8 threads, most of it in the second route's
+first three passes (about 14, 20 and 20 minutes). The extracted ECO
+database reads the figures below (``eco_timing.rpt``)::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    SS                1.4            0.0         13.6            0.0
+    FF              181.9            0.0          6.7            0.0
+
+with 328 router markers and 4 slew violations by the flow's count. The
+final database and GDS followed (finish 135 s, stream 12 s), and the views
+at SS, TT and FF, one corner a session, with the hand-off LEF.
+
+.. image:: images/me_tile_final_r12t.png
+
+*me_tile after its ECO (r12t), units in colour.*
