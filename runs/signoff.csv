@@ -17,15 +17,16 @@ coburg_me,timed_endpoints,45518
 coburg_me,wire_length_um,957446
 me_tile,bench_batch_cycles,64
 me_tile,bench_filter_pixels,2
-me_tile,cell_area_um2,8201.21
+me_tile,cell_area_um2,8224.52
 me_tile,core_area_um2,13380.9
 me_tile,die_area_um2,13436.9
-me_tile,excepted_endpoints,0
-me_tile,exceptions,2
-me_tile,hold_slack_ns,0.004661
+me_tile,excepted_endpoints,108
+me_tile,exceptions,6
+me_tile,hold_slack_ns,0.006742
+me_tile,max_delays_ns,0.842
 me_tile,period_ns,0.842
-me_tile,power_mw,14.2977
-me_tile,setup_slack_ns,-0.028588
+me_tile,power_mw,14.3206
+me_tile,setup_slack_ns,-0.007875
 me_tile,synth_cells,57390
 me_tile,timed_endpoints,28098
-me_tile,wire_length_um,264510
+me_tile,wire_length_um,267086
