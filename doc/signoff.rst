@@ -714,6 +714,39 @@ VSS 1.050 mV (0.150%), with 32 M5 straps of each net fed at 7,648 points
 0.54 um apart, against 1.75 mV. On r08, with straps 5.4 um apart, VDD read
 2.226 mV (0.318%).
 
+
+3.12 Sign-off run of the tile (r12t)
+------------------------------------
+
+``signoff run signoff/me_tile.toml --record -j 10`` (signoff 1.6d) read
+the tile's final database and GDS of run r12t, built by make from
+synthesis with no ``-o``, with ``tile_index`` timed as a static input.
+The run took 1,522 s and ended ``SIGNOFF FAIL me_tile (not signed off):
+24 passed; failed: crossings, electrical; open: slack``. Its results are
+listed below.
+
+============  =======  =====================================================
+Check         Verdict  Finding
+============  =======  =====================================================
+slack         open     setup -7.9 ps at SS on 7 of 14,012 endpoints, the
+                       listed ones from ``bus_data`` inputs to ``beat_data``
+                       registers (flow +1.4 ps); hold +6.7 ps
+electrical    fail     4 pins over the 250 ps slew limit at SS, worst
+                       257.1 ps at ``u_satd/g_store[1].stored[4][6]``/SI
+crossings     fail     ``tile_index`` unlisted once the SDC stopped clocking
+                       it; listed since as a static crossing, and
+                       ``--only crossings`` then passed 3 of 3
+others        pass     rtl, equiv, gatesim, bench, coverage, mutants, drc,
+                       lvs, routing, ir, power, clocks, sdc, constrained,
+                       exceptions, grid, placement and the die area goal
+                       among the 24
+============  =======  =====================================================
+
+On the same database the own checks of section 2 for the tile passed:
+drop share VDD 1.155 mV (0.165%) and VSS 1.261 mV (0.180%), Vt mix RVT
+68.85% and SLVT 0.33%, placement and floorplan. The scan shift check had
+not ended when the run was recorded.
+
 4 Vt recovery
 =============
 

@@ -178,3 +178,24 @@ at SS, TT and FF, one corner a session, with the hand-off LEF.
 .. image:: images/me_tile_final_r12t.png
 
 *me_tile after its ECO (r12t), units in colour.*
+
+The whole ``signoff run --record`` of r12t ended SIGNOFF FAIL with 24
+checks passed (sign-off document, section 3.12): slack open at -7.9 ps at
+SS on bus input paths, which sign-off reads about 9 ps worse than the
+flow's extraction, electrical on 4 pins over the slew limit after the
+reroute (257.1 ps worst), and crossings on ``tile_index``, listed since as a
+static crossing. The Vt recovery stage ran on the final database as a trial
+(RVT 68.9% to 87.2%, standard cell leakage at TT 25.38 to 14.38 uW); its
+sign-off configuration was not run.
+
+5 Not done in this run
+======================
+
+- No top round was routed, so the top's sign-off figures stay those of
+  r10c, and its grid, drop, DRC and LVS were not checked on a route.
+- The tile is not closed: a second ECO on its routed database, with a
+  setup margin from the gap read here and slew repair on extracted
+  parasitics, was not run.
+- The tile's own scan shift check on r12t had not ended when the run was
+  recorded, and ``make signoff`` from a clean checkout was not run.
+
