@@ -69,7 +69,7 @@ final database of r10c (`doc/signoff.rst` section 3). Function figures come
 from signoff 1.6d on RTL 781a6e3 (runs named in `doc/verification.rst`),
 and the bench and mutant figures of the current RTL from signoff 1.6d's
 `--only bench` and `--only mutants` runs (`doc/verification.rst` sections 3
-and 8). `make test` on a clean clone of commit 448aa3a passed 9 of 9 steps in 1,360 s; later commits change only records, documents, the pending list, the tile's sign-off configuration (its crossing entry, checked by `--only crossings`) and `runs/signoff.csv`.
+and 8). `make test` on a clean clone of commit 448aa3a passed 9 of 9 steps in 1,360 s, and on commit d0ab4f2, which adds the tile's crossing entry, sign-off figures, records and documents, in 1,677 s; later commits change only the README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
