@@ -140,12 +140,13 @@ SURVIVOR_PROOFS := step_select window_offset scored_offset scaled_offset tile_of
 POINT_TASKS     := $(foreach proof,scaled_offset tile_offset,$(proof)_prove $(proof)_cover) \
                    scaled_offset_short_latency tile_offset_early_row_zero
 
-# The order in which a batch refills the tile's stores is checked on the
-# tile's reference path, but the check needs 210 steps and is bounded to 30,
-# so it is reported as open. Its wrong run counts average chunks from 6
-# cycles after row 0 and must fail.
-REFILL_LOG   := $(FORMAL_DIR)/batch_refill.log
-REFILL_STEPS := 30
+# The order in which a batch refills the tile's stores is proved on the
+# tile's reference path by k-induction. The whole sby run is held to a time
+# limit by timeout, since sby with a limit of its own once left its solver
+# running, and a run that reaches the limit is a failure.
+REFILL_SBY        := tests/formal/batch_refill.sby
+REFILL_LOG        := $(FORMAL_DIR)/batch_refill.log
+REFILL_TIME_LIMIT := 1800
 
 # The tile registers that the mutant's row test reaches, read with Yosys.
 # The wrong run leaves the coefficient store out of the claimed groups.
@@ -235,27 +236,37 @@ prove-survivors:
 	  echo "pick_reach_store: FAIL as required, the row test reaches the coefficient store"
 	@echo "prove-survivors: every mutation applied, every wrong run failed on its own claim"
 
-# Step 7h of mutant 107, bounded short of the steps it needs. The target
-# ends with an error while the bound stays short, since an undecided check
-# is not a pass.
+# Step 7h of mutant 107. The target passes only on a proof by k-induction,
+# with each wrong run failing on its own claim.
 .PHONY: prove-batch-refill
 prove-batch-refill:
 	@mkdir -p $(FORMAL_DIR)
 	@echo "== batch_refill"
-	@$(SBY) --sequential -j 1 -f tests/formal/batch_refill.sby --prefix $(FORMAL_DIR)/batch_refill \
-	  > $(REFILL_LOG) 2>&1; \
+	@timeout -k 60 $(REFILL_TIME_LIMIT) $(SBY) --sequential -j 2 -f $(REFILL_SBY) \
+	    --prefix $(FORMAL_DIR)/batch_refill > $(REFILL_LOG) 2>&1; status=$$?; \
 	  grep "DONE" $(REFILL_LOG); \
-	  grep -q "batch_refill_average_lead_6\] DONE (FAIL, rc=0)" $(REFILL_LOG) \
-	    || { echo "batch_refill_average_lead_6: did not fail"; exit 1; }; \
-	  lines=$$(sed -n 's/.*Assert failed in batch_refill: batch_refill\.sv:\([0-9]*\)\..*/\1/p' $(REFILL_LOG) | sort -u); \
-	  [ -n "$$lines" ] || { echo "batch_refill_average_lead_6: no failed assertion"; exit 1; }; \
-	  for line in $$lines; do \
-	    sed -n "$${line}p" tests/formal/batch_refill.sv | grep -q "assert (loaded)" \
-	      || { echo "batch_refill_average_lead_6: assertion of line $$line failed"; exit 1; }; \
-	  done; \
-	  grep -q "batch_refill_check\] DONE (PASS, rc=0)" $(REFILL_LOG) \
-	    || { echo "batch_refill_check: failed"; tail -20 $(REFILL_LOG); exit 1; }; \
-	  grep -q "^check: depth $(REFILL_STEPS)$$" tests/formal/batch_refill.sby \
-	    || { echo "batch_refill_check: not bounded to $(REFILL_STEPS) steps"; exit 1; }; \
-	  echo "batch_refill: OPEN, not proved, the check passed $(REFILL_STEPS) of the 210 steps it needs"; \
-	  exit 1
+	  if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	    echo "batch_refill: stopped at the limit of $(REFILL_TIME_LIMIT) s, not proved"; exit 1; \
+	  fi; \
+	  grep -q "[/[]batch_refill_prove\] summary: successful proof by k-induction\.$$" $(REFILL_LOG) \
+	    && grep -q "[/[]batch_refill_prove\] DONE (PASS, rc=0)" $(REFILL_LOG) \
+	    || { echo "batch_refill_prove: not proved"; tail -20 $(REFILL_LOG); exit 1; }; \
+	  check() { \
+	    task=$$1; claim=$$2; \
+	    grep -q "[/[]batch_refill_$$task\] DONE (FAIL, rc=0)" $(REFILL_LOG) \
+	      || { echo "batch_refill_$$task: did not fail"; exit 1; }; \
+	    lines=$$(sed -n "s|.*[/[]batch_refill_$$task\] summary: *failed assertion .* at batch_refill\.sv:\([0-9]*\)\..*|\1|p" \
+	      $(REFILL_LOG) | sort -u); \
+	    [ -n "$$lines" ] || { echo "batch_refill_$$task: no failed assertion"; exit 1; }; \
+	    for line in $$lines; do \
+	      sed -n "$${line}p" tests/formal/batch_refill.sv | grep -qF "$$claim" \
+	        || { echo "batch_refill_$$task: assertion of line $$line failed"; exit 1; }; \
+	    done; \
+	    echo "batch_refill_$$task: FAIL as required, on line $$lines"; \
+	  }; \
+	  check average_lead_6 "assert (loaded);"; \
+	  check window_21 "assert (window_full_qq[k]);"; \
+	  check no_bypass "assert ((BYPASS_COUNTS && u_average.bypass) || written);"; \
+	  check store_at_column_start "assert (store_fresh);"; \
+	  [ $$status -eq 0 ] || { echo "batch_refill: sby ended with status $$status"; exit 1; }; \
+	  echo "batch_refill: PROVED by k-induction, every wrong run failed on its own claim"

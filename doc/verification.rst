@@ -404,14 +404,13 @@ snap (tile 6, x, ``me_pkg.sv`` line 34)     because bit 5 never decides
 107: ``row >= offset_y`` stuck at 1 in the  differs only at an offset of 20
 window select (tile 2, reference 1,         or more, and candidate_gen
 ``window_select.sv`` line 34)               scores no candidate at such an
-                                            offset. Steps 1 to 6b of the
-                                            argument are checked by machine,
-                                            and of step 7, 7a to 7g; 7h is
-                                            argued, with a bounded check
-                                            (section 6.3)
+                                            offset. Every step of the
+                                            argument, 1 to 7h, is checked
+                                            by machine (section 6.3)
 ==========================================  ==================================
 
-``make prove-survivors`` holds the proofs of mutants 15 and 107. The RTL
+``make prove-survivors`` holds the proofs of mutants 15 and 107, except
+step 7h of mutant 107, which ``make prove-batch-refill`` holds. The RTL
 has not changed since commit 781a6e3, the RTL freeze, so the mutants of run
 mutants_r1 are those of the frozen RTL. The mutant descriptions above are the
 notes of its mutant item.
@@ -566,14 +565,12 @@ Step  Claim                                               Covered by
       hold the same source copy after the load, and the
       same residual entry for every chunk taken after
       the cycle of the load
-7h    a batch with a scored candidate refills the filter  argued from stage
-      windows, row buffer, source copy and store from     counts of the RTL,
-      its own rows before it reads them                   check batch_refill
-                                                          bounded and open
+7h    a batch with a scored candidate refills the filter  proof batch_refill
+      windows, row buffer, source copy and store from
+      its own rows before it reads them
 ====  ==================================================  ======================
 
-Steps 1 to 6b and 7a to 7g are checked by machine under the conditions given
-with each proof below. Step 7h is argued, and its check is open, as given
+Every step is checked by machine under the conditions given with each proof
 below.
 
 The proof window_offset starts the two copies of ``window_select`` in the
@@ -797,29 +794,104 @@ pass of the batch before. With its own last row in cycle L, block row 7
 (footprint row 12) is written at the end of L + 14 at the latest, and the
 pass reads the store from L + 15 on.
 
-The check batch_refill covers step 7h on the reference path of the tile,
+The proof batch_refill covers step 7h on the reference path of the tile,
 with the filters removed, the batch markers formed as ``me_tile`` forms
-them, and the rows of an earlier batch, the checked batch and a later one in
-the order of 7a. The checked batch has offsets of at most n - 13 in both
-references. For each event of that batch the check asserts that a vertical
+them, and rows in the order of 7a, which the proof takes as an assumption.
+The run starts from a reset anywhere in or after an earlier batch. The reset
+clears only valid flags and batch markers. A row other than the last sets
+these for at most 14 cycles after it arrives, so a run that starts with six
+rows of the earlier batch left holds every row that can still reach the
+checked batch. The checked batch follows after a gap of any length, with
+offsets of at most n - 13 in both references, and one later batch may follow
+it. For each event of the checked batch the proof asserts that a vertical
 result of reference k follows 20 window chunks of the batch, that a partner
 read from the row buffer was written by the batch or passed by, and that an
 average chunk follows the batch's source load. In the cycle after
-column_start all eight store rows must hold transforms of residual rows made
-of chunks taken after the load. The longest scenario needs 210 steps, one
-cycle each, but each step takes longer than the last, and a trial reached
-step 34 after 2 minutes. The check is therefore bounded to 30 steps. That
-covers the start of a checked batch that closely follows the batch before,
-where the last chunks of that batch meet the new batch markers, but none of
-the checked batch's own reads. It is listed as open, and step 7h stays
-argued. Its wrong run counts average chunks from 6 cycles after row 0, where
-the last chunk of the batch before can still come, and must fail. The
-check runs under its own target, ``make prove-batch-refill``, which ends
-with an error after both runs for as long as the bound stays short of the
-210 steps, because an undecided check is not a pass. A run of
-sby with a time limit in place of the bound reported its timeout but did not
-end, with its solver process left as a zombie, so the bound is a number of
-steps. The mutant survived the nine bench runs of run mutants_r1, and
+column_start every store row must hold the transform of a residual row made
+of chunks taken after the load.
+
+The row buffer and the store are each followed at one entry and one row,
+whose numbers are solver constants (``tests/formal/batch_refill_values.v``),
+so the claims hold for each of the 32 entries and each of the 8 rows. The
+count of cycles since the batch's last row stops at 16, because the claims
+compare it with no value above 15. Otherwise the claims are those of the
+earlier bounded check of this step, whose run started in the last six rows
+of the earlier batch and allowed a gap of at most 32 cycles, so the proof
+covers every run of that check.
+
+Induction needs the stage counts above as assertions of their own. The row
+sequence gives the cycle of the current batch since its row 0, and in the
+checked batch this equals the count since its row 0. From that count and
+the batch's offsets follow, in every cycle, the window chunks taken in each
+reference, whether the watched entry has been written, the source load, the
+chunks in the residual since the load, whether the watched store row holds
+the batch's transform, and the order flag of the average unit. Each is
+asserted as an equality and proved with the claims, so none of them is
+assumed. With them, induction closes at a depth of 30 steps of one cycle
+each. At depths of 20 and 25 it failed on the store row. In trials, each
+of eight counts (the cycle since row 0 and since the last row, the window
+chunks, the watched entry, the source load, the residual chunks, the store
+row and the order flag) was put one off, or inverted for the flag, in a
+copy of the model, and a bounded run with abc failed on that count each
+time, at steps 2 to 62.
+
+Each wrong run breaks one claim and must fail on it. They count average
+chunks from 6 cycles after row 0, where the last chunk of the batch before
+can still come, claim the window after 21 chunks, leave a partner passed by
+in the cycle of its write out of the written entries, and read the store
+with column_start, one cycle early, where the last store row can still be
+written. The store run needs a whole batch of about 75 steps, so it runs
+with the bounded model check of abc (bmc3). In trials, smtbmc with yices
+had reached only step 65 of that run after 8 minutes, and abc found its
+counterexample at step 75 in 4 min 22 s.
+
+``make prove-batch-refill`` runs the proof and the four wrong runs with
+SymbiYosys and the solver yices. It ends with exit 0 only when the proof
+reports a successful proof by k-induction and each wrong run fails on the
+line of its own claim. The whole sby run is held to 1,800 s by ``timeout``,
+and a run stopped there ends the target with an error, because an earlier
+run of sby with its own time limit reported its timeout but did not end,
+with its solver process left as a zombie.
+
+Before the stage counts were asserted, abc pdr was tried on the model of
+the bounded check, with all 32 entries and 8 store rows, and had not
+converged after 15 minutes, at frame 77. With one watched entry and row,
+pdr proved the source claim alone in 24 s, but had not converged on the
+window, row buffer or store claim after about 7 minutes each.
+
+``make prove-batch-refill`` passed on the RTL of commit 8c7d3c1, whose tile
+RTL equals that of commit 781a6e3, in 8 min 8 s with at most 63 MB of
+memory, beside other jobs on the machine (output folder ``build/formal``,
+measured with ``/usr/bin/time -v``), with the results below.
+
+=============================  =========  ============================================
+Task                           Time       Result
+=============================  =========  ============================================
+batch_refill, prove            119 s      PASS, successful proof by k-induction at
+                                          depth 30
+batch_refill, average_lead_6   3 s        FAIL as required, the source load fails at
+                                          step 11
+batch_refill, window_21        13 s       FAIL as required, the window fails at
+                                          step 26
+batch_refill, no_bypass        13 s       FAIL as required, the partner fails at
+                                          step 26
+batch_refill,                  337 s      FAIL as required, the store row fails at
+store_at_column_start                     step 75
+=============================  =========  ============================================
+
+The proof was also run by hand with z3 in place of yices on the same RTL,
+and gave a successful proof by k-induction at depth 30 in 10 min 53 s. abc
+pdr on the same model, with the stage counts asserted, had proved 18 of its
+27 assertions after 10 minutes and was stopped.
+
+The target was also run on the same RTL with a bad input for each of its
+checks, through a copy of the sby file where needed, and ended with an error
+each time: with a time limit of 30 s, with the proof at depth 20, where
+induction failed on the store row, with window_21 built as average_lead_6,
+where it failed on the source load, and with average_lead_6 built without
+its wrong count, where it passed.
+
+The mutant survived the nine bench runs of run mutants_r1, and
 window_edges holds unscored candidates more than 19 rows into the batch
 window (section 3).
 
@@ -941,11 +1013,11 @@ with them passed on the RTL of commit 3c82c01, which equals that of commit
 ``build/formal``, measured with ``/usr/bin/time -v``). Its results for those
 checks are given below. A step of row_spacing, column_pass, window_refill,
 buffer_refill and source_refill is half a clk cycle, and a step of
-extra_chunks and batch_refill is one cycle. Since then batch_refill runs
-under its own target, ``make prove-batch-refill``, which gave the two
-batch_refill results below again in 37 s and ended with an error, as it
-must while the check is bounded. ``make prove-survivors`` without it passed
-on the same RTL in 1,406 s, beside other jobs on the machine.
+extra_chunks is one cycle. The bounded check of step 7h was in that run as
+well, and has since been replaced by the proof batch_refill under its own
+target, whose results are given with that proof. ``make prove-survivors``
+without it passed on the same RTL in 1,406 s, beside other jobs on the
+machine.
 
 =============================  =========  ============================================
 Task                           Time       Result
@@ -982,10 +1054,6 @@ pick_reach                     103 s      PASS, 14 groups reached, 8 of them hol
                                           state
 pick_reach, store left out     3 s        FAIL as required, registers outside the
                                           groups
-batch_refill, check            36 s       OPEN, no assertion fails up to step 30 of
-                                          the 210 needed
-batch_refill, average_lead_6   2 s        FAIL as required, the source load fails at
-                                          step 14
 =============================  =========  ============================================
 
 The earlier proofs and checks passed again in this run, each within 25% of

@@ -18,10 +18,9 @@ module batch_refill
 
   // Rows of a batch come in order, ROW_CYCLES cycles apart, and row 0 of a
   // batch comes ROW_CYCLES or more cycles after the last row of the one
-  // before (row_spacing). The run starts in the last rows of an earlier
-  // batch, then the checked batch follows after a gap of up to 32 cycles,
-  // beyond which nothing of the earlier batch is left in the tile, and a
-  // later batch may follow it.
+  // before (row_spacing). The run starts from a reset anywhere in or after an
+  // earlier batch. The checked batch follows after a gap of any length, and
+  // one later batch may follow it.
   logic       in_batch;
   logic [4:0] next_row;
   logic [5:0] rows;
@@ -58,18 +57,27 @@ module batch_refill
       active_dy[1] <= start_dy1;
       batch        <= batch + 2'd1;
     end
-    idle <= (in_batch || row_beat) ? 6'd0 : idle + 6'd1;
+    if (in_batch || row_beat) begin
+      idle <= 6'd0;
+    end else if (idle != 6'd63) begin
+      idle <= idle + 6'd1;
+    end
   end
 
-  // Start: the earlier batch with 1 to 6 rows left and any offsets
+  // Start: anywhere in or after an earlier batch, with no new batch in the
+  // cycle of the reset
   always_comb begin
     if (!started) begin
-      assume (in_batch && timer == 2'd0 && batch == 2'd0 && idle == 6'd0);
+      assume (batch == 2'd0 && !new_batch);
       assume (rows >= 6'd16 && rows <= 6'd32);
-      assume ({1'b0, next_row} >= rows - 6'd6 && {1'b0, next_row} < rows && next_row != 5'd0);
+      if (in_batch) begin
+        assume (next_row != 5'd0 && {1'b0, next_row} < rows && idle == 6'd0);
+      end else begin
+        assume (next_row == 5'(rows));
+        assume (timer == (idle >= 6'd3 ? 2'd0 : 2'(3 - idle)));
+      end
     end
     assume (start_rows >= 6'd16 && start_rows <= 6'd32);
-    assume (idle <= 6'd32);
   end
 
   // The checked batch holds a candidate that can be scored in both
@@ -221,36 +229,48 @@ module batch_refill
   // Checked batch
   // ==========================================================================
 
-  // Cycles since its row 0 and since its last row, each saturating
+  // Cycles since its row 0, exact up to 255, and cycles since its last row,
+  // which only matter up to 16. The batch's offsets and row count are kept
+  // for the steps below, since the later batch replaces active_dy.
   logic       begun = 1'b0;
   logic       ended = 1'b0;
   logic [7:0] since_zero;
-  logic [5:0] since_last;
+  logic [4:0] since_last;
+  logic [4:0] own_dy [2];
+  logic [5:0] own_rows;
 
   always_ff @(posedge clk) begin
     if (new_batch && batch == 2'd0) begin
       begun      <= 1'b1;
       since_zero <= 8'd1;
+      own_dy[0]  <= start_dy0;
+      own_dy[1]  <= start_dy1;
+      own_rows   <= start_rows;
     end else if (since_zero != 8'd255) begin
       since_zero <= since_zero + 8'd1;
     end
     if (begun && !ended && row_last) begin
       ended      <= 1'b1;
-      since_last <= 6'd1;
-    end else if (since_last != 6'd63) begin
-      since_last <= since_last + 6'd1;
+      since_last <= 5'd1;
+    end else if (since_last != 5'd16) begin
+      since_last <= since_last + 5'd1;
     end
   end
 
   // An event of a stage belongs to the checked batch from the stated cycle
   // after its row 0 up to the same cycle after its last row
   function automatic logic own(input int lead);
-    return begun && since_zero >= 8'(lead) && (!ended || since_last <= 6'(lead + ROW_CYCLES - 1));
+    return begun && since_zero >= 8'(lead) && (!ended || since_last <= 5'(lead + ROW_CYCLES - 1));
   endfunction
 
   // ==========================================================================
   // Filter windows: 20 chunks of the batch ahead of every vertical result
   // ==========================================================================
+
+  // The wrong run claims the window after 21 chunks
+`ifndef WINDOW_CHUNKS
+  `define WINDOW_CHUNKS 5 * ROW_CYCLES
+`endif
 
   logic [4:0] taken [2];
   logic       window_full_q [2];
@@ -263,7 +283,7 @@ module batch_refill
       end else if (horizontal_valid[k] && own(3) && taken[k] != 5'd31) begin
         taken[k] <= taken[k] + 5'd1;
       end
-      window_full_q[k]  <= taken[k] >= 5'(5 * ROW_CYCLES);
+      window_full_q[k]  <= taken[k] >= 5'(`WINDOW_CHUNKS);
       window_full_qq[k] <= window_full_q[k];
     end
 
@@ -275,33 +295,48 @@ module batch_refill
   end
 
   // ==========================================================================
-  // Row buffer: every parked partner written by the batch
+  // Row buffer: the watched entry written by the batch before it is read
   // ==========================================================================
 
-  logic [31:0] written;
+  logic [4:0] watched_entry;
+  logic [2:0] watched_row;
+  logic       written;
+
+  batch_refill_values u_values (
+    .entry     (watched_entry),
+    .store_row (watched_row)
+  );
 
   always_ff @(posedge clk) begin
     if (!begun) begin
-      written <= '0;
-    end else if (u_average.early_valid && own(5)) begin
-      written[u_average.write_entry] <= 1'b1;
+      written <= 1'b0;
+    end else if (u_average.early_valid && own(5) && u_average.write_entry == watched_entry) begin
+      written <= 1'b1;
     end
   end
 
+  // The wrong run does not accept a partner passed by in the cycle of its
+  // write, whose entry is written only at the end of that cycle
+`ifdef NO_BYPASS
+  localparam logic BYPASS_COUNTS = 1'b0;
+`else
+  localparam logic BYPASS_COUNTS = 1'b1;
+`endif
+
   always_comb begin
-    if (u_average.late_valid && own(5)) begin
-      assert (u_average.bypass || written[u_average.read_entry]);
+    if (u_average.late_valid && own(5) && u_average.read_entry == watched_entry) begin
+      assert ((BYPASS_COUNTS && u_average.bypass) || written);
     end
   end
 
   // ==========================================================================
-  // SATD: source loaded ahead of the averages, every store row refilled
+  // SATD: source loaded ahead of the averages, the watched store row refilled
   // ==========================================================================
 
   logic       loaded;
   logic [2:0] fresh;
   logic       row_fresh [1:3];
-  logic [7:0] store_fresh;
+  logic       store_fresh;
 
   always_ff @(posedge clk) begin
     if (!begun) begin
@@ -319,25 +354,121 @@ module batch_refill
     row_fresh[2] <= row_fresh[1];
     row_fresh[3] <= row_fresh[2];
     if (!begun) begin
-      store_fresh <= '0;
-    end else if (u_satd.row_valid3) begin
-      store_fresh[u_satd.row3] <= row_fresh[3];
+      store_fresh <= 1'b0;
+    end else if (u_satd.row_valid3 && u_satd.row3 == watched_row) begin
+      store_fresh <= row_fresh[3];
     end
   end
 
-  // The wrong run counts average chunks from 6 cycles after row 0, where the
-  // last chunk of the batch before can still come
+  // The wrong runs count average chunks from 6 cycles after row 0, where the
+  // last chunk of the batch before can still come, and read the store with
+  // column_start, one cycle early
 `ifndef AVERAGE_LEAD
   `define AVERAGE_LEAD SOURCE_TAP
+`endif
+`ifndef STORE_READ
+  `define STORE_READ COLUMN_TAP + 1
 `endif
 
   always_comb begin
     if (average_valid && own(`AVERAGE_LEAD)) begin
       assert (loaded);
     end
-    // In the cycle after column_start the pass reads the store
-    if (ended && since_last == 6'(COLUMN_TAP + 1)) begin
-      assert (store_fresh == 8'hFF);
+    if (ended && since_last == 5'(`STORE_READ)) begin
+      assert (store_fresh);
+    end
+  end
+
+  // ==========================================================================
+  // Steps for induction
+  // ==========================================================================
+
+  // Cycle of the current batch counted from its row 0, as the row sequence
+  // gives it
+  logic [7:0] position;
+  logic       checked;
+  logic       later;
+  logic       early_one;
+  logic [4:0] dy_early;
+  logic [4:0] dy_late;
+  logic       kept;
+
+  assign position  = in_batch ? 8'(ROW_CYCLES * next_row) - 8'(timer)
+                              : 8'(ROW_CYCLES * rows) + 8'(idle) - 8'(ROW_CYCLES - 1);
+  assign checked   = batch == 2'd1;
+  assign later     = batch == 2'd2;
+  assign early_one = own_dy[1] < own_dy[0];
+  assign dy_early  = early_one ? own_dy[1] : own_dy[0];
+  assign dy_late   = early_one ? own_dy[0] : own_dy[1];
+  assign kept      = !ended || since_last != 5'd16;
+
+  // Events of a stage that are due by since_zero, from the cycle of the
+  // first one, up to a limit
+  function automatic logic [7:0] due(input logic [7:0] first, input logic [7:0] limit);
+    if (since_zero <= first) begin
+      return 8'd0;
+    end else if (since_zero - first >= limit) begin
+      return limit;
+    end else begin
+      return since_zero - first;
+    end
+  endfunction
+
+  always_comb begin
+    if (started) begin
+
+      // Row sequence
+      assert (rows >= 6'd16 && rows <= 6'd32);
+      assert (batch != 2'd3);
+      if (in_batch) begin
+        assert (next_row != 5'd0 && {1'b0, next_row} < rows && idle == 6'd0);
+      end else begin
+        assert (next_row == 5'(rows));
+        assert (timer == (idle >= 6'd3 ? 2'd0 : 2'(3 - idle)));
+      end
+
+      // Cycle counts of the checked batch
+      assert (begun == (batch != 2'd0));
+      assert (ended == (later || (checked && !in_batch)));
+      if (checked) begin
+        assert (active_dy[0] == own_dy[0] && active_dy[1] == own_dy[1] && rows == own_rows);
+        if (in_batch || idle < 6'd15) begin
+          assert (since_zero == position);
+        end
+        if (!in_batch) begin
+          assert (since_last == (idle >= 6'd15 ? 5'd16 : 5'(idle + 1)));
+        end
+      end
+      if (begun) begin
+        assert (6'(own_dy[0]) + 6'd12 <= own_rows - 6'd1);
+        assert (6'(own_dy[1]) + 6'd12 <= own_rows - 6'd1);
+      end
+      if (ended && since_last != 5'd16) begin
+        assert (since_zero == 8'(ROW_CYCLES * own_rows) - 8'(ROW_CYCLES) + 8'(since_last));
+      end
+      if (later && since_last != 5'd16) begin
+        assert (position + 8'(ROW_CYCLES) <= 8'(since_last));
+      end
+
+      // Stage counts of the checked batch. Footprint row f of reference k is
+      // picked ROW_CYCLES (dy_k + f) cycles after row 0, and its chunk c
+      // leaves the horizontal filter 3 + c, the vertical filter 5 + c and
+      // the average unit 7 + c cycles after the pick. A block row is written
+      // to the store 14 cycles after the pick of its footprint row.
+      if (!begun) begin
+        assert (taken[0] == 5'd0 && taken[1] == 5'd0 && !written && !loaded && fresh == 3'd0 && !store_fresh);
+      end else if (kept) begin
+        assert (8'(taken[0]) == due(8'(ROW_CYCLES * own_dy[0] + 3), 8'd31));
+        assert (8'(taken[1]) == due(8'(ROW_CYCLES * own_dy[1] + 3), 8'd31));
+        assert (written == (due(8'(ROW_CYCLES * (dy_early + 5 + watched_entry[4:2]) + 5 + watched_entry[1:0]),
+                                8'd1) != 8'd0));
+        assert (loaded == (since_zero > 8'(SOURCE_TAP)));
+        assert (8'(fresh) == due(8'(ROW_CYCLES * (dy_late + 5) + 7), 8'd4));
+        assert (store_fresh == (since_zero > 8'(ROW_CYCLES * (dy_late + 5 + watched_row) + 14)));
+        if (since_zero > 8'(ORDER_TAP) && (!ended || since_last <= 5'(ORDER_TAP + ROW_CYCLES))) begin
+          assert (u_average.late_is_one == !early_one);
+        end
+      end
     end
   end
 
