@@ -524,3 +524,8 @@ foreach port {clk pclk} {
 global_connect
 set_dont_touch [get_cells $tree_cells]
 puts "clock: [llength $tree_cells] tree buffers held"
+
+# Electrical repair once more after the tree's timing repair (r13b: 718 ps
+# of slew on a tile's scan input and 325 ps on a split gate's enable net
+# after hold repair)
+set cts_repair_design_after 1

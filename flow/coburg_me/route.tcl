@@ -101,6 +101,12 @@ set ::hold_repair       1
 set global_route_repair 0
 set eco_repair          0
 
+# The global route's parasitics read 3,777 pins over the slew limit where
+# the tree stage's placement estimate read 47 (r14 trial on r13b's
+# placement), and r13a's sign-off found 1,327 on the routed top, so
+# electrical repair runs once more on the global route's parasitics
+set global_route_repair_design 1
+
 # Global route kept overflow after its first pass, at about 5 minutes an
 # extra iteration in r08 (575,213 overflowing track segments, half of them
 # on M6). With the spine's rows of r09b it kept 67,325 after three

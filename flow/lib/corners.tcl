@@ -118,14 +118,20 @@ proc extract_both_corners {spef} {
 }
 
 # Marker count of a router report, written as a one-line report
-proc report_markers {drc_report report} {
-  set markers 0
-  if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
+# The router writes its report, empty when clean, on every run, so a
+# missing report is an error
+proc report_markers {drc_report report {source ""}} {
+  if {![file exists $drc_report]} {
+    error "no router report $drc_report to count markers in"
   }
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
   set handle [open $report w]
-  puts $handle "router markers $markers"
+  if {$source eq ""} {
+    puts $handle "router markers $markers"
+  } else {
+    puts $handle "router markers $markers ($source)"
+  }
   close $handle
 }

@@ -34,8 +34,10 @@ detailed_placement -max_displacement $detail_displacement
 # Repair
 # ----------------------------------------------------------------------------
 
-if {![info exists cts_repair]} {
-  set cts_repair 1
+foreach {name value} {cts_repair 1 cts_repair_design_after 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
 }
 if {$cts_repair} {
   estimate_parasitics -placement
@@ -43,6 +45,13 @@ if {$cts_repair} {
   # A hold margin of 8 ps covers the few ps by which hold inside a block
   # reads worse in flat timing of the whole die than in the block alone
   repair_setup_hold 10 8 $repair_passes
+
+  # Setup repair can take out the buffers that repair_design put on a net,
+  # and a hold buffer can drive a long net, so a block may ask for electrical
+  # repair once more
+  if {$cts_repair_design_after} {
+    repair_design
+  }
   detailed_placement -max_displacement $detail_displacement
   optimize_mirroring
   check_legal

@@ -230,7 +230,13 @@ if {$eco_repair && ($setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_
 # Database, then extracted reports
 # ----------------------------------------------------------------------------
 
-report_markers build/$block/eco_drc.rpt build/$block/eco.rpt
+# Without a route of its own the ECO keeps the route stage's wires, and so
+# its markers
+if {[info exists attempt]} {
+  report_markers build/$block/eco_drc.rpt build/$block/eco.rpt
+} else {
+  report_markers build/$block/route_drc.rpt build/$block/eco.rpt "route stage, not routed again"
+}
 
 global_connect
 write_db build/$block/eco.odb

@@ -39,9 +39,24 @@ report_corners build/$block/global_route_first.rpt
 # no progress in 12 to 17 minutes, and an incremental reroute of the repaired
 # nets had not ended after 12 minutes, where a whole global route takes 4.
 # The routed database is repaired again on extracted parasitics.
-if {![info exists global_route_repair]} {
-  set global_route_repair 1
+foreach {name value} {global_route_repair 1 global_route_repair_design 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
 }
+
+# Electrical repair alone on the global route's own parasitics, for a block
+# whose routed wires read slower than their placement estimate, and a new
+# global route
+if {$global_route_repair_design} {
+  repair_design
+  detailed_placement -max_displacement $detail_displacement
+  check_legal
+
+  global_route {*}$global_route_args -congestion_report_file build/$block/congestion_design.rpt -verbose
+  estimate_parasitics -global_routing
+}
+
 if {$global_route_repair} {
   estimate_parasitics -placement
   repair_design
