@@ -63,3 +63,47 @@ over the limit fell from 3,777 to 337 before the new global route and to
 Trials a and c are kept in the flow (``cts_repair_design_after`` and
 ``global_route_repair_design``, both set by the top only). The tile's
 stages run as before. Neither was routed in this run.
+
+2 Port reference at global route
+================================
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints choose when they are read (sign-off's
+``at_mean_arrival``). The global route stage read them right after opening
+its database, before any parasitics, so the register it chose sat 53.5 ps
+before the mean at SS and 46.6 ps before it at FF once the placement's
+parasitics were loaded. Sign-off reads its constraints after its extracted
+wires. Ports were therefore judged on the wrong clock: inputs looked later
+for hold and earlier for setup than sign-off will see them. The tree stage
+of the top is not affected, because the tree script estimates the
+placement's parasitics before the stage reads the constraints.
+
+Trial d is trial c with the constraints read after the first global route
+(``constraints_after_wires``, set by the top; the tile keeps its order, and
+its global route runs as before, since nothing between the two places
+depends on timing). The same database of trial c, routed again and read
+with the constraints after the wires, gave the second row below.
+
+=================================  ==============  ==============  ==============  ========
+Global route report                Setup WNS /     Hold SS WNS /   Hold FF WNS /   Overflow
+                                   TNS, ps         TNS, ps         TNS, ps
+=================================  ==============  ==============  ==============  ========
+trial c, constraints first         -88.1 /         -77.9 /         -107.8 /        5,543
+                                   -5,361          -8,023          -44,233
+trial c, constraints after wires   -94.3 /         -56.6 /         -86.4 /         n/a
+                                   -10,648         -3,102          -32,161
+trial d                            -116.3 /        -67.3 /         -90.4 /         5,431
+                                   -11,170         -2,274          -25,641
+=================================  ==============  ==============  ==============  ========
+
+Setup TNS at global route is about twice what the earlier reports gave, so
+r13b's -76.3 ps and -4,431 ps understated the miss. In trial d the worst
+setup paths run from one tile's scan output into the next tile's scan input
+(-116.3 ps, tile 3 clocked 120 ps after tile 4), which sign-off's functional
+mode did not report on r13a, then through the candidate generator's scaler
+(-78.1 ps) and the cost compare (-68.2 ps). The worst hold paths at FF run
+from the tiles into the spine's result repeaters (-90.4 ps) and from the
+job port into its input registers (-89.1 ps). 226 pins are over the slew
+limit. The route and finish stages still read their constraints before
+their extracted wires; their reports are the flow's and sign-off stays the
+judge.

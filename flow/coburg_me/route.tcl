@@ -107,6 +107,12 @@ set eco_repair          0
 # electrical repair runs once more on the global route's parasitics
 set global_route_repair_design 1
 
+# Read before any parasitics, the constraints took a port reference 47 to
+# 54 ps from the mean clock arrival of r13b's placement, and the global
+# route report read hold at FF 21 ps worse than with the constraints read
+# after the global route (trial c)
+set constraints_after_wires 1
+
 # Global route kept overflow after its first pass, at about 5 minutes an
 # extra iteration in r08 (575,213 overflowing track segments, half of them
 # on M6). With the spine's rows of r09b it kept 67,325 after three

@@ -7,10 +7,20 @@ source flow/lib/corners.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 open_corners cts
-read_built_sdc
 set_parasitics
 apply_dont_use
 source flow/$block/route.tcl
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. A block may read them once
+# the global route's parasitics are loaded, as sign-off reads them after its
+# extracted wires.
+if {![info exists constraints_after_wires]} {
+  set constraints_after_wires 0
+}
+if {!$constraints_after_wires} {
+  read_built_sdc
+}
 
 if {![info exists detail_displacement]} {
   set detail_displacement {500 100}
@@ -28,6 +38,9 @@ if {[llength [info procs check_routing_grid]]} {
   check_routing_grid
 }
 estimate_parasitics -global_routing
+if {$constraints_after_wires} {
+  read_built_sdc
+}
 report_corners build/$block/global_route_first.rpt
 
 # ----------------------------------------------------------------------------
