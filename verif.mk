@@ -95,6 +95,104 @@ fourstate-short-damaged: $(FOURSTATE_SHORT_DIR)/me_tile_damaged.vvp $(FOURSTATE_
 	fi
 
 # ----------------------------------------------------------------------------
+# Four-state simulation of the final netlists
+# ----------------------------------------------------------------------------
+
+# The top's final netlist with the tile's final netlist under every tile
+# instance. The kit models its RVT cells alone, so the copies give every LVT
+# and SLVT cell its RVT name once the Liberty files show equal pins and
+# function. The run has no cell delays and does not tell the flavours apart.
+NETLIST_TOP  ?= build/coburg_me/final.v
+NETLIST_TILE ?= build/me_tile/final.v
+
+FOURSTATE_FINAL_DIR ?= build/fourstate_final
+KIT_VERILOG         := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEF             := $(FLOW_HOME)/platforms/asap7/lef
+KIT_NLDM            := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Tap, filler and decap cells have supply pins alone and take the empty
+# modules of the kit's empty.v, which the netlist script checks in the LEF
+FINAL_MODELS    := $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_VERILOG)/empty.v \
+                   tb/models/fakeram_256x64.sv
+FINAL_LEFS      := $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+FINAL_LIBERTY   := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+                     $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+FINAL_NETLISTS  := $(FOURSTATE_FINAL_DIR)/coburg_me.v $(FOURSTATE_FINAL_DIR)/me_tile.v
+FOURSTATE_CASE  := tests/cases/fourstate.ctl.hex tests/cases/fourstate.ref.hex tests/cases/fourstate.res.hex
+
+# The damage takes the reset of the result queue's entry count out of its
+# gates. The count holds its value, so the queue's output valid loads X
+# once the port reset ends.
+FINAL_DAMAGED_REGISTER := u_result_queue/waiting_count
+FINAL_RESET_REGISTER   := reset_n
+
+# The limit must lie before the end of the undamaged run (1,078 ns), since
+# the judgement below compares counts
+FINAL_DAMAGED_LIMIT_NS := 1000
+
+$(FOURSTATE_FINAL_DIR)/netlists.log: $(NETLIST_TOP) $(NETLIST_TILE) tb/fourstate_final_netlist.py $(FINAL_MODELS)
+	@mkdir -p $(@D)
+	$(PYTHON) tb/fourstate_final_netlist.py --output $(@D) --netlist $(NETLIST_TOP) --netlist $(NETLIST_TILE) \
+	  $(addprefix --model ,$(FINAL_MODELS)) $(addprefix --lef ,$(FINAL_LEFS)) $(addprefix --liberty ,$(FINAL_LIBERTY)) \
+	  > $@.new 2>&1 || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(FOURSTATE_FINAL_DIR)/coburg_me_damaged.v: $(FOURSTATE_FINAL_DIR)/netlists.log tb/fourstate_final_damage.py
+	$(PYTHON) tb/fourstate_final_damage.py --netlist $(FOURSTATE_FINAL_DIR)/coburg_me.v \
+	  --register $(FINAL_DAMAGED_REGISTER) --reset $(FINAL_RESET_REGISTER) \
+	  $(addprefix --model ,$(FINAL_MODELS) $(FOURSTATE_FINAL_DIR)/me_tile.v) --output $@
+
+$(FOURSTATE_FINAL_DIR)/fourstate.vvp: $(FOURSTATE_FINAL_DIR)/netlists.log tb/fourstate_tb.sv
+	$(IVERILOG) -g2012 -s fourstate_tb -o $@ $(FINAL_NETLISTS) $(FINAL_MODELS) tb/fourstate_tb.sv \
+	  2> $(@:.vvp=.iverilog.log) || { cat $(@:.vvp=.iverilog.log); exit 1; }
+
+$(FOURSTATE_FINAL_DIR)/fourstate_damaged.vvp: $(FOURSTATE_FINAL_DIR)/coburg_me_damaged.v tb/fourstate_tb.sv \
+    tb/fourstate_final_limit.sv
+	$(IVERILOG) -g2012 -s fourstate_tb -s fourstate_final_limit -o $@ $< $(FOURSTATE_FINAL_DIR)/me_tile.v \
+	  $(FINAL_MODELS) tb/fourstate_tb.sv tb/fourstate_final_limit.sv \
+	  2> $(@:.vvp=.iverilog.log) || { cat $(@:.vvp=.iverilog.log); exit 1; }
+
+# Each log ends with the simulator's exit status, and the targets below
+# judge it. The damaged run stops at a time limit, since its stalled
+# handshakes would hold it for hours.
+$(FOURSTATE_FINAL_DIR)/fourstate.log: $(FOURSTATE_FINAL_DIR)/fourstate.vvp $(FOURSTATE_CASE)
+	$(VVP) -n $< > $@.new 2>&1; echo "vvp exit status $$?" >> $@.new
+	@mv $@.new $@
+
+$(FOURSTATE_FINAL_DIR)/fourstate_damaged.log: $(FOURSTATE_FINAL_DIR)/fourstate_damaged.vvp $(FOURSTATE_CASE)
+	$(VVP) -n $< +limit_ns=$(FINAL_DAMAGED_LIMIT_NS) > $@.new 2>&1; echo "vvp exit status $$?" >> $@.new
+	@mv $@.new $@
+
+# Both runs start from the same values and the damaged one stops first, so
+# any unknown sample beyond those of the whole undamaged run comes from the
+# removed reset
+.PHONY: fourstate-final fourstate-final-damaged
+fourstate-final: $(FOURSTATE_FINAL_DIR)/fourstate.log
+	@grep "^fourstate\|FOURSTATE\|^vvp" $<
+	@if ! grep -q "^vvp exit status 0$$" $< || ! grep -q "^FOURSTATE PASS" $<; then \
+	  echo "four-state simulation of the final netlists failed, log in $<"; exit 1; \
+	fi
+
+fourstate-final-damaged: $(FOURSTATE_FINAL_DIR)/fourstate_damaged.log $(FOURSTATE_FINAL_DIR)/fourstate.log
+	@log=$(FOURSTATE_FINAL_DIR)/fourstate_damaged.log; \
+	base=$$(sed -n 's/.*FOURSTATE FAIL: \([0-9]*\) unknown samples.*/\1/p' $(FOURSTATE_FINAL_DIR)/fourstate.log); \
+	if grep -q "^FOURSTATE PASS" $(FOURSTATE_FINAL_DIR)/fourstate.log; then base=0; fi; \
+	count=$$(sed -n 's/.*FOURSTATE FAIL: \([0-9]*\) unknown samples.*/\1/p' $$log); \
+	if grep -q "^FOURSTATE PASS" $$log; then \
+	  echo "four-state simulation passed a netlist without the reset of $(FINAL_DAMAGED_REGISTER)"; exit 1; \
+	elif grep -q "^vvp exit status 0$$" $$log; then \
+	  echo "four-state simulation of the damaged netlist ended with status 0 and no verdict"; exit 1; \
+	elif [ -z "$$base" ] || [ -z "$$count" ]; then \
+	  echo "four-state simulation gave no count of unknown samples"; tail -5 $$log; exit 1; \
+	elif [ $$count -le $$base ]; then \
+	  echo "damaged netlist: $$count unknown samples, undamaged: $$base, so the damage did not show"; exit 1; \
+	else \
+	  echo "four-state simulation failed the damaged netlist as expected:"; \
+	  grep "FOURSTATE FAIL" $$log; echo "undamaged netlist: $$base unknown samples"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
 

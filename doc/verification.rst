@@ -1187,16 +1187,166 @@ copy without the reset of the result queue's valid register failed with 5912
 unknown samples. The long simulation has not been run on the RTL of commit
 781a6e3 or later, nor through its make recipe, and it has no make target for
 a damaged netlist. Its status is therefore open, and the short simulation of
-section 7.1 is the one that ``make signoff`` can rely on.
+section 7.1 is the one that ``make signoff`` can rely on. The same testbench
+runs on the final netlists in section 7.3.
+
+7.3 Simulation of the final netlists
+------------------------------------
+
+``make fourstate-final`` runs the testbench of section 7.2, unchanged, on the
+top's final netlist with the tile's final netlist under each of the eight
+tile instances. ``NETLIST_TOP`` and ``NETLIST_TILE`` name the netlists and
+default to ``build/coburg_me/final.v`` and ``build/me_tile/final.v``. The
+verdict is the testbench's own, a ``FOURSTATE PASS`` line with exit status 0.
+Icarus was seen to end with status 0 when stopped by a signal, so the line is
+required as well.
+
+The kit has Verilog models of its RVT cells only. The script
+``tb/fourstate_final_netlist.py`` therefore writes copies of both netlists
+into ``build/fourstate_final``, in which every LVT and SLVT cell (suffixes
+``_ASAP7_75t_L`` and ``_ASAP7_75t_SL``) takes the name of its RVT cell. It
+first compares the pins and function of each renamed cell with those of the
+RVT cell in the kit's TT Liberty files and stops on any difference. The
+simulation therefore has no cell delays and does not tell the flavours apart.
+It judges reset and unknown values only, not timing or layout.
+
+The cells are modelled as the table below gives.
+
+======================================  ========================================
+Cells                                   Model
+======================================  ========================================
+logic, buffers, hold cells (HB*) and    the kit's RVT models
+tie cells (TIEHI, TIELO)
+scan flops (SDFH*) and clock gates      the kit's RVT sequential model
+(ICG*)
+tap, filler and decap cells (TAPCELL,   empty modules of the kit's ``empty.v``
+FILLER, FILLERxp5, DECAPx1 to x10)
+``fakeram_256x64``                      ``tb/models/fakeram_256x64.sv``
+``me_tile``                             the copy of the tile's netlist
+======================================  ========================================
+
+The script stops the target with an error when a cell of either netlist has
+no model, when a module is defined twice, or when a cell with an empty model
+has any pin other than a supply pin in the kit's LEF. Tie cells drive an
+output and keep the kit's models, so only the tap, filler and decap cells have
+empty models. Icarus then fails on any module that is still unknown.
+
+``make fourstate-final-damaged`` removes the synchronous reset of the result
+queue's entry count (``u_result_queue/waiting_count``, 2 flops) from a copy of
+the top's netlist with ``tb/fourstate_final_damage.py``. The script follows
+the reset register ``reset_n`` through its buffers and inverters, ties each
+pin of that tree in the data cone of the count to its value outside reset,
+and stops if such a gate also feeds another register. Without its reset the
+count stays unknown, and so do ``res_valid`` and the idle bit of STATUS. The
+testbench then waits up to 5000 cycles on each stalled handshake, which takes
+hours at gate level, so ``tb/fourstate_final_limit.sv`` stops the damaged run at
+1,000 ns and prints the testbench's own counts. The undamaged run reaches
+1,078 ns and both start from the same values, so the target requires the
+damaged run to end with more unknown samples than the whole undamaged run.
+
+7.4 Results on run r13a
+-----------------------
+
+Both targets were run on the final netlists of run r13a, whose tile is that
+of run r13t, linked into ``build``. The RTL files equal those that r13a's
+synthesis read. The netlists hold the cells below.
+
+===========  =========  ======  ======  ==========================
+Netlist      Cells      LVT     SLVT    Tap, filler and decap
+===========  =========  ======  ======  ==========================
+coburg_me    99,665     24,110  2,763   53,750
+me_tile      124,948    39,279  398     62,147
+===========  =========  ======  ======  ==========================
+
+The script compared 65 LVT and 63 SLVT cell types with their RVT cells in the
+Liberty files and found no difference. The other 7 types of each flavour are
+decap and filler cells with supply pins only.
+
+Each step was measured with ``/usr/bin/time -v`` in run fourstate_final_r1
+(output folder ``build/fourstate_final``), as the table below gives.
+
+==============================  ==========  ===========  ===============================
+Step                            Wall time   Peak memory  Outcome
+==============================  ==========  ===========  ===============================
+netlist copies and model check  4 s         0.11 GB      every cell of 94 types has a
+                                                         model
+compile                         1 min 35 s  8.19 GB      no error
+run                             5 min 58 s  3.53 GB      FOURSTATE FAIL, 592 unknown
+                                                         samples, 0 other errors
+damaged copy                    3 s         0.16 GB      2 pins tied
+compile, damaged                1 min 46 s  8.19 GB      no error
+run, damaged                    8 min 49 s  3.53 GB      FOURSTATE FAIL, 1682 unknown
+                                                         samples, 1 other error, stopped
+                                                         at 1,000 ns
+==============================  ==========  ===========  ===============================
+
+Run fourstate_final_r2 then ran ``make fourstate-final-damaged`` from an
+empty output folder with the final scripts, which builds both simulations, in
+17 min 19 s with at most 8.19 GB of memory, and ``make fourstate-final``
+after it. Every log equals that of fourstate_final_r1. The damaged target
+passed with the line ``four-state simulation failed the damaged netlist as
+expected``, and ``make fourstate-final`` failed. The undamaged run printed
+the lines below.
+
+.. code-block:: text
+
+   fourstate: 40.416 ns: scan_out is 0...01xxxx
+   fourstate: 81.000 ns: both resets released after 8 pclk periods
+   fourstate: 767.483 ns: result 0f861f0c00000001 as expected
+   FOURSTATE FAIL: 592 unknown samples, 0 other errors
+
+The final netlist of r13a therefore fails the four-state simulation, and the
+failure stays listed as a miss. Every unknown sample lies on
+``scan_out[3:0]``. Scan chains 0 to 3 end on flops of the window FIFO and the
+job intake, which have no reset, and in ``func`` mode each ``scan_out``
+follows its last flop. The table below gives the last flops and the first sample at which
+each output was known.
+
+==============  ===============================================  ===========
+Output          Last flop of the chain                           Known from
+==============  ===============================================  ===========
+scan_out[0]     ``u_window_ctrl/g_fifo[1].stored[1]``            538.880 ns
+scan_out[1]     ``u_job_intake/port_data[28]``                   84.200 ns
+scan_out[2]     ``u_window_ctrl/g_fifo[0].stored[221]``          538.038 ns
+scan_out[3]     ``u_window_ctrl/g_fifo[0].stored[99]``           538.038 ns
+==============  ===============================================  ===========
+
+The window FIFO entries load with the first reference beats. The netlist of
+section 7.2 never showed this, because ``scan_out`` is driven 0 until the
+chains are stitched after placement (interface document, section 1.1). The
+miss stays open until the chains end on flops with a reset, ``scan_out`` is
+gated by ``scan_en``, or the testbench's rule for ``scan_out`` is changed.
+
+Two further runs were made to find the cause. In run fourstate_final_report,
+a copy of the testbench with its report limit raised, compiled by hand on the
+same netlist copies, reported all 592 samples, each of them on
+``scan_out``, and no unknown value on any other output. The known-from times
+above come from that run. In run fourstate_final_tied, a copy of the top's
+netlist in which the four buffers that drive ``scan_out[3:0]`` take a constant
+0 passed ``make fourstate-final`` with ``NETLIST_TOP`` and
+``FOURSTATE_FINAL_DIR`` pointed at it. It printed the result as expected and
+``FOURSTATE PASS: no unknown control output from reset to 1078.181 ns`` after
+2 min 25 s of compile and 6 min 46 s of run. In ``func`` mode that copy
+behaves as ``scan_out`` gated by ``scan_en`` would.
+
+The same copy of the testbench, run on the damaged netlist up to 1,000 ns,
+reported the 592 samples of ``scan_out`` again, 1089 samples of
+``res_valid`` from 83.358 ns, the first sample after the port reset, to the
+stop, and one of ``prdata``, in the STATUS read whose idle bit was unknown
+(``000X0000``). A first damaged run without the time limit was stopped after
+14 minutes without a verdict.
 
 8 Not run
 =========
 
 The items below were not run for this document.
 
-- The long four-state simulation of the top (section 7.2), because its
-  netlist takes about 55 minutes and 13 GB to write. Its last pass was on
-  the RTL of commit 6f038d4.
+- The long four-state simulation of the top on its generic-gate netlist
+  (section 7.2), because that netlist takes about 55 minutes and 13 GB to
+  write. Its last pass was on the RTL of commit 6f038d4. The same testbench
+  ran on the final netlists of run r13a instead, through
+  ``make fourstate-final`` in about 8 minutes, and failed on ``scan_out``
+  (section 7.4). No final netlist has yet passed it.
 - ``make test`` from start to end. The top's bench of sections 3.1 and 3.3
   passed with the current vectors in run signoff_bench (section 3.4), and
   the tile's configuration (lock, design and bench only) passed in run
