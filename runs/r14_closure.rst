@@ -107,3 +107,25 @@ job port into its input registers (-89.1 ps). 226 pins are over the slew
 limit. The route and finish stages still read their constraints before
 their extracted wires; their reports are the flow's and sign-off stays the
 judge.
+
+3 Scan outputs in functional mode
+=================================
+
+The four-state simulation of the final netlists of r13a
+(``make fourstate-final``, verification document section 7.3) failed with
+592 unknown samples, every one on ``scan_out[3:0]``. The chains end on
+flops of the window FIFO and the job intake, which have no reset, and the
+stitched netlist connects the last flop of each chain to its ``scan_out``
+port, which the RTL drives 0. The top's stitch stage now puts an AND gate
+between each chain's last flop and its port buffer, with ``scan_en`` as
+its other input, so that every ``scan_out`` is 0 in functional mode as in
+the RTL and follows its chain in shift. In a trial on r13b's placed
+database the stitch stage ran with the gates in 52 s, and the own scan
+shift check on its netlist (``make check-scan-coburg_me SCAN_STAGE=stitch``,
+4 threads) passed every chain in 474 s: chains 0 to 3 pass all eight tiles
+and shift 16,156 or 16,148 bits out after exactly that many cycles, and
+chain 4 its 63 flops. A first start of that check stopped when Verilator's
+hierarchical build could not link the tile's protected library (undefined
+``me_tile_protectlib_*`` symbols); the second start from an empty work
+folder built and passed, and the cause of the first failure was not
+found. No routed top has the gates yet.

@@ -290,9 +290,39 @@ proc bridge_loads {loads} {
   return 1
 }
 
+# Each scan_out is gated by scan_en, so that it stays 0 in functional mode
+# as the RTL drives it. Ungated, it followed the last flop of its chain,
+# which has no reset, and the four-state simulation of r13a's final
+# netlists found scan_out unknown for up to 539 ns after reset.
+proc gate_scan_outputs {chains} {
+  set db_block [ord::get_db_block]
+  set enable   [[$db_block findBTerm scan_en] getNet]
+  foreach iterm [$enable getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set enable [[$inst findITerm Y] getNet]
+      break
+    }
+  }
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  dict for {number chain} $chains {
+    set port_buffer [[[[$db_block findBTerm "scan_out\[$number\]"] getNet] getFirstOutput] getInst]
+    set input [$port_buffer findITerm A]
+    set gate  [odb::dbInst_create $db_block $master "scan_out_gate_$number"]
+    set gated [odb::dbNet_create $db_block "scan_out_gated_$number"]
+    [$gate findITerm A] connect [$input getNet]
+    [$gate findITerm B] connect $enable
+    $input disconnect
+    $input connect $gated
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$port_buffer getLocation]
+    $gate setPlacementStatus PLACED
+  }
+}
+
 # The scan loads of each net: every SI, every tile's scan_in, each scan_out
-# port buffer, and every load of the scan enable tree. A flop's QN keeps
-# its functional loads where they are.
+# gate, and every load of the scan enable tree. A flop's QN keeps its
+# functional loads where they are.
 proc scan_loads {chains} {
   set db_block [ord::get_db_block]
   set groups {}
@@ -300,8 +330,7 @@ proc scan_loads {chains} {
     foreach inst $chain {
       lappend groups [list [$inst findITerm SI]]
     }
-    set port_buffer [[[[$db_block findBTerm "scan_out\[$number\]"] getNet] getFirstOutput] getInst]
-    lappend groups [list [$port_buffer findITerm A]]
+    lappend groups [list [[$db_block findInst "scan_out_gate_$number"] findITerm A]]
   }
   foreach tile [block_tiles] {
     foreach number [tile_chain_numbers] {
@@ -334,6 +363,7 @@ proc scan_loads {chains} {
 # Called after the top's chains are stitched
 proc close_block_chains {chains} {
   set db_block [ord::get_db_block]
+  gate_scan_outputs $chains
   set dbu      [$db_block getDbUnitsPerMicron]
   set numbers  [tile_chain_numbers]
 
