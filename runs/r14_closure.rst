@@ -12,7 +12,70 @@ electrical repair of the tree stage and of global route was reworked in
 trials on the same stitched database (trials a to c), and the Vt recovery,
 hand-off set and release runs were made on r14a's final database.
 
-1 Electrical repair
+1 Top route r14a
+================
+
+r14a took r13b's tree stage (the trunk tree of r13 run c5 on r13a's
+placement, with the tree buffers connected to supply) through global
+route, eight router passes, the ECO stage (report only), the tune stage,
+final and GDS, at commit 8c7d3c1 with 6 threads for global route and 10
+for the rest. Global route equalled r13b's (5,343 overflowing segments).
+The detailed route took 9,217 s beside trial runs and other jobs and ended
+with 2,169 markers (r13a: 2,321): 781 shorts, 662 metal spacing, 379 and
+110 end-of-line and 219 cut spacing, 1,190 of them on M6. As in r13a they
+lie under the band at the SRAM bank's east end and over the north tiles
+below it (x 120 to 200 um, y 240 to 290 um). The ECO stage's report reads
+``router markers 0``, because it counted only its own route's markers. The
+ECO stage now reports the route stage's markers when it does not route,
+and a missing router report stops it. The
+tune stage kept no swap: it took back all 1,721 of its first round, since
+each cost hold.
+
+A partial sign-off run (``--only slack,electrical,clocks,lvs,routing,ir,
+placement``, signoff 1.6d, 8 jobs, 1,068 s) on the final database gave the
+figures below, against r13a's run of the same items.
+
+====================================  ==========================  ==========================
+Item                                  r13a                        r14a
+====================================  ==========================  ==========================
+setup, func, SS                       -164.4 ps                   -124.5 ps, 410 endpoints,
+                                                                  TNS -13.56 ns
+hold, FF                              -118.1 ps                   -75.2 ps, 1,117 endpoints,
+                                                                  TNS -34.1 ns
+hold, SS                              not read                    -53.4 ps, 240 endpoints
+slew pins over 250 ps, SS             1,327 (887.6 ps worst)      1,254 (661.1 ps worst)
+port register skew, SS                84.3 ps (148 of 918 over)   96.4 ps (52 of 918 over)
+clock slew at TT                      pass                        38.1 ps, pass
+tile leads                            pass                        pass
+lvs shorts                            77                          75
+routing breaks                        2,350                       2,193, in 30 of 34 rules
+static drop VDD / VSS                 no verdict (no supply on    1.47% (pass) / 1.70%
+                                      2,112 tree buffers)         against 1.5%
+placement legal                       no verdict (tool)           no verdict (tool)
+====================================  ==========================  ==========================
+
+The supply connection of the tree buffers let the drop item judge the
+routed top for the first time since r10c (VDD 8.68%, VSS 6.45%). Both
+worst points lie at a repair buffer in a channel of the SRAM bank (x 80.4,
+y 291.1 um). The worst setup paths at sign-off run from one tile's scan
+output to the next tile's scan input (-124.5 ps, the chain from tile 3 at
+the south row's east end to tile 4 at the north row's west end) and from
+the top's ``scan_in[1]`` into tile 0 (-92.7 ps). Sign-off times them in the
+functional mode because the tile's timing view carries the scan input's
+setup arc whatever its scan enable. Beyond them, the worst are the port
+inputs ``res_ready`` into the result queue (-76.9 ps, 240 endpoints) and
+``job_valid`` into the job intake (-75.8 ps). Hold at FF misses on the
+reference port into the window FIFO (515 endpoints), on the spine's result
+repeaters (242) and in the candidate generator (129). The repeat check of
+placement legality stopped again with check_placement's vector range error,
+so the 'tool:' row stands.
+
+.. image:: images/coburg_me_final_r14a.png
+
+*coburg_me of run r14a after its final stage, 414.72 x 311.04 um, units in
+colour.*
+
+2 Electrical repair
 ===================
 
 r13a's sign-off found 1,327 pins over the slew limit of 250 ps at SS on the
@@ -64,7 +127,7 @@ Trials a and c are kept in the flow (``cts_repair_design_after`` and
 ``global_route_repair_design``, both set by the top only). The tile's
 stages run as before. Neither was routed in this run.
 
-2 Port reference at global route
+3 Port reference at global route
 ================================
 
 The port budgets count from the register nearest the mean clock arrival,
@@ -108,7 +171,7 @@ limit. The route and finish stages still read their constraints before
 their extracted wires; their reports are the flow's and sign-off stays the
 judge.
 
-3 Scan outputs in functional mode
+4 Scan outputs in functional mode
 =================================
 
 The four-state simulation of the final netlists of r13a

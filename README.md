@@ -81,9 +81,9 @@ and `--only mutants` runs (`doc/verification.rst` sections 3 and 8).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact to the model | every result word | 9 of 9 bench runs pass (29.2 s of simulation), reset_clk with resets while one result and a full queue wait | bench |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 and 15 proved equivalent (`make prove-promote`, `make prove-survivors`); 107: steps 1 to 6b and 7a to 7g of its equivalence checked by machine, step 7h (the order in which a batch refills its stores) argued, with a check bounded to 30 of its 210 steps (`make prove-batch-refill`, which ends with an error) | doc/verification.rst sections 5 and 6 |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 and 15 proved equivalent (`make prove-promote`, `make prove-survivors`); 107: every step of its equivalence, 1 to 7h, checked by machine, step 7h (the order in which a batch refills its stores) by k-induction at depth 30 (`make prove-batch-refill`, 498 s); the mapping of the proofs' row order onto the tile's buses and the composition of the steps are argued | doc/verification.rst sections 5 and 6 |
 | Coverage of lines and branches | 90% | 100% and 100% (1,211 lines, 437 branches), in the top's sign-off run of r10c | doc/verification.rst section 4, sign-off run coburg_me |
-| No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top: long run not repeated | doc/verification.rst section 7 |
+| No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top on the final netlists of r13a (`make fourstate-final`): fails with 592 unknown samples, all on `scan_out[3:0]`, whose chains end on flops without reset; the stitch stage now gates `scan_out` with `scan_en`, not yet routed; a netlist without one reset fails as required | doc/verification.rst section 7 |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +3.7 ps at sign-off (`bus_data[349]` to `beat_data[349]`), after the tune stage's 57 swaps; r12t before it: -7.9 ps | r13t, sign-off run me_tile |
 | Tile hold at SS and FF | no violation | +6.7 ps at FF and +19.9 ps at SS at sign-off, in both modes | r13t, sign-off run me_tile |
@@ -136,10 +136,10 @@ placed database, and `signoff run --early` on both levels. Other targets:
 | `make signoff` | the own checks on the final databases, then `signoff run` on the tile and the top, and a verdict table (`checks.mk`) |
 | `make signoff-own STAGE=...` | the own checks alone: Vt mix, floorplan, placement, latency, scan shift, tile drop share, flat timing, four-state |
 | `make checks-damaged` | each own check on a damaged input, which must fail |
-| `make fourstate-short`, `make fourstate` | four-state reset simulation in Icarus, of the tile (7 min) or of the top (about an hour and 13 GB) |
+| `make fourstate-short`, `make fourstate`, `make fourstate-final` | four-state reset simulation in Icarus, of the tile (7 min), of the top's RTL netlist (about an hour and 13 GB) or of the final netlists of both levels (about 8 minutes and 8.2 GB); `fourstate-final-damaged` must fail |
 | `make prove-promote` | proofs that mutant 94 is equivalent (6 minutes) |
 | `make prove-survivors` | proofs and structure checks for mutants 15 and 107, each with a run that must fail (about 20 minutes) |
-| `make prove-batch-refill` | the bounded check of step 7h of mutant 107 and its wrong run; ends with an error while the bound is short of the steps the check needs |
+| `make prove-batch-refill` | the k-induction proof of step 7h of mutant 107 and its four wrong runs, each of which must fail on its own claim (8 minutes) |
 | `make check-static-index`, `damaged-static-index` | proof that the top ties each tile's `tile_index` to its copy number, and the same check on a damaged copy of the RTL, which must fail |
 | `make picture-BLOCK PICTURE_STAGE=...` | layout picture into `runs/images` |
 | `make congestion-picture-coburg_me RUN=...` | map of the top's global route overflow into `runs/images` |
@@ -162,7 +162,7 @@ placed database, and `signoff run --early` on both levels. Other targets:
 
 Closed:
 - Specification, interface and review table; Python model with 133 unit tests; vectors for nine bench runs.
-- RTL of both levels at full size; the bench passes all nine runs bit-exact on the current RTL, checks the ports' ready and valid through every reset, and resets while one result and a full result queue wait; coverage 100% of lines and branches on the RTL of 781a6e3 (r10c); mutants 94 and 15 proved equivalent, mutant 104 caught by the bench, mutant 107 checked by machine in all steps but 7h.
+- RTL of both levels at full size; the bench passes all nine runs bit-exact on the current RTL, checks the ports' ready and valid through every reset, and resets while one result and a full result queue wait; coverage 100% of lines and branches on the RTL of 781a6e3 (r10c); mutants 94 and 15 proved equivalent, mutant 104 caught by the bench, mutant 107 checked by machine in every step of its equivalence.
 - Both levels synthesised, scan-swapped, floorplanned and placed; the floorplan check passes at both levels.
 - Scan chains stitched at both levels, with the RTL's tile links kept at the top; the own scan shift simulation passes on the tile's chains and on every chain of r10c's final netlist.
 - Synthesis keeps the RTL's register names of unpacked arrays (the top's rtl item passes 7 of 7 on r10c).
@@ -182,7 +182,7 @@ Open:
 - Top route: r13a's detailed route ended with 2,321 router markers (r10c: 19,710), most under the band over the SRAM bank and over the north tiles west of x 195 um, where global route keeps 5,200 overflowing segments. The band's cut carries 931 nets on 735 tracks (127%), and its traffic must leave the band over the north tile row.
 - Top clock: the registers and gates of `clk` now hang behind one trunk buffer (r13 run c5 on r12c's placement, r13b on r13a's), which took setup at global route from -129.4 to -76.3 ps on the same placement. The port registers still spread from 764 to 907 ps at SS against a skew limit of 42 ps (c5), insertion is about 813 to 860 ps, the tile leads sit within 25 ps by as little as 0.9 ps at FF, and one register clock pin read 74.8 ps of slew at TT against 60 ps (c5). Neither has been routed.
 - Top static drop: the new grid and bump array meet 1.5% only in the study; the r10c sign-off figure is 8.68%. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
-- Mutant 107: step 7h of its equivalence (a batch with a scored candidate refills its filter windows, row buffer, source copy and store from its own rows before it reads them) is argued; its check runs 30 of the 210 steps it needs, and `make prove-batch-refill` ends with an error for that reason. The stage counts of the tile, the batch markers and the input register's one-cycle delay are read from the RTL, not proved, and the proofs reach RTL internals by hierarchical name (`doc/verification.rst` section 6.3).
+- Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - The interface document's section 4.2 says that `job_ready` falls once the intake holds a job behind a full result queue; in the bench's reset run it was still 1 one beat later, so that check was left out of the bench (`doc/verification.rst` section 3.3).
 - Vt recovery on the top swapped nothing in a trial on r10c (each round was taken back); the top has no closed database to run it on.
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, the block LEF obstructs the keep-out below M6 too, and r10c's block LEF carries no M9 pin shapes.
