@@ -128,6 +128,40 @@ damaged-static-index:
 	$(call expect_failure,static_index,$(PYTHON) checks/static_index.py $(CHECK_LOGS)/damaged_static_index.json,$(CHECK_LOGS)/damaged_static_index.log,tie/g_tile\[5\].u_tile)
 
 # ----------------------------------------------------------------------------
+# Tile scan inputs in functional mode
+# ----------------------------------------------------------------------------
+
+# The proof of the functional mode's setup exception on the tiles' scan
+# inputs: each scan_in of the tile reaches only the SI pins of scan flops
+# whose SE is the tile's scan_en, those flops ignore SI while SE is 0, and
+# the top drives every tile's scan_en from its own scan_en port, which the
+# functional mode holds at 0
+SCAN_INPUT_LIBERTY := $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+.PHONY: check-scan-inputs damaged-scan-inputs damaged-scan-inputs-liberty
+check-scan-inputs:
+	$(call run_check,scan_inputs,TILE_ODB=$(BUILD)/me_tile/$(STAGE).odb TOP_ODB=$(BUILD)/coburg_me/$(STAGE).odb \
+	  LIBERTY="$(SCAN_INPUT_LIBERTY)" $(CHECK_OR) checks/scan_inputs.tcl,$(CHECK_LOGS)/scan_inputs.log)
+
+# One scan flop behind the tile's scan_in[0] with its SE on its D net
+damaged-scan-inputs:
+	@mkdir -p $(CHECK_LOGS)
+	@ODB=$(BUILD)/me_tile/$(STAGE).odb OUT=$(BUILD)/me_tile/damaged_scan_inputs.odb \
+	  $(CHECK_OR) checks/damage_scan_inputs.tcl > $(CHECK_LOGS)/damage_scan_inputs.log 2>&1
+	$(call expect_failure,scan_inputs,TILE_ODB=$(BUILD)/me_tile/damaged_scan_inputs.odb TOP_ODB=$(BUILD)/coburg_me/$(STAGE).odb \
+	  LIBERTY="$(SCAN_INPUT_LIBERTY)" $(CHECK_OR) checks/scan_inputs.tcl,$(CHECK_LOGS)/damaged_scan_inputs.log,tile_scan_in\[0\])
+
+# The RVT scan flop's state taken from SI whatever SE
+damaged-scan-inputs-liberty:
+	@mkdir -p $(CHECK_LOGS)
+	@sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "!SI"/' \
+	  $(word 1,$(SCAN_INPUT_LIBERTY)) > $(CHECK_LOGS)/damaged_seq_rvt.lib
+	@! cmp -s $(word 1,$(SCAN_INPUT_LIBERTY)) $(CHECK_LOGS)/damaged_seq_rvt.lib \
+	  || { echo "damaged-scan-inputs-liberty: the damage matched nothing"; exit 1; }
+	$(call expect_failure,scan_inputs,TILE_ODB=$(BUILD)/me_tile/$(STAGE).odb TOP_ODB=$(BUILD)/coburg_me/$(STAGE).odb \
+	  LIBERTY="$(CHECK_LOGS)/damaged_seq_rvt.lib $(wordlist 2,3,$(SCAN_INPUT_LIBERTY))" $(CHECK_OR) checks/scan_inputs.tcl,$(CHECK_LOGS)/damaged_scan_inputs_liberty.log,flop_SDFHx1_ASAP7_75t_R)
+
+# ----------------------------------------------------------------------------
 # Latency from SRAM read to tile input
 # ----------------------------------------------------------------------------
 
@@ -221,7 +255,8 @@ check-fourstate:
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS := $(addprefix check-vt-,$(LEVELS)) $(addprefix check-plan-,$(LEVELS)) $(addprefix check-legal-,$(LEVELS)) check-latency \
-  $(addprefix check-scan-,$(LEVELS)) check-ir-me_tile $(addprefix check-flat-,$(FLAT_RUNS)) check-fourstate check-static-index
+  $(addprefix check-scan-,$(LEVELS)) check-scan-inputs check-ir-me_tile $(addprefix check-flat-,$(FLAT_RUNS)) check-fourstate \
+  check-static-index
 
 # Every check runs even after a failure, one at a time. Each verdict goes
 # into own_status.txt for the table.
@@ -280,7 +315,8 @@ DAMAGED_BLOCK ?= me_tile
 
 .PHONY: checks-damaged damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat
 .PHONY: damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir
-checks-damaged: damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat \
+checks-damaged: damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat damaged-scan-inputs \
+  damaged-scan-inputs-liberty \
   damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir damaged-static-index
 
 # One cell moved by half a site

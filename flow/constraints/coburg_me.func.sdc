@@ -100,3 +100,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 842 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Acknowledge toggle and held response: sampled asynchronously, no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Tile scan inputs
+# ----------------------------------------------------------------------------
+
+# The tile's timing view keeps the setup arcs of its scan inputs whatever its
+# scan_en, which this mode holds at 0 on every tile. The scan flops behind
+# them then take D and ignore SI (make check-scan-inputs proves both), so
+# setup into them is not timed here. Hold stays, and the shift mode times
+# both at its own period.
+set_false_path -setup -to [get_pins {g_tile*.u_tile/scan_in*}]
