@@ -141,6 +141,14 @@ flat timing       ``check-flat-C-M``      setup and hold slack are not negative 
                                           M (func, shift), with every driver of the
                                           top and of every tile that reaches a load
                                           annotated from SPEF
+scan inputs       ``check-scan-inputs``   each tile ``scan_in`` reaches only SI pins
+                                          of scan flops whose SE is the tile's
+                                          ``scan_en``, those flops' state functions
+                                          ignore SI while SE is 0, and the top
+                                          drives every tile's ``scan_en`` from its
+                                          ``scan_en`` port (the proof of the
+                                          functional mode's setup exception on the
+                                          tiles' scan inputs)
 four-state        ``check-fourstate``     ``make fourstate-short`` passes
 static index      ``check-static-index``  the top's RTL, elaborated with the tile and
                                           the SRAM model as black boxes, holds eight
@@ -210,30 +218,34 @@ Every own check has a target that runs it on a damaged copy of its input
 and passes only when the check fails on the expected item. ``make
 checks-damaged`` runs them all. They are given below.
 
-=========================  ==========================================  ===================
-Target                     Damage                                      Expected failure
-=========================  ==========================================  ===================
-``damaged-vt``             every cell of a level swapped to SLVT       ``vt_slvt_share``
-``damaged-latency``        four registers ahead of one tile's bus      ``latency_max``
-                           input
-``damaged-scan``           the first listed flop of the tile's chain   ``chain_0``
-                           0 bypassed
-``damaged-scan-top``       the first listed top flop of chain 0        ``chain_0``
-                           bypassed
-``damaged-flat``           every tenth net dropped from the tile's     ``parasitics_tiles``
-                           SPEF
-``damaged-utilisation``    the top's starting cell area raised by 30%  ``utilisation``
-``damaged-channel``        the south tile row moved 8 um down          ``spine_channel``
-``damaged-keepout``        one top cell moved into the keep-out        ``keepout_cells``
-``damaged-keepout-wire``   an M2 path of ``clk`` drawn across the      ``keepout_wires``
-                           middle of the keep-out on the routed top
-``damaged-fourstate``      ``make fourstate-short-damaged``            ``FOURSTATE FAIL``
-``damaged-ir``             three of every four M5 straps of each tile  ``ir_VSS``
-                           net removed, with their via stacks and pin
-                           shapes
-``damaged-static-index``   tile 5's index taken from a bus row of its  ``tie/g_tile[5]``
-                           column in a copy of the top's RTL
-=========================  ==========================================  ===================
+===============================  ==========================================  ===================
+Target                           Damage                                      Expected failure
+===============================  ==========================================  ===================
+``damaged-vt``                   every cell of a level swapped to SLVT       ``vt_slvt_share``
+``damaged-latency``              four registers ahead of one tile's bus      ``latency_max``
+                                 input
+``damaged-scan``                 the first listed flop of the tile's chain   ``chain_0``
+                                 0 bypassed
+``damaged-scan-top``             the first listed top flop of chain 0        ``chain_0``
+                                 bypassed
+``damaged-flat``                 every tenth net dropped from the tile's     ``parasitics_tiles``
+                                 SPEF
+``damaged-utilisation``          the top's starting cell area raised by 30%  ``utilisation``
+``damaged-channel``              the south tile row moved 8 um down          ``spine_channel``
+``damaged-keepout``              one top cell moved into the keep-out        ``keepout_cells``
+``damaged-keepout-wire``         an M2 path of ``clk`` drawn across the      ``keepout_wires``
+                                 middle of the keep-out on the routed top
+``damaged-fourstate``            ``make fourstate-short-damaged``            ``FOURSTATE FAIL``
+``damaged-ir``                   three of every four M5 straps of each tile  ``ir_VSS``
+                                 net removed, with their via stacks and pin
+                                 shapes
+``damaged-static-index``         tile 5's index taken from a bus row of its  ``tie/g_tile[5]``
+                                 column in a copy of the top's RTL
+``damaged-scan-inputs``          the SE pin of the first flop behind the     ``tile_scan_in[0]``
+                                 tile's ``scan_in[0]`` moved onto its D net
+``damaged-scan-inputs-liberty``  the RVT scan flops' state taken as ``!SI``  ``flop_SDFHx1_``
+                                 in a copy of the kit's Liberty file         ``ASAP7_75t_R``
+===============================  ==========================================  ===================
 
 3 Results
 =========

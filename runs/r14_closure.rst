@@ -192,3 +192,32 @@ hierarchical build could not link the tile's protected library (undefined
 ``me_tile_protectlib_*`` symbols); the second start from an empty work
 folder built and passed, and the cause of the first failure was not
 found. No routed top has the gates yet.
+
+5 Tile scan inputs in functional mode
+=====================================
+
+r14a's worst setup paths at sign-off end at the tiles' scan inputs: tile 3's
+``scan_out[0]`` into tile 4's ``scan_in[0]`` at -124.5 ps and the top's
+``scan_in[1]`` into tile 0 at -92.7 ps. The tile's timing view keeps the
+setup arc of each scan input whatever the tile's ``scan_en``, since a
+Liberty view written by ``write_timing_model`` has no conditional arcs, so
+the functional mode times these links at the clock period although the
+flops behind them take D there. The functional constraints now take setup
+off the 32 tile scan input pins (``set_false_path -setup -to``), and hold
+stays. The shift mode times both at its own period.
+
+``make check-scan-inputs`` is the proof that the exception needs. On the
+tile's final database it follows each ``scan_in`` through buffers and
+inverters and requires every load to be the SI pin of a scan flop whose SE
+comes from the tile's ``scan_en`` with an even count of inversions; it
+evaluates the state function of each scan flop master used, as the kit's
+TT Liberty files give it (``(!D * !SE) + (!D * !SI) + (SE * !SI)`` for the
+inverted state of SDFHx1 and SDFHx2), and requires it to be the same for
+both values of SI while SE is 0; and on the top's database it requires each
+tile's ``scan_en`` pin to come from the ``scan_en`` port with an even count
+of inversions. The functional mode holds that port at 0 by case analysis.
+On r14a's final databases (tile of r13t) all 14 items passed in 5 s.
+``make damaged-scan-inputs`` moves the SE pin of the first flop behind the
+tile's ``scan_in[0]`` onto its D net and fails on that input, and
+``make damaged-scan-inputs-liberty`` gives the RVT scan flops a state of
+``!SI`` and fails on both masters.
