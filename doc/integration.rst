@@ -570,7 +570,12 @@ The views have the limits below.
 - The Liberty views are of the functional mode only, and they are written
   from the functional SDC without the case analysis that holds ``scan_en``
   at 0, so their arcs cover the scan paths as well. No view carries power
-  or leakage.
+  or leakage. The tile's view keeps the setup arcs of its ``scan_in`` pins
+  in every mode, so the block's functional SDC takes setup off those 32
+  pins (``set_false_path -setup``), and ``make check-scan-inputs`` proves
+  that they feed only scan flops that ignore them while ``scan_en`` is 0.
+  A flat timing run of the block in the functional mode needs the same
+  exception.
 - Timing and power that involve the SRAMs rest on the kit's typical-only
   SRAM view and are estimates.
 

@@ -221,3 +221,58 @@ On r14a's final databases (tile of r13t) all 14 items passed in 5 s.
 tile's ``scan_in[0]`` onto its D net and fails on that input, and
 ``make damaged-scan-inputs-liberty`` gives the RVT scan flops a state of
 ``!SI`` and fails on both masters.
+
+6 Top clock trials
+==================
+
+The spread of the register clock arrivals was traced on r13b's tree
+database. The single trunk's register tree is an H-tree over the band and
+the spine whose branch points all lie in the band, since the north tile row
+has no rows for buffers. Each of the 288 ungated spine registers hangs on a
+wire buffer at the band's south edge that drives about 155 um across the
+tile row, and they arrive at 858 to 922 ps at SS. The band's port strip
+west of the SRAM bank hangs on 120 to 200 um wires from branch points near
+x 199 um (812 to 905 ps), while the band's centre near the trunk arrives at
+756 to 822 ps. Legalisation is not the cause.
+
+Ten trials were run at the tree stage on r13b's stitched database with 4
+threads (runs d1, d2 and e1 to e8): separate trunks for the spine, the
+band's west end and the rest, balancing of early leaves by a BUFx2 ahead of
+the leaf buffer so that each leaf stays in its subtree, a split of
+registers more than 30 um from their leaf driver, and a step of a late
+trunk up the tree builder's delay chain. The three figures below are the
+committed tree (r13b), the best trial at the tree stage (e6: spine and
+west trunks, leaf balance, splits and trunk step) and the leaf balance
+alone on the committed tree (e5).
+
+===================================  ================  ================  ================
+Figure                               r13b              e6                e5
+===================================  ================  ================  ================
+registers at SS, p5 / median /       796 / 821 /       789 / 804 /       812 / 830 /
+p95 / max, ps                        865 / 922         830 / 846         865 / 922
+port registers, worst from the mean  80.9 / 66.6       24.9 / 31.3       72.4 / 62.6
+at SS / FF, ps
+setup after repair, WNS / TNS, ps    -126.1 / -4,601   -121.7 / -7,721   -129.6 / -6,050
+hold after repair, SS / FF, ps       -55.7 / -85.9     -13.1 / -47.7     -30.1 / -74.8
+hold buffers                         2,991             3,221             3,082
+tile lead, worst, ps                 24.1              12.5              25.8
+clock slew at TT, worst, ps          33.7              25.6              33.7
+global route setup WNS / TNS, ps     -76.3 / -4,431    -136.9 / -10,351  -90.5 / -6,611
+global route hold SS / FF, ps        -90.1 / -107.7    -134.6 / -112.0   -83.2 / -97.6
+global route overflow                5,343             5,522             5,208
+===================================  ================  ================  ================
+
+e6 met the port skew, slew and tile lead targets at the tree stage and lost
+at global route. Read with the global route's parasitics, the band's
+ungated registers arrive about 30 ps later than the tree stage's estimate,
+the spine trunk's registers 60 to 200 ps later and the west trunk's 40 to
+70 ps later, so the spread returns to about 80 ps (5th to 95th percentile)
+in e5 and e6 alike. The balance rests on the placement estimate of the clock
+wires, which is wrong for the long wires that cross the tile row. The
+global route figures of this table were read with the constraints before
+the wires (section 3). e6's database read again with the constraints after
+the wires gave setup -154.2 ps (TNS -10,117 ps) and hold -106.3 ps at SS
+and -95.1 ps at FF after its first global route, against -106.4 ps
+(TNS -11,295 ps), -64.9 ps and -86.4 ps for trial d, so the committed tree
+stays. The trials' scripts and figures were not committed; e6 added 2,147
+balance buffers, and nothing was routed or checked by sign-off.

@@ -11,32 +11,33 @@ compare, result queue and APB registers, and drives eight copies of the
 hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
-The design is **not signed off**: the tile is, the top is not. Run r13
-(`runs/r13_closure.rst`) took the tile's ECO database of r12t through a new
-stage that swaps cells to a faster flavour of the same footprint, with port
-budgets read as sign-off reads them. Sign-off had read the bus inputs 9 ps
-worse than the flow because the flow's ECO read its SDC before its wires
-and so counted the ports from another reference register. The tile's whole
-`signoff run --record` (me_tile, signoff 1.6d) on r13t ends **SIGNOFF PASS**
-with 27 checks (setup +3.7 ps at SS, hold +6.7 ps at FF). Its Vt recovery
-raised RVT from 68.8% to 87.1% of the cells and cut leakage at TT by 43.3%,
-and the recovery's own configuration also ends SIGNOFF PASS (28 checks).
-The ECO's reroute still leaves 328 router markers, which sign-off's routing,
-drc and lvs items pass. The top's figures of record are still those of run
-r10c (setup -339.8 ps and hold -216 ps at SS, 19,710 router markers,
-SIGNOFF OPEN with 20 checks passed, `doc/signoff.rst` section 3.10). Its
-rounds since reach global route with about 5,200 overflowing segments and
-setup misses of 76 to 250 ps, because the registers of `clk` arrive over
-about 80 to 150 ps at SS and the hold repair after the tree puts delay
-cells on setup-critical pins. Round r13a, on the signed-off tile's views,
-was routed to 2,321 router markers (r10c: 19,710), with setup -164.4 ps
-and hold -118.1 ps at sign-off, and a tree with every register behind one
-trunk buffer took setup at global route on the same placement from -129.4
-to -76.3 ps (r13b).
+The design is **not signed off**: the tile is, the top is not. The tile's
+whole `signoff run --record` (me_tile, signoff 1.6d) on run r13t ends
+**SIGNOFF PASS** with 27 checks (setup +3.7 ps at SS, hold +6.7 ps at FF),
+and its Vt recovery, which raised RVT from 68.8% to 87.1% of the cells and
+cut leakage at TT by 43.3%, ends SIGNOFF PASS in its own configuration (28
+checks). The tile's ECO reroute still leaves 328 router markers, which
+sign-off's routing, drc and lvs items pass. The top's latest routed
+database is run r14a (`runs/r14_closure.rst`), its trunk tree routed in
+eight passes to 2,169 router markers. A partial sign-off run on it (slack,
+electrical, clocks, lvs, routing, ir and placement) reads setup -124.5 ps
+at SS on a scan link between two tiles, hold -75.2 ps at FF, 1,254 pins
+over the slew limit, port register skew 96.4 ps, 75 shorts and a drop of
+1.47% on VDD and 1.70% on VSS against 1.5%; clock slew (38.1 ps at TT) and
+the tile leads pass. The functional constraints now take setup off the
+tiles' scan inputs, which the tile's view times whatever its scan enable,
+with a proof (`make check-scan-inputs`), and sign-off then reads r14a's
+setup at -76.9 ps, on the port input `res_ready`. The top's only whole
+sign-off run is still r10c's (SIGNOFF OPEN with 20 checks passed,
+`doc/signoff.rst` section 3.10). Since r14a the flow repairs slew again
+after the tree's timing repair and on the global route's parasitics, reads
+the global route's constraints after its wires, so that the port budgets
+count from the register that sign-off picks, and gates each `scan_out`
+with `scan_en`; none of these has been routed.
 
-![coburg_me after its second route: the top cell's wires over the tiles and SRAMs](runs/images/coburg_me_final_routing_r10c.png)
+![coburg_me of run r14a after its final stage, units in colour](runs/images/coburg_me_final_r14a.png)
 
-*coburg_me after its second detailed route (run r10c), 414.72 x 311.04 um: the top cell's own shapes, with the tiles and SRAMs as outlines.*
+*coburg_me of run r14a after its final stage, 414.72 x 311.04 um, units in colour.*
 
 ![me_tile after its ECO, units in colour](runs/images/me_tile_final_r12t.png)
 
@@ -59,24 +60,27 @@ measured there.
 
 ## Targets and results
 
-Flow figures come from runs r01 to r13 in `runs/` (table in
+Flow figures come from runs r01 to r14 in `runs/` (table in
 `runs/index.rst`). The tile's signed-off database is r13t: r12t, built by
 make from synthesis with no `-o` at commit f4001f4 up to its detailed route
 and with its ECO at commit 1ceea6b, then the tune stage, final database,
 GDS and views at commit 1b8be26; a rebuild at commit fb41098 reproduced it
 byte for byte and wrote its Vt recovery (commit e1ef91b's recovery script,
-report format aside) and hand-off set. The top's final database and GDS are
-from run r10c at commit f62e3b8; its rounds r12b (commit ccef9bb), r12c
-(commit 6e937e2) and r13a (commit 3c82c01, on r13t's views, no `-o`) reached
-global route, and the tree runs c0 to c6 of r13 were made on r12c's stitched
-database. Tile sign-off figures come from the runs `me_tile` and
-`me_tile-eco` of signoff 1.6d on r13t and its recovery, and the top's from
-the run `coburg_me` of signoff 1.6d on the final database of r10c
-(`doc/signoff.rst` sections 3 and 4). Function figures come from signoff
-1.6d on RTL 781a6e3 (runs named in `doc/verification.rst`), and the bench
-and mutant figures of the current RTL from signoff 1.6d's `--only bench`
-and `--only mutants` runs (`doc/verification.rst` sections 3 and 8).
-`make test` on a clean clone of commit fdb1d74 passed 9 of 9 steps in 1,498 s. Later commits change documents, run records, the run table, the pending list, the README and one line group of the top's tree script (supply connected before the tree buffers are held), which `make test` does not run.
+report format aside) and hand-off set. The top's latest routed database is
+r14a: r13a's placement on r13t's views (commit 3c82c01, no `-o`), the tree
+stage of commit e1312fb with the supply connection of commit 161f764, and
+global route to GDS at commit 8c7d3c1. The top's only whole sign-off run is
+r10c's, at commit f62e3b8. Tile sign-off figures come from the runs
+`me_tile` and `me_tile-eco` of signoff 1.6d on r13t and its recovery, and
+the top's from the partial run `coburg_me_r14a` of signoff 1.6d on r14a's
+final database (commit 8c7d3c1), its slack again with the constraints of
+commit cb62033 (`coburg_me_r14a_fp`), and the whole run `coburg_me` on r10c
+(`doc/signoff.rst` sections 3 and 4, `runs/r14_closure.rst`). Function
+figures come from signoff 1.6d on RTL 781a6e3 (runs named in
+`doc/verification.rst`), and the bench and mutant figures of the current
+RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
+(`doc/verification.rst` sections 3 and 8).
+CI_LINE
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,9 +93,9 @@ and `--only mutants` runs (`doc/verification.rst` sections 3 and 8).
 | Tile hold at SS and FF | no violation | +6.7 ps at FF and +19.9 ps at SS at sign-off, in both modes | r13t, sign-off run me_tile |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv` | r13t, sign-off runs me_tile and me_tile-eco |
 | Tile routing | no router marker, no overflow | r12t: global route without overflow, detailed route without marker after 9 passes (4,162 s at 8 threads); 328 router markers after the ECO's reroute (r11t: 321), which sign-off's routing, drc and lvs items pass; the tune stage changes no wire | r12t, r13t |
-| Top setup and hold | WNS >= 0 at sign-off | sign-off: setup -339.8 ps at SS (candidate generator), output setup -384.5 ps on `ref_ready`, hold -216 ps at SS; repair after the tree only (flow: -502.4 and -216.0 ps; r09b without repair: -1,041.7 ps). Flow at global route: r13a setup -129.4 ps, hold -103.9 ps at SS and -123.6 ps at FF; r13b with the trunk tree on the same placement setup -76.3 ps (TNS -4,431 against -25,614), hold -90.1 ps at SS and -107.7 ps at FF | r10c, sign-off run coburg_me; r13a, r13b |
-| Top routing | no overflow, no marker | r10c: global route 62,551 overflowing segments (55,000 on M6); detailed route stops after three passes with 19,710 markers (8,797 on M6). r11: 28,792 to 45,730 on new placements, not routed. r12b: 4,699 (M6 3,945) with the bank bits at their pins, not routed; r13a on the signed-off tile's views: 5,200 (M6 4,331), and its detailed route ended after eight passes with 2,321 markers (1,295 on M6, 2,017 under the band over the SRAM bank and the north tiles west of x 195 um); r13b with the trunk tree: 5,343, not routed | r10c, r11, r12b, r13a, r13b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass (equiv, rtl, coverage 3 of 3, mutants, gatesim, bench, crossings, power among them); placement (tool), routing, ir, drc, lvs, slack, clocks, electrical and levels are open with pending rows (r10c). On r13a's routed top a run of slack, electrical, clocks, lvs, routing and ir (drc still running at landing) left all six open: setup -164.4 ps, 1,327 slew pins, port register skew 84.3 ps, 77 shorts, 2,350 routing breaks, and no drop verdict because the tree buffers had no supply connection | r10c, sign-off run coburg_me; r13a |
+| Top setup and hold | WNS >= 0 at sign-off | r14a at sign-off: setup -124.5 ps at SS (tile 3's scan output into tile 4, 410 endpoints, -13.56 ns in all), -76.9 ps (`res_ready` into the result queue, 403 endpoints) with the tiles' scan inputs out of setup; hold -53.4 ps at SS and -75.2 ps at FF (1,117 endpoints); no repair after the route. r13a: -164.4 ps and -118.1 ps; r10c: -339.8 ps and -216 ps at SS. At global route, with the constraints read after the wires, trial d of r14 on r13b's placement: setup -116.3 ps (TNS -11,170), hold -67.3 ps at SS and -90.4 ps at FF | r14a, sign-off runs coburg_me_r14a and coburg_me_r14a_fp; r14 trial d |
+| Top routing | no overflow, no marker | r14a: global route 5,343 overflowing segments (M6 4,394), detailed route ended after eight passes with 2,169 markers (781 shorts, 1,190 on M6), under the band at the SRAM bank's east end and over the north tiles below it; sign-off counts 2,193 breaks in 30 of 34 rules. r13a: 5,200 and 2,321; r10c: 62,551 and 19,710 | r14a, r13a, r10c |
+| Top sign-off | SIGNOFF PASS | not signed off. r14a, partial run of slack, electrical, clocks, lvs, routing, ir and placement: all seven open (placement a 'tool:' row); clock slew 38.1 ps at TT and the tile leads pass, port register skew 96.4 ps at SS fails, 1,254 slew pins, 75 shorts. The only whole run, r10c's, ended SIGNOFF OPEN with 20 checks passed | r14a, sign-off run coburg_me_r14a; r10c, sign-off run coburg_me |
 | Tile cells | estimate 26,000 | 57,263 after synthesis, 63,237 after the tree | r01, r06e |
 | Top's own cells | estimate 15,000 (limit file 30,000) | 35,312 after synthesis (35,126 before it kept the array names) | r10c |
 | Tile starting utilisation | 58% | 57% (61% after the tree and hold buffers) | r06e |
@@ -101,7 +105,7 @@ and `--only mutants` runs (`doc/verification.rst` sections 3 and 8).
 | Latency SRAM read to tile input | at most 6 cycles | 4 on every path (own check on both synthesised netlists) | `make check-latency STAGE=synth` |
 | Vt mix | SLVT <= 25%, RVT >= 30% | tile SLVT 0.33%, RVT 68.76% signed off (r13t), and SLVT 0.18%, RVT 87.13% after its Vt recovery (leakage at TT 25.43 to 14.43 uW); top SLVT 5.15%, RVT 69.53% on its final database of r10c (`make check-vt-coburg_me`) | r13t, r10c |
 | Top scan enable slew | 250 ps | 237.2 ps worst after stitching | r07 |
-| Static IR drop | 2% per rail; tile 0.5%, of which 0.25% inside | tile: sign-off's ir passes at VDD 0.164% and VSS 0.176% against 0.5% (r13t); own check of the 0.25% share passes at VDD 0.165% (1.155 mV) and VSS 0.180% (1.261 mV) on r13t and after its Vt recovery (r08 failed at 0.318%); top: sign-off's ir reads VDD 8.68% (60.7 mV) and VSS 6.45% against 1.5% (r10c). The new grid and bump array read VDD 9.59 mV (1.37%) and VSS 9.54 mV in a study on r10c's placement, not yet on a routed top | r13t, r10c, specification section 6.4 |
+| Static IR drop | 2% per rail; tile 0.5%, of which 0.25% inside | tile: sign-off's ir passes at VDD 0.164% and VSS 0.176% against 0.5% (r13t); own check of the 0.25% share passes at VDD 0.165% (1.155 mV) and VSS 0.180% (1.261 mV) on r13t and after its Vt recovery (r08 failed at 0.318%); top: sign-off's ir reads VDD 1.47% (10.3 mV, pass) and VSS 1.70% (11.9 mV) against 1.5% on r14a, both at a repair buffer in a channel of the SRAM bank (r10c: 8.68% and 6.45%) | r13t, r14a, r10c |
 
 ## Using the repository
 
@@ -176,18 +180,23 @@ Closed:
 - The tile is signed off: `signoff run` on r13t ends SIGNOFF PASS with 27 checks, and the own checks pass on it (drop share, Vt mix, placement, floorplan, scan shift). The cause of the 9 ps gap between the flow's timing and sign-off's was found and removed (the port reference register, `runs/r13_closure.rst`).
 - The tile's Vt recovery on its signed-off database: RVT 87.1%, leakage at TT 43.3% lower, SIGNOFF PASS me_tile-eco with 28 checks (frozen among them), and the own checks pass on it.
 - `make handoff-BLOCK` builds the hand-off set of a level from its recovery database.
+- Mutant 107: every step of its equivalence checked by machine, step 7h by k-induction (`make prove-batch-refill`).
+- The functional mode's setup exception on the tiles' scan inputs, with its proof (`make check-scan-inputs`) and two damaged inputs that fail it.
+- `make fourstate-final` runs the top's four-state testbench on the final netlists of both levels, and its damaged twin fails as required.
 Open:
 - The tile's ECO leaves 328 router markers (167 metal spacing, 63 rechecks, 45 shorts, 47 end-of-line, 6 cut spacing) against the requirement of none. Sign-off's routing, drc and lvs items pass on the same database. Its first reroute stops on a scan input without access point (`DRT-1231`) and the second reroutes far more than the repair touched, which takes 6,103 s.
-- Top timing: setup misses at global route by 76.3 ps with the trunk tree (r13b; r13a with the earlier tree -129.4 ps, r12b -249.8 ps), on paths whose launch clock arrives about 107 ps after the capture clock at SS. Hold misses by 90.1 ps at SS and 107.7 ps at FF at global route, after 2,991 hold buffers. The top has no repair after route, and its sign-off figures stay r10c's (setup -339.8 ps, hold -216 ps, 19,710 router markers, drc 44,859 breaks, lvs 321 shorts).
-- Top route: r13a's detailed route ended with 2,321 router markers (r10c: 19,710), most under the band over the SRAM bank and over the north tiles west of x 195 um, where global route keeps 5,200 overflowing segments. The band's cut carries 931 nets on 735 tracks (127%), and its traffic must leave the band over the north tile row.
-- Top clock: the registers and gates of `clk` now hang behind one trunk buffer (r13 run c5 on r12c's placement, r13b on r13a's), which took setup at global route from -129.4 to -76.3 ps on the same placement. The port registers still spread from 764 to 907 ps at SS against a skew limit of 42 ps (c5), insertion is about 813 to 860 ps, the tile leads sit within 25 ps by as little as 0.9 ps at FF, and one register clock pin read 74.8 ps of slew at TT against 60 ps (c5). Neither has been routed.
-- Top static drop: the new grid and bump array meet 1.5% only in the study; the r10c sign-off figure is 8.68%. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
+- Top timing: r14a misses setup at sign-off by 76.9 ps on port inputs (`res_ready`, `job_valid`), the cost compare and the candidate generator once the tiles' scan inputs are out of setup, and hold by 75.2 ps at FF (1,117 endpoints: the reference port into the window FIFO, tile outputs into the spine's result repeaters, the candidate generator). The registers of `clk` arrive over about 80 ps at global route (5th to 95th percentile), the port registers lie up to 96.4 ps from the mean, and the top has no repair after its route, because a detailed route after an ECO reroutes the whole top (about 2.5 hours). Ten tree trials of r14 (region trunks, leaf balancing) met port skew and slew at the tree stage but read worse at global route than the committed tree, whose balance rests on placement estimates of the clock wires (`runs/r14_closure.rst`).
+- Top route: r14a's detailed route ended with 2,169 router markers (r13a: 2,321, r10c: 19,710), most under the band at the SRAM bank's east end and over the north tiles below it, where global route keeps about 5,300 overflowing segments; sign-off counts 75 shorts and 2,193 routing breaks. The band's cut carries 931 nets on 735 tracks (127%).
+- Top clock: with every register and gate behind one trunk buffer, r14a passes clock slew (38.1 ps at TT) and the tile leads at sign-off, and misses port register skew (96.4 ps at SS against 42 ps, 52 of 918 registers over).
+- Top static drop: r14a reads VDD 1.47% and VSS 1.70% against 1.5%, at a repair buffer in a channel of the SRAM bank. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - The interface document's section 4.2 says that `job_ready` falls once the intake holds a job behind a full result queue; in the bench's reset run it was still 1 one beat later, so that check was left out of the bench (`doc/verification.rst` section 3.3).
-- Vt recovery on the top swapped nothing in a trial on r10c (each round was taken back); the top has no closed database to run it on.
+- Vt recovery on the top: the recovery stage and hand-off set were run on r14a, which is not signed off (`runs/r14_closure.rst`); the top has no closed database.
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, the block LEF obstructs the keep-out below M6 too, and r10c's block LEF carries no M9 pin shapes.
 - Cell counts are about twice the plan's estimates (r01); the top's own cells exceed the limit file's 30,000.
 - check_placement stops with a vector range error on the top, in the flow and in sign-off's placement item, a 'tool:' row. On r12b's global route database each of its three regions alone stops it, and without regions it passes; one fence on the placed tile does not.
 - Stage signatures: the top of r10c was partly built with `make -o`, and the top's rounds r11 and r12a/b with `-o` on the r08 tile's final database, GDS and SPEF. A clean build redoes every stage of both levels.
-- The ECO stage reports `router markers 0` when it does not route (the top's case, with no repair after route), because it counts only its own route's markers; r13a's route left 2,321. The ECO stage also reads its SDC before its SPEF; the tune stage after it reads them in sign-off's order.
-- Clean `make signoff` of both levels from an empty build folder and release 1.0 are not done.
+- The route and final stages read their constraints before their extracted wires, so their reports count the ports from another register than sign-off does; the tune stage and sign-off read them in sign-off's order, and the global route stage of the top now does too. The ECO stage's report on r14a still reads `router markers 0`, a defect since fixed (it now reports the route stage's markers when it does not route).
+- Clean `make signoff` of both levels from an empty build folder and release 1.0 are not done. A clean run takes longer than one working session: the tile's route and ECO about 3 hours at 8 threads and the top's route about 2.5 hours at 10, before the sign-off runs.
+- Four-state simulation of the final netlists fails on r13a (592 unknown samples, all on `scan_out`); the stitch stage now gates `scan_out` with `scan_en`, which no routed top has yet.
+- The top's flat timing check reads the functional mode's scan input exception on hierarchical pins, which OpenSTA ignores with a warning for each of the 32 pins; the scan flops' own case analysis covers those paths there.
