@@ -72,4 +72,9 @@ r13a    coburg_me  route (8 passes)  -164.4    -37,752     -118.1  5,200     2,3
 r13b    coburg_me  global route      -76.3     -4,431      -107.7  5,343     n/a     n/a         r13_closure
 r13 c5  coburg_me  global route      -147.3    -31,711     -89.8   4,963     n/a     n/a         r13_closure
                    (r12c placement)
+r14a    coburg_me  GDS, 8 router     -124.5    -5,753      -101.7  5,343     2,169   n/a         r14_closure
+                   passes
+r14 d   coburg_me  global route      -116.3    -11,170     -90.4   5,431     n/a     n/a         r14_closure
+                   (r13b placement,
+                   SDC after wires)
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================
