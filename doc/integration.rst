@@ -582,38 +582,33 @@ The views have the limits below.
 9.3 Sign-off status
 -------------------
 
-The block is not signed off. The top's sign-off run on r10c ended
-``SIGNOFF OPEN`` with 20 checks passed and placement, routing, ir, drc, lvs,
-slack, clocks, electrical and levels open (sign-off document, section
-3.10). The tile is signed off: its run on r13t ended ``SIGNOFF PASS`` with
-27 checks passed (section 3.13), and the items that stand open in
-``signoff/pending`` are all of the top. They are given below.
+The block is not signed off. The top's only whole sign-off run, on r10c,
+ended ``SIGNOFF OPEN`` with 20 checks passed (sign-off document, section
+3.10). Its latest routed database, r14a, was judged by a partial run
+(section 3.14). The tile is signed off: its run on r13t ended ``SIGNOFF
+PASS`` with 27 checks passed (section 3.13), and the items that stand open
+in ``signoff/pending`` are all of the top. Their latest figures are given
+below.
 
 ==========================  ===================================================
 Item                        Figure
 ==========================  ===================================================
 coburg_me:placement:legal   the tool's legality check stops with a vector
-                            range error and gives no verdict, and the
-                            project's own legality check passes (r10c)
-coburg_me:routing           detailed route stops after three passes with
-                            19,710 markers, and sign-off counts 19,796 breaks,
-                            6,150 of them shorts (r10c)
-coburg_me:lvs               321 shorts (r10c)
-coburg_me:slack             setup -339.8 ps at SS, output setup -384.5 ps on
-                            ``ref_ready``, hold -216 ps at SS and 2,179 hold
-                            endpoints failing at FF (r10c)
-coburg_me:clocks            port register skew 238 ps at SS against 42.1 ps,
-                            clock slew 369 ps at TT at 2,718 of 8,814 pins
-                            against 60 ps (r10c)
-coburg_me:electrical        2,182 slew violations at SS, and 3 fanouts of 36
-                            and 37 against 32 (r10c)
-coburg_me:ir                VDD 8.68% (60.7 mV) and VSS 6.45% against 1.5%
-                            (r10c)
-coburg_me:drc               20 of 23 items fail with 44,859 breaks, 40,462 of
-                            them V6 spacing (r10c)
+                            range error and gives no verdict (r14a), and the
+                            project's own legality check passed on r10c
+coburg_me:routing           2,169 router markers, and sign-off counts 2,193
+                            breaks in 30 of 34 rules (r14a)
+coburg_me:lvs               75 shorts (r14a)
+coburg_me:slack             setup -76.9 ps at SS with the tiles' scan inputs
+                            out of setup, hold -75.2 ps at FF (r14a)
+coburg_me:clocks            port register skew 96.4 ps at SS against 42.1 ps;
+                            clock slew and tile leads pass (r14a)
+coburg_me:electrical        1,254 slew violations at SS (r14a)
+coburg_me:ir                VDD 1.47% and VSS 1.70% against 1.5% (r14a)
+coburg_me:drc               20 of 23 items fail with 44,859 breaks (r10c); not
+                            run on r14a
 ==========================  ===================================================
 
 The following are not yet available: a routed top without router markers
-and its views, the mean clock arrival to balance to, a top built with the
-tiles of r13t, a block view with the keep-out open below M6, timing views
-of the shift mode, and the drop of the current grid on a routed top.
+and its views, a block view with the keep-out open below M6, and timing
+views of the shift mode.

@@ -789,6 +789,44 @@ drop share VDD 1.155 mV (0.165%) and VSS 1.261 mV (0.180%), Vt mix RVT
 four chains. The ECO's reroute left 328 router markers, which the routing,
 drc and lvs items pass and which stay open against the requirement of none.
 
+3.14 Partial runs of the top (r14a)
+-----------------------------------
+
+Run r14a is the top with the trunk tree, routed in eight passes to 2,169
+router markers on the views of r13t, with no repair after the route (run
+record r14). ``signoff run signoff/coburg_me.toml --only slack,electrical,
+clocks,lvs,routing,ir,placement -j 8`` (signoff 1.6d, run
+``coburg_me_r14a``) read its final database and GDS at commit 8c7d3c1 and
+ended ``SIGNOFF PARTIAL`` in 1,068 s with all seven checks open. Run
+``coburg_me_r14a_fp`` read slack again with the functional constraints of
+commit cb62033, which take setup off the tiles' scan inputs. The findings
+are listed below.
+
+============  =======  =====================================================
+Check         Verdict  Finding
+============  =======  =====================================================
+slack         open     setup -124.5 ps at SS (tile 3's ``scan_out[0]`` into
+                       tile 4's ``scan_in[0]``), 410 of 22,724 endpoints,
+                       -13.56 ns in all; with the scan input exception
+                       -76.9 ps (``res_ready`` into the result queue), 403
+                       endpoints, -13.07 ns; hold -53.4 ps at SS, -64.8 ps
+                       at TT and -75.2 ps at FF (1,117 endpoints)
+electrical    open     1,254 pins over the slew limit at SS, 178 at TT and
+                       103 at FF, worst 661.1 ps on tile 4's ``scan_in[0]``
+clocks        open     port register skew 96.4 ps at SS (52 of 918 over),
+                       86.9 ps at TT, 80.9 ps at FF; clock slew 38.1 ps at
+                       TT and the tile leads pass
+lvs           open     75 shorts, VDD to VSS among them
+routing       open     2,193 breaks in 30 of 34 rules, 679 of them shorts
+ir            open     VDD 1.47% (pass), VSS 1.70% against 1.5%, both at a
+                       repair buffer in a channel of the SRAM bank
+placement     open     legal: check_placement stops with its vector range
+                       error (the 'tool:' row)
+============  =======  =====================================================
+
+The drc item and the checks of function, structure and the rest were not
+run on r14a. Every failing item is on the pending list with r14a's figure.
+
 4 Vt recovery
 =============
 
