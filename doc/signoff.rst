@@ -798,9 +798,11 @@ record r14). ``signoff run signoff/coburg_me.toml --only slack,electrical,
 clocks,lvs,routing,ir,placement -j 8`` (signoff 1.6d, run
 ``coburg_me_r14a``) read its final database and GDS at commit 8c7d3c1 and
 ended ``SIGNOFF PARTIAL`` in 1,068 s with all seven checks open. Run
-``coburg_me_r14a_fp`` read slack again with the functional constraints of
-commit cb62033, which take setup off the tiles' scan inputs. The findings
-are listed below.
+``coburg_me_r14a_fp`` read slack, sdc, constrained and exceptions again
+with the functional constraints of commit cb62033, which take setup off the
+tiles' scan inputs, in 1,525 s with 2 jobs: sdc (21 items), constrained (19)
+and exceptions (3) passed with the new exception, and slack stayed open. The
+findings are listed below.
 
 ============  =======  =====================================================
 Check         Verdict  Finding
