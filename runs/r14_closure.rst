@@ -276,3 +276,40 @@ and -95.1 ps at FF after its first global route, against -106.4 ps
 (TNS -11,295 ps), -64.9 ps and -86.4 ps for trial d, so the committed tree
 stays. The trials' scripts and figures were not committed; e6 added 2,147
 balance buffers, and nothing was routed or checked by sign-off.
+
+7 Vt recovery and hand-off set of r14a
+======================================
+
+The recovery stage (``make coburg_me-vt-eco-gds``, 6 threads, 2,665 s with
+the tile's recovery done again in the same build) ran on r14a's final
+database, which is not signed off, so that the stage and the hand-off set
+have run on a routed top. It swaps only between flavours of one footprint,
+with the margins that its report gives (5 ps of setup at SS, 8 ps of hold
+at SS and FF), and takes back any swap that brings an endpoint below its
+floor (specification of the stage: sign-off document, section 4.1). Of
+11,987 swaps tried, 3,396 were kept; the 99 dont_touch cells
+and 22 clock tree cells left below RVT are not swapped. Setup WNS stayed
+-124.5 ps. ``make vt-report-coburg_me`` (83 s) read the figures below, at
+TT with every pin at the default duty of 0.5, since the top has no
+workload trace of its own.
+
+==============  ====================  ====================
+Group           final, cells / uW     recovery, cells / uW
+==============  ====================  ====================
+SLVT            1,220 (2.7%) / 18.38  858 (1.9%) / 13.45
+LVT             12,062 (26.6%) /      9,390 (20.7%) /
+                11.62                 9.08
+RVT             32,024 (70.7%) /      35,058 (77.4%) /
+                5.72                  6.03
+standard cells  35.72 uW              28.56 uW (-20.0%)
+SRAMs           1,031.2 uW            1,031.2 uW
+==============  ====================  ====================
+
+The SRAM figures rest on the macro's typical-only Liberty view and are
+estimates. The tiles are read through their abstract, which carries no
+leakage. ``make handoff-coburg_me`` (292 s) then wrote the block's
+hand-off set from the recovery database into ``build/handoff/coburg_me``:
+LEF, Liberty at SS, TT and FF (one corner a session, no port drivers), GDS,
+netlist, SPEF, the resolved SDC of both modes (of commit 8c7d3c1, without
+the scan input exception) and ``MD5SUMS``. The recovery database was not
+judged by sign-off.
