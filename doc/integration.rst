@@ -552,13 +552,13 @@ reference register as sign-off's.
 
 The views have the limits below.
 
-- The top's views are of r10c, whose detailed route stopped after three
-  router passes with 19,710 markers and had no repair after the route. Its
-  SS view gives ``ref_ready`` a clock-to-output of over 1.4 ns, more than a
-  period. They are of the RTL at its freeze and of the tiles of r08. The
-  later RTL change at the ports (specification, section 3.2), the current
-  clock tree, grid and bump array, and the tile of r11t have not been
-  routed at the top.
+- The top's hand-off views are of r14a's Vt recovery database (run record
+  r14), which is not signed off: its route keeps 2,169 router markers, it
+  has no repair after the route, and it misses setup by 76.9 ps and hold by
+  75.2 ps at sign-off. Its SDC files are those of commit 8c7d3c1, without
+  the scan input exception, and the later changes of the flow (electrical
+  repair at the tree and at global route, constraints after the wires at
+  global route, gated ``scan_out``) are not in it.
 - The top's LEF obstructs M1 to M9 over the whole outline, the keep-out
   included. Its obstructions reach y 311.063 um, 23 nm beyond the north
   edge. Its supply pins are the ends of the M8 straps and rails, and the M9

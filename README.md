@@ -103,7 +103,7 @@ CI_LINE
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
 | Keep-out, pin sides, macro and tile orientation | as specified | floorplan check passes | r04 |
 | Latency SRAM read to tile input | at most 6 cycles | 4 on every path (own check on both synthesised netlists) | `make check-latency STAGE=synth` |
-| Vt mix | SLVT <= 25%, RVT >= 30% | tile SLVT 0.33%, RVT 68.76% signed off (r13t), and SLVT 0.18%, RVT 87.13% after its Vt recovery (leakage at TT 25.43 to 14.43 uW); top SLVT 5.15%, RVT 69.53% on its final database of r10c (`make check-vt-coburg_me`) | r13t, r10c |
+| Vt mix | SLVT <= 25%, RVT >= 30% | tile SLVT 0.33%, RVT 68.76% signed off (r13t), and SLVT 0.18%, RVT 87.13% after its Vt recovery (leakage at TT 25.43 to 14.43 uW); top SLVT 2.7%, RVT 70.7% on r14a's final database, and SLVT 1.9%, RVT 77.4% after its Vt recovery (standard-cell leakage at TT 35.72 to 28.56 uW, `make vt-report-coburg_me`) | r13t, r14a |
 | Top scan enable slew | 250 ps | 237.2 ps worst after stitching | r07 |
 | Static IR drop | 2% per rail; tile 0.5%, of which 0.25% inside | tile: sign-off's ir passes at VDD 0.164% and VSS 0.176% against 0.5% (r13t); own check of the 0.25% share passes at VDD 0.165% (1.155 mV) and VSS 0.180% (1.261 mV) on r13t and after its Vt recovery (r08 failed at 0.318%); top: sign-off's ir reads VDD 1.47% (10.3 mV, pass) and VSS 1.70% (11.9 mV) against 1.5% on r14a, both at a repair buffer in a channel of the SRAM bank (r10c: 8.68% and 6.45%) | r13t, r14a, r10c |
 
@@ -191,7 +191,7 @@ Open:
 - Top static drop: r14a reads VDD 1.47% and VSS 1.70% against 1.5%, at a repair buffer in a channel of the SRAM bank. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - The interface document's section 4.2 says that `job_ready` falls once the intake holds a job behind a full result queue; in the bench's reset run it was still 1 one beat later, so that check was left out of the bench (`doc/verification.rst` section 3.3).
-- Vt recovery on the top: the recovery stage and hand-off set were run on r14a, which is not signed off (`runs/r14_closure.rst`); the top has no closed database.
+- Vt recovery on the top: the recovery stage ran on r14a, which is not signed off (RVT 70.7% to 77.4%, standard-cell leakage at TT 35.72 to 28.56 uW), and `make handoff-coburg_me` wrote its hand-off set; the top has no closed database to recover (`runs/r14_closure.rst` section 7).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, the block LEF obstructs the keep-out below M6 too, and r10c's block LEF carries no M9 pin shapes.
 - Cell counts are about twice the plan's estimates (r01); the top's own cells exceed the limit file's 30,000.
 - check_placement stops with a vector range error on the top, in the flow and in sign-off's placement item, a 'tool:' row. On r12b's global route database each of its three regions alone stops it, and without regions it passes; one fence on the placed tile does not.
