@@ -313,3 +313,47 @@ LEF, Liberty at SS, TT and FF (one corner a session, no port drivers), GDS,
 netlist, SPEF, the resolved SDC of both modes (of commit 8c7d3c1, without
 the scan input exception) and ``MD5SUMS``. The recovery database was not
 judged by sign-off.
+
+8 Tile ECO restart trial
+========================
+
+The tile's ECO stage of r13t took 6,103 s and left 328 router markers. Its
+first router run was incremental (1,979 markers after the first pass and
+382 after the second) and stopped in its third pass with DRT-1231, a scan
+flop's SI pin without access point, on a net that the repair had not
+touched. The stage then destroyed that net's wires in the same session and
+ran the router again, but the failed run had already dropped the
+database's wires, so the second run routed the whole tile from its guides
+(13,368 markers after its first pass) and kept 328 after 12 passes.
+
+A trial version of the stage (not committed) writes the repaired and
+legalised database with its guides before the router, runs each router
+attempt in an OpenROAD session of its own from that database, destroys the
+wires of the nets that DRT-1231 has named so far, and stops after four
+attempts. Its repair was the same as r13t's: the first 51 lines of the
+stage's log were equal, and the saved database had the same MD5 at 2, 4
+and 8 threads. Its control paths were each seen to fail on a bad input with a
+stand-in for the router session. The run on a copy of r13t's build with 8
+threads gave the figures below, and was stopped early in its third attempt
+to free the machine for other runs.
+
+=======  ============  ===============  ===============  =============================
+Attempt  Pin access    First pass       Second pass      Third pass
+=======  ============  ===============  ===============  =============================
+1        7 min 15 s    1,979 markers,   382, 13 min      stopped with DRT-1231 on
+                       14 min                            ``u_average/g_entry[0].
+                                                         entry[1][12]`` SI, 30% in
+2        7 min 27 s    1,979, 14 min    382, 13 min      stopped with DRT-1231 on
+                                                         ``u_context/
+                                                         active_source[427]`` SI,
+                                                         60% in, at 310 markers
+=======  ============  ===============  ===============  =============================
+
+The restart starts again from the incremental state, as intended, but each
+attempt met a new scan SI pin without access point, a little later in the
+third pass, so the cause lies in the router's pin access near the ECO's new
+cells and not in the nets it names. A hold buffer stands beside the first
+of those flops; that it is the cause was not shown. The trial found 426
+nets without wires against the 384 nets that the stage routes again, which
+was not traced. The stage stays as it was, and the tile's 328 markers stay
+open.
