@@ -184,7 +184,7 @@ Closed:
 - The functional mode's setup exception on the tiles' scan inputs, with its proof (`make check-scan-inputs`) and two damaged inputs that fail it.
 - `make fourstate-final` runs the top's four-state testbench on the final netlists of both levels, and its damaged twin fails as required.
 Open:
-- The tile's ECO leaves 328 router markers (167 metal spacing, 63 rechecks, 45 shorts, 47 end-of-line, 6 cut spacing) against the requirement of none. Sign-off's routing, drc and lvs items pass on the same database. Its first reroute stops on a scan input without access point (`DRT-1231`) and the second reroutes far more than the repair touched, which takes 6,103 s.
+- The tile's ECO leaves 328 router markers (167 metal spacing, 63 rechecks, 45 shorts, 47 end-of-line, 6 cut spacing) against the requirement of none. Sign-off's routing, drc and lvs items pass on the same database. Its first reroute stops in its third pass on a scan input without access point (`DRT-1231`), and the second reroutes the whole tile, which takes 6,103 s. A trial that restarts each attempt from the saved incremental state met a new scan input without access point in each attempt (`runs/r14_closure.rst` section 8) and is not in the flow.
 - Top timing: r14a misses setup at sign-off by 76.9 ps on port inputs (`res_ready`, `job_valid`), the cost compare and the candidate generator once the tiles' scan inputs are out of setup, and hold by 75.2 ps at FF (1,117 endpoints: the reference port into the window FIFO, tile outputs into the spine's result repeaters, the candidate generator). The registers of `clk` arrive over about 80 ps at global route (5th to 95th percentile), the port registers lie up to 96.4 ps from the mean, and the top has no repair after its route, because a detailed route after an ECO reroutes the whole top (about 2.5 hours). Ten tree trials of r14 (region trunks, leaf balancing) met port skew and slew at the tree stage but read worse at global route than the committed tree, whose balance rests on placement estimates of the clock wires (`runs/r14_closure.rst`).
 - Top route: r14a's detailed route ended with 2,169 router markers (r13a: 2,321, r10c: 19,710), most under the band at the SRAM bank's east end and over the north tiles below it, where global route keeps about 5,300 overflowing segments; sign-off counts 75 shorts and 2,193 routing breaks. The band's cut carries 931 nets on 735 tracks (127%).
 - Top clock: with every register and gate behind one trunk buffer, r14a passes clock slew (38.1 ps at TT) and the tile leads at sign-off, and misses port register skew (96.4 ps at SS against 42 ps, 52 of 918 registers over).
