@@ -829,6 +829,21 @@ placement     open     legal: check_placement stops with its vector range
 The drc item and the checks of function, structure and the rest were not
 run on r14a. Every failing item is on the pending list with r14a's figure.
 
+3.15 Release run of the tile (r13t)
+-----------------------------------
+
+``signoff run signoff/me_tile.toml --release -j 4`` (signoff 1.6d, run
+``me_tile_release``, output folder ``build/signoff/me_tile_release``) read
+r13t's final database and GDS with the repository at commit 5e4009e, whose
+tile sources, constraints and configuration equal those of r13t's run. It
+ended ``SIGNOFF PASS me_tile: 28 passed`` in 2,376 s, with frozen, macros,
+antenna, rebuilt, levels and faults not applicable, and its report carries
+the release flag. Setup was +3.7 ps, hold +6.7 ps and the drop 0.176%, as in
+section 3.13. A first start of the run was stopped after 190 s, once a
+memory guard had ended one of its OpenROAD sessions while the router of the
+tile ECO trial (run record r14, section 8) held 20 GB, and its partial
+output was discarded.
+
 4 Vt recovery
 =============
 

@@ -357,3 +357,27 @@ of those flops; that it is the cause was not shown. The trial found 426
 nets without wires against the 384 nets that the stage routes again, which
 was not traced. The stage stays as it was, and the tile's 328 markers stay
 open.
+
+9 Release run of the tile
+=========================
+
+``signoff run signoff/me_tile.toml --release -j 4`` on r13t, with the
+repository at commit 5e4009e, ended ``SIGNOFF PASS me_tile: 28 passed`` in
+2,376 s (sign-off document, section 3.15). The top has no release run: its
+pending rows would fail every bar that ``--release`` holds, and its drc item
+was not run on r14a.
+
+10 Not done
+===========
+
+- No top was routed with this session's flow changes (electrical repair at
+  the tree and at global route, constraints after the wires at global
+  route, gated ``scan_out``, the scan input exception). Their effect is
+  measured at global route and, for the exception, by sign-off on r14a.
+- The drc item and the checks of function and structure were not run on
+  r14a. Of the own checks only the scan input check (passed) and the flat
+  timing check at SS in the functional mode were run on it. The flat check
+  failed with setup -361.0 ps (TNS -11,412.7 ps) and hold -98.6 ps on the
+  whole die, and its worst paths were not read.
+- The four-state simulation of the final netlists was not run on r14a.
+- The clean ``make signoff`` from an empty build folder was not run.

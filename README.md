@@ -91,7 +91,7 @@ RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +3.7 ps at sign-off (`bus_data[349]` to `beat_data[349]`), after the tune stage's 57 swaps; r12t before it: -7.9 ps | r13t, sign-off run me_tile |
 | Tile hold at SS and FF | no violation | +6.7 ps at FF and +19.9 ps at SS at sign-off, in both modes | r13t, sign-off run me_tile |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv` | r13t, sign-off runs me_tile and me_tile-eco |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv`; `signoff run --release` on r13t: SIGNOFF PASS me_tile, 28 checks (2,376 s) | r13t, sign-off runs me_tile, me_tile-eco and me_tile_release |
 | Tile routing | no router marker, no overflow | r12t: global route without overflow, detailed route without marker after 9 passes (4,162 s at 8 threads); 328 router markers after the ECO's reroute (r11t: 321), which sign-off's routing, drc and lvs items pass; the tune stage changes no wire | r12t, r13t |
 | Top setup and hold | WNS >= 0 at sign-off | r14a at sign-off: setup -124.5 ps at SS (tile 3's scan output into tile 4, 410 endpoints, -13.56 ns in all), -76.9 ps (`res_ready` into the result queue, 403 endpoints) with the tiles' scan inputs out of setup; hold -53.4 ps at SS and -75.2 ps at FF (1,117 endpoints); no repair after the route. r13a: -164.4 ps and -118.1 ps; r10c: -339.8 ps and -216 ps at SS. At global route, with the constraints read after the wires, trial d of r14 on r13b's placement: setup -116.3 ps (TNS -11,170), hold -67.3 ps at SS and -90.4 ps at FF | r14a, sign-off runs coburg_me_r14a and coburg_me_r14a_fp; r14 trial d |
 | Top routing | no overflow, no marker | r14a: global route 5,343 overflowing segments (M6 4,394), detailed route ended after eight passes with 2,169 markers (781 shorts, 1,190 on M6), under the band at the SRAM bank's east end and over the north tiles below it; sign-off counts 2,193 breaks in 30 of 34 rules. r13a: 5,200 and 2,321; r10c: 62,551 and 19,710 | r14a, r13a, r10c |
@@ -177,7 +177,7 @@ Closed:
 - The Vt recovery ECO stage and its sign-off configurations (`doc/signoff.rst` section 4).
 - The integration guide (`doc/integration.rst`), from the built views of r10c and r13t.
 - The tile rebuilt from synthesis with no `-o` (r12t): global route without overflow, detailed route without marker; sign-off's rtl, drc, lvs, routing, ir and clocks items pass on it; views at SS, TT and FF and the hand-off LEF written from its final database.
-- The tile is signed off: `signoff run` on r13t ends SIGNOFF PASS with 27 checks, and the own checks pass on it (drop share, Vt mix, placement, floorplan, scan shift). The cause of the 9 ps gap between the flow's timing and sign-off's was found and removed (the port reference register, `runs/r13_closure.rst`).
+- The tile is signed off: `signoff run` on r13t ends SIGNOFF PASS with 27 checks, and its release run (`--release`) ends SIGNOFF PASS with 28; the own checks pass on it (drop share, Vt mix, placement, floorplan, scan shift). The cause of the 9 ps gap between the flow's timing and sign-off's was found and removed (the port reference register, `runs/r13_closure.rst`).
 - The tile's Vt recovery on its signed-off database: RVT 87.1%, leakage at TT 43.3% lower, SIGNOFF PASS me_tile-eco with 28 checks (frozen among them), and the own checks pass on it.
 - `make handoff-BLOCK` builds the hand-off set of a level from its recovery database.
 - Mutant 107: every step of its equivalence checked by machine, step 7h by k-induction (`make prove-batch-refill`).
