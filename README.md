@@ -80,7 +80,7 @@ figures come from signoff 1.6d on RTL 781a6e3 (runs named in
 `doc/verification.rst`), and the bench and mutant figures of the current
 RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 (`doc/verification.rst` sections 3 and 8).
-`make test` on a clean clone of commit 5e4009e passed 9 of 9 steps in 1,389 s. Later commits change the README and the run record only.
+`make test` on a clean clone of commit 5e4009e passed 9 of 9 steps in 1,389 s. Later commits change documents, the run record and the README only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
