@@ -107,6 +107,13 @@ set eco_repair          0
 # electrical repair runs once more on the global route's parasitics
 set global_route_repair_design 1
 
+# The tree stage repairs setup and hold on placement estimates, but read on
+# the global route's wires the registers of r13b's tree arrive 30 to 200 ps
+# later than that estimate, by region (runs/r14, section 6), and r14a's
+# sign-off found hold at FF 75.2 ps short at 1,117 endpoints. Setup and hold
+# are therefore repaired once more on the global route's own parasitics.
+set global_route_repair_wires 1
+
 # Read before any parasitics, the constraints took a port reference 47 to
 # 54 ps from the mean clock arrival of r13b's placement, and the global
 # route report read hold at FF 21 ps worse than with the constraints read

@@ -70,6 +70,50 @@ if {$global_route_repair_design} {
   estimate_parasitics -global_routing
 }
 
+# The SPEF that estimate_parasitics wrote for one corner
+proc wires_spef {spef corner} {
+  set named [file rootname $spef]_$corner.spef
+  foreach file [list $named $spef] {
+    if {[file exists $file]} {
+      return $file
+    }
+  }
+  error "estimate_parasitics wrote neither $named nor $spef"
+}
+
+# Setup and hold repair on the global route's own parasitics, for a block
+# whose clock wires route slower than their placement estimate, so that the
+# tree stage's repair aimed at the wrong arrivals. The cells move by
+# legalisation only, and the block is routed again from the start.
+foreach {name value} {global_route_repair_wires 0 wires_setup_margin 5 wires_hold_margin 5} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+if {$global_route_repair_wires} {
+  # The global route's parasitics are written and read back, so that the
+  # resizer estimates only the nets that it changes, from placement: with
+  # global route parasitics live, each change reroutes its nets, and hold
+  # repair on the top had not passed its first iteration after 10 minutes
+  estimate_parasitics -global_routing -spef_file build/$block/global_route_wires.spef
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner [wires_spef build/$block/global_route_wires.spef $corner]
+  }
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  set repair_start [clock seconds]
+  repair_setup_hold $wires_setup_margin $wires_hold_margin $repair_passes
+  puts "global route: repair on its own parasitics added\
+    [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells in\
+    [expr {[clock seconds] - $repair_start}] s"
+  report_corners build/$block/global_route_wires.rpt
+  detailed_placement -max_displacement $detail_displacement
+  check_legal
+
+  global_route {*}$global_route_args -congestion_report_file build/$block/congestion_wires.rpt -verbose
+  estimate_parasitics -global_routing
+}
+
 if {$global_route_repair} {
   estimate_parasitics -placement
   repair_design
