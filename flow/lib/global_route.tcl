@@ -81,6 +81,24 @@ proc wires_spef {spef corner} {
   error "estimate_parasitics wrote neither $named nor $spef"
 }
 
+# A block's clock changes on the global route's own parasitics, written and
+# read back as SPEF so that only the nets it changes go without them. The
+# block is then legalised and routed again.
+if {[info exists global_route_clock_hook]} {
+  estimate_parasitics -global_routing -spef_file build/$block/global_route_clock.spef
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner [wires_spef build/$block/global_route_clock.spef $corner]
+  }
+  source $global_route_clock_hook
+  detailed_placement -max_displacement $detail_displacement
+  check_legal
+
+  global_route {*}$global_route_args -congestion_report_file build/$block/congestion_clock.rpt -verbose
+  estimate_parasitics -global_routing
+  report_corners build/$block/global_route_clock.rpt
+}
+
 # Setup and hold repair on the global route's own parasitics, for a block
 # whose clock wires route slower than their placement estimate, so that the
 # tree stage's repair aimed at the wrong arrivals. The cells move by
