@@ -77,4 +77,11 @@ r14a    coburg_me  GDS, 8 router     -124.5    -5,753      -101.7  5,343     2,1
 r14 d   coburg_me  global route      -116.3    -11,170     -90.4   5,431     n/a     n/a         r14_closure
                    (r13b placement,
                    SDC after wires)
+r15a    coburg_me  GDS, 8 router     -111.0    -8,254      -47.5   5,685     3,460   n/a         r15_closure
+                   passes (repair
+                   on global route
+                   wires)
+r15t    me_tile    route (tile       -46.2     -422        -14.2   0         0       n/a         r15_closure
+                   rebuild, ECO not
+                   run)
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================

@@ -14,7 +14,12 @@ the global route's parasitics, and the constraints read after the global
 route's wires. Beside them, the global route stage now repairs setup and
 hold once more on its own parasitics (section 1). The tile stayed r13t
 (its views were taken with ``make -o`` on the tile's view targets, since a
-rebuild of the tile ran beside it, section 3).
+rebuild of the tile ran beside it, section 3). The floorplan, placement,
+stitch and tree stages ran at commit ab59f6c with 6 threads, global route
+at commit c34f923 with 6, and the route, ECO, tune and final stages with
+10. The later commits of the branch add only the unset hook of section 4
+to the global route script, so make would redo global route and the
+stages after it from them.
 
 1 Repair on the global route's parasitics
 =========================================
@@ -122,9 +127,9 @@ built in this run.
 
 The flow's shared scripts changed after r13t (options of the tree, global
 route and ECO stages that only the top sets, and the marker report), so
-make redoes the tile from its tree stage. That rebuild was run from r13t's
-stitched database (whose stage signatures still matched) at 8 threads, as
-r12t was, at commit ab59f6c.
+make redoes the tile from its tree stage. That rebuild (run r15t) was run
+from r13t's stitched database (whose stage signatures still matched) at 8
+threads, as r12t was, at commit ab59f6c.
 
 The tree stage's log equals r12t's up to its last legalisation, where the
 mirroring pass mirrored 29,300 instances against 29,301, so its database
@@ -133,7 +138,7 @@ flow is therefore not reproducible bit for bit at a fixed thread count
 from the tree stage on, while the rebuild from the tune stage on in r13 (section 4) came out byte for byte.
 
 ================================  ==================  ==================
-Figure                            r12t (r13t's        rebuild
+Figure                            r12t (r13t's        r15t
                                   route)
 ================================  ==================  ==================
 tree stage, setup / hold at SS    +11.2 / +18.9 ps    +11.2 / +18.9 ps
@@ -186,5 +191,109 @@ at a window control register whose clock arrived at 1,038.5 ps at SS,
 180 ps after the mean, behind two hold buffers of 126 and 134 ps; why that
 register came so late after the new route was not traced (the chain
 buffers lie 5.1 um from their loads on average, at most 79.1 um). The
-trial was not adopted and nothing of it was routed. The sizing change
-was not run.
+first trial was not adopted and nothing of it was routed.
+
+A second trial ran the same database with two changes: the chains are
+sized so that the larger of their two misses is smallest, and before each
+measure the chain buffers are legalised and their new nets estimated from
+placement, with every other net read back from the global route's SPEF
+(the first trial's chains, counted as pin loads, came 112 to 298 ps later
+at SS after the new route than its estimate). It moved the same 67 leaves
+with 556 chain buffers and left, by its own estimate, the worst port leaf
+73.6 ps from the mean at SS and 77.1 ps at FF. After the new global route
+the report read setup -315.5 ps (TNS -186.5 ns) and hold -282.5 ps at SS,
+and after the repair of section 1 setup -351.8 ps (TNS -223.0 ns), hold
+-105.3 ps at SS and -44.7 ps at FF, with 6,518 overflowing segments.
+
+Both trials moved only the leaves that drive port registers, so the job
+intake's port registers left the registers beside them, on the same late
+branch and on paths with them, up to some 150 ps behind: the new misses
+are the skews between moved and unmoved leaves, which the repair cannot
+mend. A balance has to move whole regions of the tree, every leaf of the
+late west branch and of the spine, and the chain length then meets the
+limit on corner tracking above. Neither trial is in the flow: the hook
+stays unset, and the records of both are kept here.
+
+5 Route and partial sign-off of r15a
+====================================
+
+r15a was routed from its global route database of section 1 (commit
+c34f923) with 10 threads: eight router passes in 7,469 s ended with 3,460
+markers (1,412 shorts, 912 metal spacing, 566 end-of-line keep-out, 352
+cut spacing; 2,029 on M6, 516 on M7), against r14a's 2,169. Most lie in
+the band at the SRAM bank's east end (x 150 to 200, y 250 to 300 um:
+1,385) and over the north tiles below it and in the spine (x 100 to 200,
+y 100 to 250 um). The ECO stage reported the route stage's markers and did
+not route, the tune stage and the final stage followed (eco 249 s, tune
+193 s, finish 161 s, GDS 25 s). The flow's extracted report after the
+route read setup -111.0 ps (TNS -8,254 ps) at SS, hold -38.1 ps at SS and
+-47.5 ps at FF (TNS -6,110 ps), against r14a's -124.5 ps (-5,753 ps),
+-81.1 ps and -101.7 ps (-49,509 ps).
+
+``signoff run signoff/coburg_me.toml --only slack,electrical,clocks,lvs,
+routing,ir,placement --out build/signoff/coburg_me_r15a -j 8`` (signoff
+1.6d) read r15a's final database and GDS with the constraints of the
+branch's commit (those of r14a's second run, with the tiles' scan inputs
+out of setup) and ended ``SIGNOFF PARTIAL`` in 822 s with all seven checks
+open.
+
+====================================  ==========================  ==========================
+Item                                  r14a                        r15a
+====================================  ==========================  ==========================
+setup, func, SS                       -76.9 ps, 403 endpoints,    -111.0 ps, 397 endpoints,
+                                      TNS -13.07 ns               TNS -6.88 ns
+hold, SS / TT / FF                    -53.4 / -64.8 / -75.2 ps    -43.9 / -53.9 / -57.2 ps
+hold endpoints at FF                  1,117 (-34.1 ns)            592 (-10.42 ns)
+slew pins over 250 ps, SS / TT / FF   1,254 / 178 / 103           684 / 65 / 22
+capacitance                           pass                        1 pin, 23.06 fF against
+                                                                  23.04 fF
+port register skew, SS / TT / FF      96.4 / 86.9 / 80.9 ps       116.0 / 104.9 / 97.5 ps
+                                      (52 of 918 over at SS)      (117 of 918 over at SS)
+clock slew at TT                      38.1 ps, pass               154.7 ps at 2 pins
+                                                                  (job port registers)
+lvs shorts                            75                          73
+routing breaks                        2,193 in 30 of 34 rules     4,755 in 32 of 36 rules,
+                                                                  1,513 of them shorts
+static drop VDD / VSS                 1.47% / 1.70%               1.28% (pass) / 1.501%
+                                                                  against 1.5%
+placement legal                       no verdict (tool)           no verdict (tool)
+====================================  ==========================  ==========================
+
+The repair on the global route's parasitics halved the hold misses and the
+slew pins and took the drop at VSS to 1.501% (10.5 mV at a register tree
+buffer at x 171.3, y 298.6 um; VDD 1.28% at an SRAM of the bank). The
+worst setup path runs from the window control's FIFO read pointer into the
+reference buffer's write register (-111.0 ps), and the worst hold path from
+the reference port into a window FIFO entry (-57.2 ps at FF). Port register
+skew and the clock slew at TT got worse: both are on the job port's
+registers at the west edge, whose branch crosses the SRAM bank (section 2).
+The router markers rose in the same band as before; the repair's 846 hold
+buffers and the new placement are the changes there, and which of them
+caused the rise was not traced. The
+placement item stopped again with check_placement's vector range error
+under signoff 1.6d, so its 'tool:' row stands.
+
+``make fourstate-final-damaged`` (869 s, both simulations built from an
+empty folder) and then ``make fourstate-final`` ran on r15a's final netlist
+with r13t's tile netlist (the same file as in run r13a). The undamaged run
+printed ``FOURSTATE PASS: no unknown control output from reset to
+1078.181 ns`` with status 0, the first pass of the top's final netlists:
+``scan_out`` is gated by ``scan_en`` since r14. The damaged netlist failed
+as required, with 1,090 unknown samples by 1,000 ns against none.
+
+.. image:: images/coburg_me_final_r15a.png
+
+*coburg_me of run r15a after its final stage, 414.72 x 311.04 um, units in
+colour.*
+
+6 Not done
+==========
+
+- No repair after the route: the ECO stage only reports, since a detailed
+  route after an ECO would start from 3,460 markers.
+- The drc item and the checks of function and structure were not run on
+  r15a, nor its Vt recovery and hand-off set; the integration guide keeps
+  r14a's views.
+- The port register branches (section 4) need a balance of whole regions
+  of the tree, which was not built; nothing of the trials was routed.
+- r15t's ECO, tune stage and sign-off were not run.

@@ -311,6 +311,20 @@ dict for {name pins} $pc_leaves {
     $name $off_ss $off_ff $count [[$best getInst] getName] $best_time]
 }
 
+# Legalises the chain buffers and estimates their nets from placement, with
+# every other net back on the global route's SPEF. Counted as pin loads
+# only, the chains of the first trial came 112 to 298 ps later at SS after
+# the new global route than that estimate.
+proc pc_parasitics {} {
+  global block detail_displacement
+  detailed_placement -max_displacement $detail_displacement
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner [wires_spef build/$block/global_route_clock.spef $corner]
+  }
+}
+pc_parasitics
+
 # ----------------------------------------------------------------------------
 # Sizing passes
 # ----------------------------------------------------------------------------
@@ -378,6 +392,7 @@ for {set pass 1} {$pass <= $port_clock_passes} {incr pass} {
   if {!$changed} {
     break
   }
+  pc_parasitics
 }
 
 sta::worst_slack_cmd max
@@ -389,7 +404,7 @@ dict for {name pins} $pc_leaves {
   set worst_ss [expr {max($worst_ss, abs([dict get $pc_offsets $name SS]))}]
   set worst_ff [expr {max($worst_ff, abs([dict get $pc_offsets $name FF]))}]
 }
-puts [format "port clock: %d leaves moved, %d chain buffers; mean %.1f / %.1f ps; worst port leaf from the mean %.1f ps at SS, %.1f ps at FF (on short wires estimated as pin loads)" \
+puts [format "port clock: %d leaves moved, %d chain buffers; mean %.1f / %.1f ps; worst port leaf from the mean %.1f ps at SS, %.1f ps at FF (chain nets estimated from placement)" \
   [dict size $pc_moved] $pc_chain_count [dict get $pc_means_end SS] [dict get $pc_means_end FF] $worst_ss $worst_ff]
 
 # The new buffers join the tree: supply first, then held against repair
