@@ -844,6 +844,45 @@ memory guard had ended one of its OpenROAD sessions while the router of the
 tile ECO trial (run record r14, section 8) held 20 GB, and its partial
 output was discarded.
 
+3.16 Partial run of the top (r15a)
+----------------------------------
+
+Run r15a is the top with the setup and hold repair on the global route's
+own parasitics, routed in eight passes to 3,460 router markers on the views
+of r13t, with no repair after the route (run record r15). ``signoff run
+signoff/coburg_me.toml --only slack,electrical,clocks,lvs,routing,ir,
+placement --out build/signoff/coburg_me_r15a -j 8`` (signoff 1.6d) read its
+final database and GDS with the constraints of commit f3e0074 and ended
+``SIGNOFF PARTIAL`` in 822 s with all seven checks open.
+
+============  =======  =====================================================
+Check         Verdict  Finding
+============  =======  =====================================================
+slack         open     setup -111.0 ps at SS (the window control's FIFO read
+                       pointer into the reference buffer), 397 of 22,692
+                       endpoints, -6.88 ns in all; hold -43.9 ps at SS,
+                       -53.9 ps at TT and -57.2 ps at FF (592 endpoints,
+                       -10.42 ns), worst on the reference port into the
+                       window FIFO
+electrical    open     684 pins over the slew limit at SS, 65 at TT and 22
+                       at FF, worst 442.2 ps at the reference buffer's
+                       capture registers; one pin 0.02 fF over its
+                       capacitance limit
+clocks        open     port register skew 116.0 ps at SS (117 of 918 over),
+                       104.9 ps at TT, 97.5 ps at FF, and clock slew
+                       154.7 ps at TT at 2 pins, all on the job port's
+                       registers; the tile leads pass
+lvs           open     73 shorts, VDD to VSS among them
+routing       open     4,755 breaks in 32 of 36 rules, 1,513 of them shorts
+ir            open     VDD 1.28% (pass), VSS 1.501% against 1.5%, at a
+                       register tree buffer (x 171.3, y 298.6 um)
+placement     open     legal: check_placement stops with its vector range
+                       error (the 'tool:' row)
+============  =======  =====================================================
+
+The drc item and the checks of function, structure and the rest were not
+run on r15a. Every failing item is on the pending list with r15a's figure.
+
 4 Vt recovery
 =============
 

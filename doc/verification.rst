@@ -1336,6 +1336,32 @@ stop, and one of ``prdata``, in the STATUS read whose idle bit was unknown
 (``000X0000``). A first damaged run without the time limit was stopped after
 14 minutes without a verdict.
 
+7.5 Results on run r15a
+-----------------------
+
+Run r15a's top carries the stitch stage's gate of each ``scan_out`` with
+``scan_en`` (run record r14, section 4). ``make fourstate-final-damaged``
+ran from an empty ``build/fourstate_final`` on r15a's final netlist with
+r13t's tile netlist (the same file as in section 7.4) and built both
+simulations in 869 s; ``make fourstate-final`` followed. The top's netlist
+held 99,896 instances, of which 26,828 took the name of their RVT cell.
+
+The undamaged run printed the lines below and ended with status 0, so the
+top's final netlists pass the four-state simulation, for the first time.
+
+.. code-block:: text
+
+   fourstate: 81.000 ns: both resets released after 8 pclk periods
+   fourstate: 767.483 ns: result 0f861f0c00000001 as expected
+   FOURSTATE PASS: no unknown control output from reset to 1078.181 ns
+
+The damaged netlist failed as required: ``FOURSTATE FAIL: 1090 unknown
+samples, 1 other errors, stopped at 1000.000 ns``, against none in the
+undamaged run, with the STATUS read's idle bit unknown (``000X0000``), and
+the target printed ``four-state simulation failed the damaged netlist as
+expected``. r15a is not signed off (sign-off document, section 3.16), so this
+result stands for its netlists only.
+
 8 Not run
 =========
 

@@ -33,11 +33,21 @@ sign-off run is still r10c's (SIGNOFF OPEN with 20 checks passed,
 after the tree's timing repair and on the global route's parasitics, reads
 the global route's constraints after its wires, so that the port budgets
 count from the register that sign-off picks, and gates each `scan_out`
-with `scan_en`; none of these has been routed.
+with `scan_en`. Run r15a is the first top routed with all of these, and
+its global route stage repairs setup and hold once more on its own
+parasitics (`runs/r15_closure.rst`). A partial sign-off run on it reads
+hold -57.2 ps at FF on 592 endpoints (r14a: -75.2 ps on 1,117), 684 slew
+pins (1,254) and a drop of 1.501% on VSS (1.70%), but setup -111.0 ps at
+SS, port register skew 116.0 ps, clock slew 154.7 ps at TT on two job port
+registers and 3,460 router markers (2,169); the four-state simulation of
+its final netlists passes. The late port registers hang on a tree branch
+that crosses the SRAM bank with wire delay that the tree builder's
+estimate misses; two trials that gave them branches of their own on the
+global route's parasitics were not adopted.
 
-![coburg_me of run r14a after its final stage, units in colour](runs/images/coburg_me_final_r14a.png)
+![coburg_me of run r15a after its final stage, units in colour](runs/images/coburg_me_final_r15a.png)
 
-*coburg_me of run r14a after its final stage, 414.72 x 311.04 um, units in colour.*
+*coburg_me of run r15a after its final stage, 414.72 x 311.04 um, units in colour.*
 
 ![me_tile after its ECO, units in colour](runs/images/me_tile_final_r12t.png)
 
@@ -69,33 +79,36 @@ byte for byte and wrote its Vt recovery (commit e1ef91b's recovery script,
 report format aside) and hand-off set. The top's latest routed database is
 r14a: r13a's placement on r13t's views (commit 3c82c01, no `-o`), the tree
 stage of commit e1312fb with the supply connection of commit 161f764, and
-global route to GDS at commit 8c7d3c1. The top's only whole sign-off run is
-r10c's, at commit f62e3b8. Tile sign-off figures come from the runs
+global route to GDS at commit 8c7d3c1. Run r15a is the top placed again at
+commit ab59f6c on r13t's views (the tile's view targets taken with
+`make -o`), its global route at commit c34f923 and its route to GDS on that
+database. The top's only whole sign-off run is r10c's, at commit f62e3b8. Tile sign-off figures come from the runs
 `me_tile` and `me_tile-eco` of signoff 1.6d on r13t and its recovery, and
 the top's from the partial run `coburg_me_r14a` of signoff 1.6d on r14a's
 final database (commit 8c7d3c1), its slack again with the constraints of
-commit cb62033 (`coburg_me_r14a_fp`), and the whole run `coburg_me` on r10c
+commit cb62033 (`coburg_me_r14a_fp`), the partial run `coburg_me_r15a` on
+r15a's final database (commit f3e0074), and the whole run `coburg_me` on r10c
 (`doc/signoff.rst` sections 3 and 4, `runs/r14_closure.rst`). Function
 figures come from signoff 1.6d on RTL 781a6e3 (runs named in
 `doc/verification.rst`), and the bench and mutant figures of the current
 RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 (`doc/verification.rst` sections 3 and 8).
-`make test` on a clean clone of commit 5e4009e passed 9 of 9 steps in 1,389 s. Later commits change documents, the run record and the README only.
+`make test` on a clean clone of commit f3e0074 passed 9 of 9 steps in 1,429 s. Later commits change documents, the run records, the pending list, the README and the global route hook of the port clock trial, which no make target sets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact to the model | every result word | 9 of 9 bench runs pass (29.2 s of simulation), reset_clk with resets while one result and a full queue wait | bench |
 | Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 and 15 proved equivalent (`make prove-promote`, `make prove-survivors`); 107: every step of its equivalence, 1 to 7h, checked by machine, step 7h (the order in which a batch refills its stores) by k-induction at depth 30 (`make prove-batch-refill`, 498 s); the mapping of the proofs' row order onto the tile's buses and the composition of the steps are argued | doc/verification.rst sections 5 and 6 |
 | Coverage of lines and branches | 90% | 100% and 100% (1,211 lines, 437 branches), in the top's sign-off run of r10c | doc/verification.rst section 4, sign-off run coburg_me |
-| No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top on the final netlists of r13a (`make fourstate-final`): fails with 592 unknown samples, all on `scan_out[3:0]`, whose chains end on flops without reset; the stitch stage now gates `scan_out` with `scan_en`, not yet routed; a netlist without one reset fails as required | doc/verification.rst section 7 |
+| No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top on the final netlists of r15a, whose stitch stage gates `scan_out` with `scan_en` (`make fourstate-final`): passes, no unknown control output to 1,078.181 ns; a netlist without one reset fails as required (1,090 unknown samples); r13a's final netlists failed on `scan_out` alone (592 samples) | doc/verification.rst sections 7.4 and 7.5 |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +3.7 ps at sign-off (`bus_data[349]` to `beat_data[349]`), after the tune stage's 57 swaps; r12t before it: -7.9 ps | r13t, sign-off run me_tile |
 | Tile hold at SS and FF | no violation | +6.7 ps at FF and +19.9 ps at SS at sign-off, in both modes | r13t, sign-off run me_tile |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv`; `signoff run --release` on r13t: SIGNOFF PASS me_tile, 28 checks (2,376 s) | r13t, sign-off runs me_tile, me_tile-eco and me_tile_release |
 | Tile routing | no router marker, no overflow | r12t: global route without overflow, detailed route without marker after 9 passes (4,162 s at 8 threads); 328 router markers after the ECO's reroute (r11t: 321), which sign-off's routing, drc and lvs items pass; the tune stage changes no wire | r12t, r13t |
-| Top setup and hold | WNS >= 0 at sign-off | r14a at sign-off: setup -124.5 ps at SS (tile 3's scan output into tile 4, 410 endpoints, -13.56 ns in all), -76.9 ps (`res_ready` into the result queue, 403 endpoints) with the tiles' scan inputs out of setup; hold -53.4 ps at SS and -75.2 ps at FF (1,117 endpoints); no repair after the route. r13a: -164.4 ps and -118.1 ps; r10c: -339.8 ps and -216 ps at SS. At global route, with the constraints read after the wires, trial d of r14 on r13b's placement: setup -116.3 ps (TNS -11,170), hold -67.3 ps at SS and -90.4 ps at FF | r14a, sign-off runs coburg_me_r14a and coburg_me_r14a_fp; r14 trial d |
-| Top routing | no overflow, no marker | r14a: global route 5,343 overflowing segments (M6 4,394), detailed route ended after eight passes with 2,169 markers (781 shorts, 1,190 on M6), under the band at the SRAM bank's east end and over the north tiles below it; sign-off counts 2,193 breaks in 30 of 34 rules. r13a: 5,200 and 2,321; r10c: 62,551 and 19,710 | r14a, r13a, r10c |
-| Top sign-off | SIGNOFF PASS | not signed off. r14a, partial run of slack, electrical, clocks, lvs, routing, ir and placement: all seven open (placement a 'tool:' row); clock slew 38.1 ps at TT and the tile leads pass, port register skew 96.4 ps at SS fails, 1,254 slew pins, 75 shorts. The only whole run, r10c's, ended SIGNOFF OPEN with 20 checks passed | r14a, sign-off run coburg_me_r14a; r10c, sign-off run coburg_me |
+| Top setup and hold | WNS >= 0 at sign-off | r15a at sign-off: setup -111.0 ps at SS (window control into the reference buffer, 397 endpoints, -6.88 ns in all); hold -43.9 ps at SS and -57.2 ps at FF (592 endpoints, -10.42 ns); no repair after the route. r14a: setup -76.9 ps with the tiles' scan inputs out of setup (403 endpoints, -13.07 ns), hold -53.4 ps at SS and -75.2 ps at FF (1,117 endpoints, -34.1 ns); r13a: -164.4 ps and -118.1 ps; r10c: -339.8 ps and -216 ps at SS | r15a, sign-off run coburg_me_r15a; r14a, sign-off runs coburg_me_r14a and coburg_me_r14a_fp |
+| Top routing | no overflow, no marker | r15a: global route 5,685 overflowing segments, detailed route ended after eight passes with 3,460 markers (1,412 shorts, 2,029 on M6), most in the band at the SRAM bank's east end; sign-off counts 73 shorts in its lvs item and 4,755 routing breaks. r14a: 5,343, 2,169 markers, 75 shorts and 2,193 breaks; r10c: 62,551 and 19,710 | r15a, r14a, r10c |
+| Top sign-off | SIGNOFF PASS | not signed off. r15a, partial run of slack, electrical, clocks, lvs, routing, ir and placement: all seven open (placement a 'tool:' row); the tile leads and the drop at VDD (1.28%) pass, port register skew 116.0 ps at SS and clock slew 154.7 ps at TT fail on the job port's registers, 684 slew pins, 73 shorts. r14a's same run: all seven open, clock slew 38.1 ps. The only whole run, r10c's, ended SIGNOFF OPEN with 20 checks passed | r15a, sign-off run coburg_me_r15a; r14a, sign-off run coburg_me_r14a; r10c, sign-off run coburg_me |
 | Tile cells | estimate 26,000 | 57,263 after synthesis, 63,237 after the tree | r01, r06e |
 | Top's own cells | estimate 15,000 (limit file 30,000) | 35,312 after synthesis (35,126 before it kept the array names) | r10c |
 | Tile starting utilisation | 58% | 57% (61% after the tree and hold buffers) | r06e |
@@ -105,7 +118,7 @@ RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 | Latency SRAM read to tile input | at most 6 cycles | 4 on every path (own check on both synthesised netlists) | `make check-latency STAGE=synth` |
 | Vt mix | SLVT <= 25%, RVT >= 30% | tile SLVT 0.33%, RVT 68.76% signed off (r13t), and SLVT 0.18%, RVT 87.13% after its Vt recovery (leakage at TT 25.43 to 14.43 uW); top SLVT 2.7%, RVT 70.7% on r14a's final database, and SLVT 1.9%, RVT 77.4% after its Vt recovery (standard-cell leakage at TT 35.72 to 28.56 uW, `make vt-report-coburg_me`) | r13t, r14a |
 | Top scan enable slew | 250 ps | 237.2 ps worst after stitching | r07 |
-| Static IR drop | 2% per rail; tile 0.5%, of which 0.25% inside | tile: sign-off's ir passes at VDD 0.164% and VSS 0.176% against 0.5% (r13t); own check of the 0.25% share passes at VDD 0.165% (1.155 mV) and VSS 0.180% (1.261 mV) on r13t and after its Vt recovery (r08 failed at 0.318%); top: sign-off's ir reads VDD 1.47% (10.3 mV, pass) and VSS 1.70% (11.9 mV) against 1.5% on r14a, both at a repair buffer in a channel of the SRAM bank (r10c: 8.68% and 6.45%) | r13t, r14a, r10c |
+| Static IR drop | 2% per rail; tile 0.5%, of which 0.25% inside | tile: sign-off's ir passes at VDD 0.164% and VSS 0.176% against 0.5% (r13t); own check of the 0.25% share passes at VDD 0.165% (1.155 mV) and VSS 0.180% (1.261 mV) on r13t and after its Vt recovery (r08 failed at 0.318%); top: sign-off's ir reads VDD 1.47% (10.3 mV, pass) and VSS 1.70% (11.9 mV) against 1.5% on r14a, both at a repair buffer in a channel of the SRAM bank; r15a: VDD 1.28% (8.98 mV, pass) and VSS 1.501% (10.5 mV, fails by 0.001 points) at a register tree buffer (r10c: 8.68% and 6.45%) | r13t, r15a, r14a, r10c |
 
 ## Using the repository
 
@@ -182,13 +195,13 @@ Closed:
 - `make handoff-BLOCK` builds the hand-off set of a level from its recovery database.
 - Mutant 107: every step of its equivalence checked by machine, step 7h by k-induction (`make prove-batch-refill`).
 - The functional mode's setup exception on the tiles' scan inputs, with its proof (`make check-scan-inputs`) and two damaged inputs that fail it.
-- `make fourstate-final` runs the top's four-state testbench on the final netlists of both levels, and its damaged twin fails as required.
+- `make fourstate-final` runs the top's four-state testbench on the final netlists of both levels and passes on r15a's (the stitch stage gates `scan_out` with `scan_en`); its damaged twin fails as required.
 Open:
 - The tile's ECO leaves 328 router markers (167 metal spacing, 63 rechecks, 45 shorts, 47 end-of-line, 6 cut spacing) against the requirement of none. Sign-off's routing, drc and lvs items pass on the same database. Its first reroute stops in its third pass on a scan input without access point (`DRT-1231`), and the second reroutes the whole tile, which takes 6,103 s. A trial that restarts each attempt from the saved incremental state met a new scan input without access point in each attempt (`runs/r14_closure.rst` section 8) and is not in the flow.
-- Top timing: r14a misses setup at sign-off by 76.9 ps on port inputs (`res_ready`, `job_valid`), the cost compare and the candidate generator once the tiles' scan inputs are out of setup, and hold by 75.2 ps at FF (1,117 endpoints: the reference port into the window FIFO, tile outputs into the spine's result repeaters, the candidate generator). The registers of `clk` arrive over about 80 ps at global route (5th to 95th percentile), the port registers lie up to 96.4 ps from the mean, and the top has no repair after its route, because a detailed route after an ECO reroutes the whole top (about 2.5 hours). Ten tree trials of r14 (region trunks, leaf balancing) met port skew and slew at the tree stage but read worse at global route than the committed tree, whose balance rests on placement estimates of the clock wires (`runs/r14_closure.rst`).
-- Top route: r14a's detailed route ended with 2,169 router markers (r13a: 2,321, r10c: 19,710), most under the band at the SRAM bank's east end and over the north tiles below it, where global route keeps about 5,300 overflowing segments; sign-off counts 75 shorts and 2,193 routing breaks. The band's cut carries 931 nets on 735 tracks (127%).
-- Top clock: with every register and gate behind one trunk buffer, r14a passes clock slew (38.1 ps at TT) and the tile leads at sign-off, and misses port register skew (96.4 ps at SS against 42 ps, 52 of 918 registers over).
-- Top static drop: r14a reads VDD 1.47% and VSS 1.70% against 1.5%, at a repair buffer in a channel of the SRAM bank. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
+- Top timing: r15a misses setup at sign-off by 111.0 ps (the window control into the reference buffer, 397 endpoints) and hold by 57.2 ps at FF (592 endpoints, worst on the reference port into the window FIFO); r14a missed by 76.9 ps and 75.2 ps (1,117 endpoints). The global route stage now repairs setup and hold on its own parasitics, which halved the hold misses of r15a against r14a, but the registers of `clk` still arrive over about 105 ps at global route (5th to 95th percentile at SS), and the top has no repair after its route, because a detailed route after an ECO would start from the route's 3,460 markers. Ten tree trials of r14 met port skew and slew at the tree stage but read worse at global route (`runs/r14_closure.rst`), and two trials of r15 that gave the port registers' leaves branches of their own on global route parasitics moved them away from the registers beside them (`runs/r15_closure.rst` section 4).
+- Top route: r15a's detailed route ended with 3,460 router markers (r14a: 2,169, r13a: 2,321, r10c: 19,710), most in the band at the SRAM bank's east end and over the north tiles below it, where global route keeps about 5,700 overflowing segments; sign-off counts 73 shorts and 4,755 routing breaks. The band's cut carries 931 nets on 735 tracks (127%).
+- Top clock: r15a misses port register skew (116.0 ps at SS against 42 ps, 117 of 918 registers over) and clock slew at TT (154.7 ps at two pins against 60 ps), all on the job port's registers at the west edge, whose tree branch crosses the SRAM bank on nets of 114 and 136 um with 54 and 73 ps of wire delay at SS on global route parasitics, which the tree builder's placement estimate missed; r14a passed clock slew (38.1 ps) and missed port skew by 96.4 ps. A chain of buffers from the clock input, which runs past those registers, cannot meet the mean at both SS and FF (one buffer falls from 20.9 to 10.7 ps, the tree's path from 1,021 to 692 ps), and a balance would have to move every leaf of that branch and of the spine.
+- Top static drop: r15a reads VDD 1.28% and VSS 1.501% against 1.5%, at a register tree buffer in the band (x 171.3, y 298.6 um); r14a read 1.47% and 1.70%. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - The interface document's section 4.2 says that `job_ready` falls once the intake holds a job behind a full result queue; in the bench's reset run it was still 1 one beat later, so that check was left out of the bench (`doc/verification.rst` section 3.3).
 - Vt recovery on the top: the recovery stage ran on r14a, which is not signed off (RVT 70.7% to 77.4%, standard-cell leakage at TT 35.72 to 28.56 uW), and `make handoff-coburg_me` wrote its hand-off set; the top has no closed database to recover (`runs/r14_closure.rst` section 7).
@@ -197,6 +210,6 @@ Open:
 - check_placement stops with a vector range error on the top, in the flow and in sign-off's placement item, a 'tool:' row. On r12b's global route database each of its three regions alone stops it, and without regions it passes; one fence on the placed tile does not.
 - Stage signatures: the top of r10c was partly built with `make -o`, and the top's rounds r11 and r12a/b with `-o` on the r08 tile's final database, GDS and SPEF. A clean build redoes every stage of both levels.
 - The route and final stages read their constraints before their extracted wires, so their reports count the ports from another register than sign-off does; the tune stage and sign-off read them in sign-off's order, and the global route stage of the top now does too. The ECO stage's report on r14a still reads `router markers 0`, a defect since fixed (it now reports the route stage's markers when it does not route).
+- The tile rebuilt from its tree stage on the current flow (run r15t) is not byte-equal to r13t: the tree stage's mirroring pass mirrored 29,300 instances against 29,301. Its detailed route ended with no marker in 3,931 s (r12t: 4,162 s), with setup -46.2 ps before the ECO (r12t: -72.5 ps); its ECO, tune stage and sign-off were not run, so the top keeps r13t's views.
 - Clean `make signoff` of both levels from an empty build folder and release 1.0 are not done. A clean run takes longer than one working session: the tile's route and ECO about 3 hours at 8 threads and the top's route about 2.5 hours at 10, before the sign-off runs.
-- Four-state simulation of the final netlists fails on r13a (592 unknown samples, all on `scan_out`); the stitch stage now gates `scan_out` with `scan_en`, which no routed top has yet.
 - The top's flat timing check reads the functional mode's scan input exception on hierarchical pins, which OpenSTA ignores with a warning for each of the 32 pins; the scan flops' own case analysis covers those paths there.
