@@ -286,7 +286,51 @@ as required, with 1,090 unknown samples by 1,000 ns against none.
 *coburg_me of run r15a after its final stage, 414.72 x 311.04 um, units in
 colour.*
 
-6 Not done
+6 Tree trials: long clock wires
+===============================
+
+The tree builder balances the tree and then, with ``-repair_clock_nets``,
+buffers its long wires: on r15a it found 11 long wires and put 17 buffers
+on them (r14a: 12 and 19), after the balance. Read on r15a's global route
+(section 2), the 2,655 registers behind one of those buffers arrive on
+average 17.3 ps after the mean at SS (95th percentile +77.9 ps), the other
+6,097 at -7.5 ps (5th to 95th percentile -50.3 to +42.6 ps); the job port's
+west branch has one of them (``net14338``, six sinks over 114 um).
+
+Two trials ran r15a's tree stage and global route stage again from its
+stitched database at commit 6bac13f, each with a one-line change to the
+top's tree script that was not committed, at 4 threads each side by side:
+a, without
+``-repair_clock_nets``; b, with ``-distance_between_buffers 80`` as well,
+so that the builder buffers long wires itself while it balances.
+
+====================================  ==================  ==================  ==================
+Figure                                r15a                trial a             trial b
+====================================  ==================  ==================  ==================
+tree stage: mean arrival at SS, ps    828.2               1,148.0             778.4
+tree stage: setup WNS / TNS, ps       -241.6 / -7,309     -247.9 / -16,230    -243.5 / -48,254
+tree stage: hold SS / FF WNS, ps      -73.5 / -95.4       -228.2 / -219.3     -20.5 / -70.3
+long wires buffered after the tree    11 (17 buffers)     none                11 (17 buffers)
+first global route: setup, ps         -250.7              -260.6              -256.5
+first global route: hold SS / FF, ps  -59.4 / -80.0       -180.5 / -182.4     -33.8 / -72.8
+final global route: setup WNS / TNS   -96.3 / -7,162      stopped             -196.9 / -64,295
+final global route: hold SS / FF      -41.7 / -72.9       stopped             -33.2 / -71.2
+final global route: overflow          5,685               stopped             5,804
+port registers off the mean by more   71 / 48, worst      not read            128 / 82, worst
+than 42.1 ps at SS / FF               +161 / +136 ps                          -91.8 and +89.4 /
+                                                                              +81.9 ps
+====================================  ==================  ==================  ==================
+
+Without the repair the tree's long wires made the whole tree about 320 ps
+later at SS and left hold 180 ps short after the first global route, so
+trial a was stopped during its repair. Trial b shortened the worst port
+register miss from 161 to 92 ps at SS, but put more port registers over
+the limit, early ones among them, and read setup 100 ps worse at global
+route with nine times the negative slack. Neither is adopted, and the
+committed tree stays. The port registers were read as in section 2, with
+the means of the stage's report.
+
+7 Not done
 ==========
 
 - No repair after the route: the ECO stage only reports, since a detailed

@@ -43,7 +43,8 @@ registers and 3,460 router markers (2,169); the four-state simulation of
 its final netlists passes. The late port registers hang on a tree branch
 that crosses the SRAM bank with wire delay that the tree builder's
 estimate misses; two trials that gave them branches of their own on the
-global route's parasitics were not adopted.
+global route's parasitics were not adopted, nor two tree trials on the
+long clock wires that the tree builder buffers after its balance.
 
 ![coburg_me of run r15a after its final stage, units in colour](runs/images/coburg_me_final_r15a.png)
 
