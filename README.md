@@ -199,7 +199,7 @@ Closed:
 - `make fourstate-final` runs the top's four-state testbench on the final netlists of both levels and passes on r15a's (the stitch stage gates `scan_out` with `scan_en`); its damaged twin fails as required.
 Open:
 - The tile's ECO leaves 328 router markers (167 metal spacing, 63 rechecks, 45 shorts, 47 end-of-line, 6 cut spacing) against the requirement of none. Sign-off's routing, drc and lvs items pass on the same database. Its first reroute stops in its third pass on a scan input without access point (`DRT-1231`), and the second reroutes the whole tile, which takes 6,103 s. A trial that restarts each attempt from the saved incremental state met a new scan input without access point in each attempt (`runs/r14_closure.rst` section 8) and is not in the flow.
-- Top closure after three routed attempts on the current floorplan (r13a, r14a, r15a), each with a different cause fixed: the best figures are setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a), port register skew 84.3 ps at SS (r13a), 2,169 router markers and 75 shorts (r14a), and a drop at VSS of 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end.
+- Top closure after three routed attempts on the current floorplan (r13a, r14a, r15a), each with a different cause fixed: the best figures are setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a), and a drop at VSS of 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end.
 - Top timing: r15a misses setup at sign-off by 111.0 ps (the window control into the reference buffer, 397 endpoints) and hold by 57.2 ps at FF (592 endpoints, worst on the reference port into the window FIFO); r14a missed by 76.9 ps and 75.2 ps (1,117 endpoints). The global route stage now repairs setup and hold on its own parasitics, which halved the hold misses of r15a against r14a, but the registers of `clk` still arrive over about 105 ps at global route (5th to 95th percentile at SS), and the top has no repair after its route, because a detailed route after an ECO would start from the route's 3,460 markers. Ten tree trials of r14 met port skew and slew at the tree stage but read worse at global route (`runs/r14_closure.rst`), and two trials of r15 that gave the port registers' leaves branches of their own on global route parasitics moved them away from the registers beside them (`runs/r15_closure.rst` section 4).
 - Top route: r15a's detailed route ended with 3,460 router markers (r14a: 2,169, r13a: 2,321, r10c: 19,710), most in the band at the SRAM bank's east end and over the north tiles below it, where global route keeps about 5,700 overflowing segments; sign-off counts 73 shorts and 4,755 routing breaks. The band's cut carries 931 nets on 735 tracks (127%).
 - Top clock: r15a misses port register skew (116.0 ps at SS against 42 ps, 117 of 918 registers over) and clock slew at TT (154.7 ps at two pins against 60 ps), all on the job port's registers at the west edge, whose tree branch crosses the SRAM bank on nets of 114 and 136 um with 54 and 73 ps of wire delay at SS on global route parasitics, which the tree builder's placement estimate missed; r14a passed clock slew (38.1 ps) and missed port skew by 96.4 ps. A chain of buffers from the clock input, which runs past those registers, cannot meet the mean at both SS and FF (one buffer falls from 20.9 to 10.7 ps, the tree's path from 1,021 to 692 ps), and a balance would have to move every leaf of that branch and of the spine.
