@@ -17,9 +17,9 @@ whole `signoff run --record` (me_tile, signoff 1.6d) on run r13t ends
 and its Vt recovery, which raised RVT from 68.8% to 87.1% of the cells and
 cut leakage at TT by 43.3%, ends SIGNOFF PASS in its own configuration (28
 checks). The tile's ECO reroute still leaves 328 router markers, which
-sign-off's routing, drc and lvs items pass. The top's latest routed
-database is run r14a (`runs/r14_closure.rst`), its trunk tree routed in
-eight passes to 2,169 router markers. A partial sign-off run on it (slack,
+sign-off's routing, drc and lvs items pass. Run r14a
+(`runs/r14_closure.rst`) routed the top's trunk tree in eight passes to
+2,169 router markers. A partial sign-off run on it (slack,
 electrical, clocks, lvs, routing, ir and placement) reads setup -124.5 ps
 at SS on a scan link between two tiles, hold -75.2 ps at FF, 1,254 pins
 over the slew limit, port register skew 96.4 ps, 75 shorts and a drop of
@@ -77,7 +77,7 @@ make from synthesis with no `-o` at commit f4001f4 up to its detailed route
 and with its ECO at commit 1ceea6b, then the tune stage, final database,
 GDS and views at commit 1b8be26; a rebuild at commit fb41098 reproduced it
 byte for byte and wrote its Vt recovery (commit e1ef91b's recovery script,
-report format aside) and hand-off set. The top's latest routed database is
+report format aside) and hand-off set. The top's two latest routed databases are
 r14a: r13a's placement on r13t's views (commit 3c82c01, no `-o`), the tree
 stage of commit e1312fb with the supply connection of commit 161f764, and
 global route to GDS at commit 8c7d3c1. Run r15a is the top placed again at
