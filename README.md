@@ -94,7 +94,7 @@ figures come from signoff 1.6d on RTL 781a6e3 (runs named in
 `doc/verification.rst`), and the bench and mutant figures of the current
 RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 (`doc/verification.rst` sections 3 and 8).
-`make test` on a clean clone of commit f3e0074 passed 9 of 9 steps in 1,429 s. Later commits change documents, the run records, the pending list, the README and the global route hook of the port clock trial, which no make target sets.
+`make test` on a clean clone of commit 1813550 passed 9 of 9 steps in 1,275 s (and of commit f3e0074 in 1,429 s). Later commits change the README only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
