@@ -308,6 +308,42 @@ signoff-table:
 	  --out $(SIGNOFF_OUT)/verdicts.md
 
 # ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# The Vt recovery of both levels on their final databases, the reports and
+# hand-off sets, the own checks on the recovery databases, the four-state
+# simulation of the final netlists, and the release runs of the recovery
+# configurations, from which the hand-off views are written. The tile's run
+# keeps its default folder, since the top's levels check reads it there.
+RELEASE_LOGS := $(BUILD)/checks_vt_eco
+
+.PHONY: release release-runs
+release: $(FINAL_VIEWS)
+	@mkdir -p $(RELEASE_LOGS)
+	-@$(MAKE) --no-print-directory me_tile-vt-eco-gds coburg_me-vt-eco-gds THREADS=$(THREADS)
+	-@$(MAKE) --no-print-directory vt-report-me_tile vt-report-coburg_me THREADS=$(THREADS)
+	-@$(MAKE) --no-print-directory handoff-me_tile handoff-coburg_me THREADS=$(THREADS)
+	-@$(MAKE) --no-print-directory signoff-own STAGE=vt_eco CHECK_LOGS=$(RELEASE_LOGS) BUILD=$(BUILD) THREADS=$(THREADS)
+	-@$(MAKE) --no-print-directory fourstate-final > $(RELEASE_LOGS)/fourstate_final.log 2>&1; \
+	  tail -3 $(RELEASE_LOGS)/fourstate_final.log
+	-@$(MAKE) --no-print-directory release-runs BUILD=$(BUILD) THREADS=$(THREADS)
+	@$(PYTHON) checks/verdict_table.py --own $(RELEASE_LOGS)/own_status.txt \
+	  --checks $(OWN_CHECKS) \
+	  --level me_tile=$(SIGNOFF_OUT)/me_tile-eco --level coburg_me=$(SIGNOFF_OUT)/coburg_me-eco \
+	  --out $(SIGNOFF_OUT)/release.md
+
+release-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for config in me_tile.eco coburg_me.eco; do \
+	  name=$$(echo $$config | tr . -); \
+	  echo "== signoff $$name --release"; \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out $(SIGNOFF_OUT)/$$name -j $(THREADS) \
+	    > $(SIGNOFF_OUT)/$$name.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$name.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Each own check on a damaged input
 # ----------------------------------------------------------------------------
 

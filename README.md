@@ -162,6 +162,7 @@ placed database, and `signoff run --early` on both levels. Other targets:
 | `make picture-BLOCK PICTURE_STAGE=...` | layout picture into `runs/images` |
 | `make congestion-picture-coburg_me RUN=...` | map of the top's global route overflow into `runs/images` |
 | `make BLOCK-vt-eco`, `BLOCK-vt-eco-gds`, `vt-report-BLOCK` | Vt recovery ECO on the closed database, its GDS, and cells, area and leakage by flavour before and after (`doc/signoff.rst` section 4) |
+| `make release` | after the final databases: the Vt recovery of both levels, its reports and hand-off sets, the own checks on the recovery databases, `fourstate-final`, and `signoff run --release` on both recovery configurations, with a verdict table in `build/signoff/release.md` |
 | `make handoff-BLOCK` | hand-off views from the Vt recovery database into `build/handoff/BLOCK`: LEF and Liberty at SS, TT and FF, GDS, netlist, SPEF and the resolved SDC of each mode |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 | `python3 flow/coburg_me/bumps.py` | regenerates the top's feed points in `signoff/coburg_me.bumps.toml` |
