@@ -145,6 +145,10 @@ build/$(1)/final.md5: build/$(1)/tune.odb $(LIB)/finish.tcl $(LIB)/corners.tcl f
 build/$(1)/final.odb: build/$(1)/final.md5
 	$$(call openroad_stage,$(1),finish)
 
+# Written by the stages that make final.odb and stitch.odb
+build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
+build/$(1)/chains.txt: build/$(1)/stitch.odb ;
+
 build/$(1)/gds.md5: build/$(1)/final.odb $(LIB)/stream.py $$($(1)_GDS) FORCE
 	$$(signature)
 

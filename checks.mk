@@ -279,27 +279,40 @@ signoff-own:
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-FINAL_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final,.odb .gds .v .spef) \
-  $(BUILD)/$(level)/chains.txt) $(BUILD)/me_tile/views.md5
+FINAL_me_tile   := $(addprefix $(BUILD)/me_tile/final,.odb .gds .v .spef) $(BUILD)/me_tile/chains.txt
+FINAL_coburg_me := $(addprefix $(BUILD)/coburg_me/final,.odb .gds .v .spef) $(BUILD)/coburg_me/chains.txt \
+  $(BUILD)/me_tile/views.md5
+FINAL_VIEWS     := $(FINAL_me_tile) $(FINAL_coburg_me)
+
+# Sign-off jobs of each level's run
+SIGNOFF_JOBS           ?= $(THREADS)
+SIGNOFF_JOBS_me_tile   ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_coburg_me ?= $(SIGNOFF_JOBS)
 
 # The own checks, then the tile and then the top, each run whole. The top's
 # levels check reads the tile's report from build/signoff/me_tile, so the
-# tile keeps the default folder. Every step runs after a failure, and the
-# table gives the verdict.
-.PHONY: signoff signoff-runs signoff-table
-signoff: $(FINAL_VIEWS)
-	-@$(MAKE) --no-print-directory signoff-own STAGE=final BUILD=$(BUILD) THREADS=$(THREADS)
-	-@$(MAKE) --no-print-directory signoff-runs BUILD=$(BUILD) THREADS=$(THREADS)
+# tile keeps the default folder and runs first. Under make -j the tile's run
+# starts beside the top's flow and the own checks beside the top's run.
+# Every step runs after a failure, and the table gives the verdict.
+.PHONY: signoff signoff-own-final signoff-runs signoff-table signoff-run-me_tile signoff-run-coburg_me
+signoff: signoff-run-me_tile signoff-own-final signoff-run-coburg_me
 	@$(MAKE) --no-print-directory signoff-table BUILD=$(BUILD)
 
-signoff-runs:
+signoff-own-final: $(FINAL_VIEWS)
+	-@$(MAKE) --no-print-directory signoff-own STAGE=final BUILD=$(BUILD) THREADS=$(THREADS)
+
+signoff-runs: signoff-run-me_tile signoff-run-coburg_me
+
+signoff-run-me_tile: $(FINAL_me_tile)
+signoff-run-coburg_me: $(FINAL_coburg_me) signoff-run-me_tile
+signoff-run-me_tile signoff-run-coburg_me: signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	@for level in $(LEVELS); do \
-	  echo "== signoff $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
-	done
+	@echo "== signoff $*"
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS_$*) \
+	  > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	echo "signoff $$(( $$(date +%s) - start )) s $(SIGNOFF_JOBS_$*) jobs" >> $(BUILD)/$*/runtimes.txt; \
+	tail -1 $(SIGNOFF_OUT)/$*.log
 
 signoff-table:
 	@$(PYTHON) checks/verdict_table.py --own $(CHECK_LOGS)/own_status.txt \
