@@ -151,7 +151,7 @@ placed database, and `signoff run --early` on both levels. Other targets:
 | `make BLOCK-final`, `BLOCK-gds` | final database, DEF, netlist, SDC and SPEF; GDS stream in KLayout |
 | `make me_tile-abstract` | tile LEF and Liberty at SS, TT and FF, one corner a session, from `ABSTRACT_STAGE` (default final) |
 | `make coburg_me-abstract` | the block's hand-off LEF and Liberty at SS, TT and FF from its final database and SPEF, one corner a session |
-| `make signoff` | the own checks on the final databases, then `signoff run` on the tile and the top, and a verdict table (`checks.mk`) |
+| `make -j2 signoff` | both levels from synthesis to GDS, `signoff run` on the tile (beside the top's flow) and on the top, the own checks on the final databases (beside the top's run), and a verdict table in `build/signoff/verdicts.md` (`checks.mk`); `SIGNOFF_JOBS_me_tile` and `SIGNOFF_JOBS_coburg_me` set each run's jobs |
 | `make signoff-own STAGE=...` | the own checks alone: Vt mix, floorplan, placement, latency, scan shift, the tiles' scan inputs (`check-scan-inputs`, the proof of the functional mode's exception on them), tile drop share, flat timing, four-state |
 | `make checks-damaged` | each own check on a damaged input, which must fail |
 | `make fourstate-short`, `make fourstate`, `make fourstate-final` | four-state reset simulation in Icarus, of the tile (7 min), of the top's RTL netlist (about an hour and 13 GB) or of the final netlists of both levels (about 8 minutes and 8.2 GB); `fourstate-final-damaged` must fail |
