@@ -238,10 +238,51 @@ batch reading, it accepts a beat every cycle.
 4.2 Results
 -----------
 
-Results leave in job order, including 'none' and 'invalid' results. A job
-starts scoring only when the result queue has an entry free for it, so with
-``res_ready`` held at 0 the engine stops after four results wait, then
-``job_ready`` falls once the intake holds a job. No result is dropped.
+Results leave in job order, including 'none' and 'invalid' results, and no
+result is dropped. The result queue has four entries. A job takes one when it
+starts, before it is scored, and frees it when its result is taken on the
+result interface. Behind the started jobs the intake holds one whole job, and
+its port register one further beat.
+
+A job is outstanding from the cycle after its last source beat is accepted up
+to and including the cycle in which its result is taken. A job cut short by a
+framing error is never outstanding. With five jobs outstanding, four hold the
+queue's entries and the fifth waits in the intake. The table below gives
+``job_ready`` from then on. Cycle n is the cycle in which the next beat is
+accepted, and cycle r is the first cycle from n on in which a result is taken.
+A result taken before cycle n leaves four jobs outstanding, and the table
+then no longer applies.
+
+===============================================  ==============================
+Cycles                                           ``job_ready``
+===============================================  ==============================
+up to and including n                            1
+n + 1 to r + 1                                   0
+r + 2, when the four jobs ahead have finished    1
+and their results wait in the queue
+from r + 2, while the candidate generator still  0 until the held job starts,
+works on the fourth job ahead                    then 1. It is 1 at the latest
+                                                 in the cycle in which the last
+                                                 of the four results ahead is
+                                                 taken
+===============================================  ==============================
+
+With ``res_ready`` held at 0 from an idle engine, the interface therefore
+accepts five whole jobs and one beat, 26 beats in all. Once the four results
+wait, the first of them is taken in the cycle in which ``res_ready`` rises
+(r), and ``job_ready`` is 1 in cycle r + 2. Because a job keeps its entry
+while it is scored, five jobs can be outstanding with ``res_ready`` at 1 as
+well, and the same rules apply.
+
+With fewer jobs outstanding, ``job_ready`` is 0 in the cycle after a beat
+is accepted while the intake holds a whole job that does not start in that
+cycle, and 1 again in the cycle after that job starts.
+A whole job starts at the earliest in the second cycle after its last beat is
+accepted, and later while the candidate generator is busy. Once the engine
+has finished every job that it can start, ``job_ready`` is 1 unless five jobs
+are outstanding and the beat after them has been accepted. Register writes
+that wait for jobs (section 3.2) and resets (section 5) lower ``job_ready``
+by their own rules.
 
 4.3 Framing
 -----------

@@ -855,7 +855,9 @@ two_batch           two-batch jobs, ties across batches, td1/td0 = -2 with a
 window_edges        footprints at logical columns near 0 and 127 before and
                     after releases (DR3), rows near 0 and 63, empty batches,
                     'none' and 'invalid' jobs (DR12), batch origins (case 3)
-backpressure        res_ready held low and released at random
+backpressure        res_ready held low and released at random, with one
+                    hold kept until the job port has stood still behind a
+                    full result queue
 params_flush        LAMBDA, RATE and PATTERN writes in traffic, a write
                     between a descriptor and its source beats (DR13), FLUSH
                     with a part-written strip and waiting jobs (DR6, case 1)

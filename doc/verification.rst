@@ -63,7 +63,8 @@ Op     Action
        otherwise.
 0x06   res_ready held at 0 (arg = 1), or back to its random pattern (arg = 0).
        A reset ends the hold, and one with rst_n ends it only once the clk
-       domain is in reset.
+       domain is in reset. A hold that ends with five jobs outstanding is
+       kept 1,700 cycles longer (section 3.5).
 0x07   APB write of data[31:0] to data[43:32] that presetn cancels: the bench
        starts the write, asserts presetn for data[63:48] pclk periods after
        data[47:44] pclk cycles, and expects no effect
@@ -275,15 +276,16 @@ cut results     no result of a job accepted before a reset arrives after it.
                 The bench keeps every expected result that a reset dropped and
                 names the reset when a later result matches one of them
                 instead of its own expected record
+full queue      as ``rst_n`` falls with a job in the intake, the monitor is
+                judging five outstanding jobs (section 3.5)
 ==============  ==============================================================
 
 The generator requires every result word of reset_clk to be distinct, so
 that a result from before a reset cannot pass as a later one. The number of
 results that wait cannot be seen at the ports and rests on the model and the
-delay. The interface document (section 4.2) says that ``job_ready`` falls once
-the intake holds a job behind a full queue, but not whether the port takes
-one more beat first. On the design ``job_ready`` was still 1 as ``rst_n``
-fell in the fourth segment, so the bench does not check ``job_ready`` there.
+delay. In the fourth segment no beat follows the fifth job, so ``job_ready``
+must stay 1 until the clk domain is in reset (interface document, section
+4.2), and the monitor checks this at every sample.
 
 Each check was shown to fail on a damaged copy of the RTL, built outside the
 repository with plusargs that switched each damage of the result queue on
@@ -343,7 +345,145 @@ total           70 us        29.2 s     20                 23
 ==============  ===========  =========  =================  ===========
 
 Of the 12 results that resets cut in reset_clk, 5 waited in the result queue
-at resets 3 and 4, and none of the 23 arrived after its reset.
+at resets 3 and 4, and none of the 23 arrived after its reset. The times of
+the current bench, with the checks of section 3.5, are given there.
+
+3.5 Job port behind a full queue
+--------------------------------
+
+The interface monitor also applies the rules for ``job_ready`` behind a full
+result queue (interface document, section 4.2). It frames whole jobs as the
+intake does, with a descriptor and four source beats, and counts the results
+taken, so it knows in every cycle how many jobs are outstanding. It reads
+only the ports, so the checks run unchanged on a netlist. In the table below,
+cycle n is the cycle in which the port accepts the beat after the fifth
+outstanding job, and cycle r is the first cycle from n on in which a result
+is taken. Each check fails the run.
+
+==============  ==============================================================
+Check           Rule
+==============  ==============================================================
+fifth job       while five jobs are outstanding and no beat has followed the
+                fifth, ``job_ready`` is 1
+one more beat   ``job_ready`` is 0 from cycle n + 1 up to and including cycle
+                r + 1
+latest return   ``job_ready`` is 1 again at the latest in the cycle in which
+                the fourth result from cycle n on is taken
+exact return    if no result was taken in the 1,500 cycles from cycle n,
+                ``job_ready`` is 1 in cycle r + 2
+still ports     after 1,500 cycles without a beat on the job, reference or
+                result interface, ``job_ready`` is 0 only from cycle n + 1 to
+                its return
+kept hold       a run in which the bench kept a hold (below) has judged at
+                least one exact return
+==============  ==============================================================
+
+A write of LAMBDA, RATE or PATTERN, or of 1 to CTRL, lowers ``job_ready`` by
+its own rule (interface document, section 3.2). The monitor therefore judges
+no ``job_ready`` of 1 and no return while such a write is under way on APB
+and for 8 clk cycles after it, and the count of still cycles starts again.
+The 8 cycles cover a write that ``presetn`` cancels, which the clk domain
+sees through two synchroniser stages.
+
+The exact return and the still ports assume that the engine finishes every
+job that it can start within 1,500 cycles, the settling time. Four jobs of two batches of 32
+rows take 1,024 cycles of rows at a filter width of 2, which leaves 476
+cycles for candidate generation and for the tiles and the cost compare
+behind the last row. A job that waits longer for a strip makes these checks
+fail, not pass.
+
+The vectors of backpressure end their second and fifth holds of ``res_ready``
+with five jobs outstanding. The bench keeps each of these holds for 1,700
+more cycles before ``res_ready`` returns to its random pattern, 200 more
+than the settling time, so that the next descriptor can arrive first. After
+the second hold the next burst's descriptor is accepted at once and the
+return is judged exactly. The fifth hold is followed by a STATUS read, which
+offers no beat.
+
+All nine runs passed in the bench item of run bench_jr2 (signoff 1.6d, RTL of
+commit edbf771 with the bench of this section, output folder
+``build/bench_jr2``). The bench item took 450 s with two jobs, most of it
+building the simulation, and signoff printed no warning of its 40 s limit.
+The table below gives what each run judged and the wall time that it
+printed, on a machine busy with other jobs.
+
+==============  ===========  ===============  =========  ===========  =========
+Run             Simulated    Five jobs        Held jobs  Exact        Wall time
+                             outstanding      returned   returns
+==============  ===========  ===============  =========  ===========  =========
+workload        6 us         60               59         0            2.6 s
+two_batch       10 us        20               19         0            4.4 s
+window_edges    9 us         23               22         0            4.1 s
+backpressure    9 us         7                3          1            4.8 s
+params_flush    7 us         0                0          0            3.5 s
+reset_clk       11 us        3                1          0            6.0 s
+reset_apb       5 us         0                0          0            3.5 s
+reset_both      10 us        1                0          0            5.4 s
+framing         6 us         0                0          0            3.4 s
+total           73 us        114              104        1            37.7 s
+==============  ===========  ===============  =========  ===========  =========
+
+Five jobs are outstanding often with ``res_ready`` at 1, because a job keeps
+its queue entry while it is scored. In workload every result is taken at
+once, yet the intake waited behind the queue 60 times. The exact return in
+backpressure came 2 cycles after the first result was taken (4,576.691 ns).
+The kept holds lengthen backpressure from 6 to 9 us of simulated time.
+
+The checks were shown to fail on a damaged copy of the RTL, built outside the
+repository with this bench. Plusargs switched each damage on alone, so that
+one build served them all, and with every damage off the nine runs passed on
+that copy. The build took 7 min 14 s, and each failing run printed the
+verdict below in the wall time given.
+
+=============================================  ==============  =================================================
+Damage                                         Run, time       Verdict line
+=============================================  ==============  =================================================
+``job_ready`` held at 1 for one more cycle     backpressure,   BENCH FAIL interface rule at 2450.641 ns:
+after the beat behind five outstanding jobs    4.9 s           job_ready is 1 in cycle n + 1, where cycle n
+                                                               took a beat behind 5 outstanding jobs, with no
+                                                               result taken since (interface rule violations: 2)
+the same                                       workload,       BENCH FAIL interface rule at 1736.625 ns:
+                                               5.7 s           job_ready is 1 in cycle n + 1, where cycle n
+                                                               took a beat behind 5 outstanding jobs, with no
+                                                               result taken since (interface rule violations: 2)
+queue credits starting at 3, so that           backpressure,   BENCH FAIL interface rule at 4341.773 ns:
+``job_ready`` falls one job early              5.6 s           job_ready is 0 after 1500 cycles without a beat
+                                                               on any interface, with 4 jobs outstanding
+                                                               (interface rule violations: 1)
+the same                                       reset_clk,      BENCH FAIL interface rule at 9290.207 ns:
+                                               10.2 s          job_ready is 0 after 1500 cycles without a beat
+                                                               on any interface, with 4 jobs outstanding
+                                                               (interface rule violations: 1)
+``job_ready`` held at 0 for one more cycle     backpressure,   BENCH FAIL interface rule at 4576.691 ns:
+after a job held behind the queue starts       3.8 s           job_ready is still 0 in the second cycle after a
+                                                               result was taken behind a full queue that had
+                                                               been still for 1700 cycles (interface rule
+                                                               violations: 1)
+once the queue has no credit free, no job      workload,       BENCH FAIL interface rule at 1921.023 ns:
+starts until all four credits have returned    3.8 s           job_ready is still 0 as the last of the four
+                                                               results ahead of the held job is taken
+                                                               (interface rule violations: 15)
+the same                                       backpressure,   BENCH FAIL interface rule at 2633.355 ns:
+                                               5.5 s           job_ready is still 0 as the last of the four
+                                                               results ahead of the held job is taken
+                                                               (interface rule violations: 2)
+=============================================  ==============  =================================================
+
+With ``job_ready`` held at 1, the port took a second beat that overwrote
+the first, so later results differed from the model (from result 9 in
+backpressure), and backpressure then stopped on the watchdog. With three
+credits the control stream waited for ``job_ready``, and both runs stopped on
+the watchdog. The damage that returns one cycle late meets the latest return
+and every other check but the exact return, and backpressure also failed its
+kept-hold check, as a second error. The damage that waits for all four
+credits also failed the exact return and the kept-hold check in backpressure,
+and the batch time of workload (83.5 cycles against 64).
+
+The full-queue check of section 3.3 guards the bench itself, as the
+resets-judged check does, and was not shown failing. The damages were made
+in ``job_intake`` and ``result_queue`` only, and each acts only behind a
+queue without a free credit, except the three credits, so that normal flow
+control in the intake stays as built.
 
 4 Coverage
 ==========
@@ -1372,12 +1512,12 @@ The items below were not run for this document.
   write. Its last pass was on the RTL of commit 6f038d4. The same testbench
   ran on the final netlists of run r13a instead, through
   ``make fourstate-final`` in about 8 minutes, and failed on ``scan_out``
-  (section 7.4). No final netlist has yet passed it.
-- ``make test`` from start to end. The top's bench of sections 3.1 and 3.3
-  passed with the current vectors in run signoff_bench (section 3.4), and
+  (section 7.4). The final netlists of run r15a passed it (section 7.5).
+- ``make test`` from start to end. The top's bench of sections 3.1, 3.3 and
+  3.5 passed with the current vectors in run bench_jr2 (section 3.5), and
   the tile's configuration (lock, design and bench only) passed in run
   tile_bench_r1, where signoff reported the nine runs at 43 s in all.
-- The coverage item with the bench of sections 3.1 and 3.3. Its last run,
+- The coverage item with the bench of sections 3.1, 3.3 and 3.5. Its last run,
   coverage_r1 (section 4), had the bench that modelled a reset of two flops.
 - Gate-level simulation of the bench (the gatesim item), which needs the
   synthesised and final netlists.
@@ -1388,4 +1528,5 @@ The items below were not run for this document.
   sections 3.1 and 3.3, output folder ``build/signoff_mutants``) passed in
   1,940 s with 29 of 30 caught in all (96.7%, 1 set aside, bar 85) and 18 of
   20 in control (90.0%, bar 70). Its survivors are again mutants 15, 94 and
-  107, with the descriptions of section 5.
+  107, with the descriptions of section 5. The mutant item has not run with
+  the job port checks of section 3.5.

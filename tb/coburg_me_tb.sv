@@ -53,6 +53,9 @@ module coburg_me_tb;
   localparam int      STALL_LIMIT     = 10000;
   localparam longint  CYCLE_LIMIT     = 100000;
   localparam int      DRAIN_CYCLES    = 400;
+  localparam int      SETTLE_CYCLES   = 1500;
+  localparam int      HOLD_EXTENSION  = SETTLE_CYCLES + 200;
+  localparam int      QUEUE_JOBS      = 5;
   localparam int      MAX_APB_OFFSETS = 32;
 
   localparam int RANDOM_JOB  = 0;
@@ -131,34 +134,48 @@ module coburg_me_tb;
   logic   monitor_armed = 1'b0;
   logic   clk_in_reset;
   int     clk_resets_judged;
+  int     full_queues_judged;
+  int     held_jobs_judged;
+  int     exact_returns_judged;
+  logic   judging_full_queue;
   int     monitor_violations;
   string  monitor_first_violation;
   longint monitor_first_violation_ps;
 
-  interface_monitor monitor (
-    .clk                (clk),
-    .pclk               (pclk),
-    .rst_n              (rst_n),
-    .presetn            (presetn),
-    .armed              (monitor_armed),
-    .ref_valid          (ref_valid),
-    .ref_ready          (ref_ready),
-    .ref_first          (ref_first),
-    .ref_data           (ref_data),
-    .job_valid          (job_valid),
-    .job_ready          (job_ready),
-    .job_first          (job_first),
-    .job_data           (job_data),
-    .res_valid          (res_valid),
-    .res_ready          (res_ready),
-    .res_data           (res_data),
-    .pready             (pready),
-    .pslverr            (pslverr),
-    .clk_in_reset       (clk_in_reset),
-    .clk_resets_judged  (clk_resets_judged),
-    .violations         (monitor_violations),
-    .first_violation    (monitor_first_violation),
-    .first_violation_ps (monitor_first_violation_ps)
+  interface_monitor #(
+    .SETTLE_CYCLES (SETTLE_CYCLES)
+  ) monitor (
+    .clk                  (clk),
+    .pclk                 (pclk),
+    .rst_n                (rst_n),
+    .presetn              (presetn),
+    .armed                (monitor_armed),
+    .ref_valid            (ref_valid),
+    .ref_ready            (ref_ready),
+    .ref_first            (ref_first),
+    .ref_data             (ref_data),
+    .job_valid            (job_valid),
+    .job_ready            (job_ready),
+    .job_first            (job_first),
+    .job_data             (job_data),
+    .res_valid            (res_valid),
+    .res_ready            (res_ready),
+    .res_data             (res_data),
+    .paddr                (paddr),
+    .psel                 (psel),
+    .pwrite               (pwrite),
+    .pwdata               (pwdata),
+    .pready               (pready),
+    .pslverr              (pslverr),
+    .clk_in_reset         (clk_in_reset),
+    .clk_resets_judged    (clk_resets_judged),
+    .full_queues_judged   (full_queues_judged),
+    .held_jobs_judged     (held_jobs_judged),
+    .exact_returns_judged (exact_returns_judged),
+    .judging_full_queue   (judging_full_queue),
+    .violations           (monitor_violations),
+    .first_violation      (monitor_first_violation),
+    .first_violation_ps   (monitor_first_violation_ps)
   );
 
   // ==========================================================================
@@ -836,6 +853,9 @@ module coburg_me_tb;
                            label, res_valid, owed));
     held_resets  = held_resets + 1;
     held_results = held_results + waiting;
+    if (intake > 0 && !judging_full_queue)
+      fail_check($sformatf("%s: %0d jobs in the intake as rst_n falls, but the monitor is not judging a full queue",
+                           label, intake));
     $display("bench: %0.3f ns: %s: rst_n with %0d results waiting and %0d jobs in the intake",
              $realtime, label, waiting, intake);
   endtask
@@ -991,6 +1011,19 @@ module coburg_me_tb;
                  {label, ": register unchanged by the cancelled write"});
   endtask
 
+  // A hold that ends with five jobs outstanding is kept until the engine has
+  // finished the four jobs ahead, so that the return of job_ready behind the
+  // full queue can be judged to the cycle
+  int hold_number = 0;
+  int holds_kept  = 0;
+
+  task automatic end_hold_later(input int number);
+    repeat (HOLD_EXTENSION)
+      @(posedge clk);
+    if (hold_number == number)
+      res_hold = 1'b0;
+  endtask
+
   // ==========================================================================
   // Control stream
   // ==========================================================================
@@ -1050,8 +1083,20 @@ module coburg_me_tb;
           apply_reset(arg, int'(data[15:0]), int'(data[31:16]), int'(data[39:32]), int'(data[47:40]));
         end
 
-        OP_RES_HOLD:
-          res_hold = arg[0];
+        OP_RES_HOLD: begin
+          hold_number = hold_number + 1;
+          if (!arg[0] && res_hold && jobs_complete - results_seen == QUEUE_JOBS) begin
+            holds_kept = holds_kept + 1;
+            $display("bench: %0.3f ns: %s: hold kept %0d more cycles with %0d jobs outstanding",
+                     $realtime, label, HOLD_EXTENSION, QUEUE_JOBS);
+            fork
+              automatic int number = hold_number;
+              end_hold_later(number);
+            join_none
+          end
+          else
+            res_hold = arg[0];
+        end
 
         OP_CANCEL: begin
           waiting_for = {label, ": cancelled write"};
@@ -1258,10 +1303,18 @@ module coburg_me_tb;
     if (results_total == 0)
       fail_check("no result arrived");
 
+    // Holds that the vectors place behind a full queue must have been judged
+    if (holds_kept > 0 && exact_returns_judged == 0)
+      fail_check($sformatf("%0d holds kept with %0d jobs outstanding, but no return of job_ready was judged to the cycle",
+                           holds_kept, QUEUE_JOBS));
+
     // The power-up reset and every reset with rst_n
     if (clk_resets_judged != clk_resets_applied + 1)
       fail_check($sformatf("the monitor judged the ports in %0d clk domain resets, the bench applied %0d",
                            clk_resets_judged, clk_resets_applied + 1));
+
+    $display("bench: job port behind a full queue: %0d times %0d jobs outstanding, %0d held jobs returned, %0d of them judged to the cycle",
+             full_queues_judged, QUEUE_JOBS, held_jobs_judged, exact_returns_judged);
 
     end_run($sformatf("%s: %0d results, %0d resets, %0d clk domain resets judged, %0d first-cycle accesses, %0d accesses in clk reset, %0d results cut, %0d of them held at %0d resets",
                       test_name, results_total, resets_asserted, clk_resets_judged,

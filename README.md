@@ -98,7 +98,7 @@ RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every result word | 9 of 9 bench runs pass (29.2 s of simulation), reset_clk with resets while one result and a full queue wait | bench |
+| Function, bit-exact to the model | every result word | 9 of 9 bench runs pass (37.7 s of simulation), reset_clk with resets while one result and a full queue wait, and `job_ready` behind a full result queue checked to the cycle of the interface document's section 4.2 | bench, run bench_jr2 |
 | Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 and 15 proved equivalent (`make prove-promote`, `make prove-survivors`); 107: every step of its equivalence, 1 to 7h, checked by machine, step 7h (the order in which a batch refills its stores) by k-induction at depth 30 (`make prove-batch-refill`, 498 s); the mapping of the proofs' row order onto the tile's buses and the composition of the steps are argued | doc/verification.rst sections 5 and 6 |
 | Coverage of lines and branches | 90% | 100% and 100% (1,211 lines, 437 branches), in the top's sign-off run of r10c | doc/verification.rst section 4, sign-off run coburg_me |
 | No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top on the final netlists of r15a, whose stitch stage gates `scan_out` with `scan_en` (`make fourstate-final`): passes, no unknown control output to 1,078.181 ns; a netlist without one reset fails as required (1,090 unknown samples); r13a's final netlists failed on `scan_out` alone (592 samples) | doc/verification.rst sections 7.4 and 7.5 |
@@ -197,6 +197,7 @@ Closed:
 - `make handoff-BLOCK` builds the hand-off set of a level from its recovery database.
 - Mutant 107: every step of its equivalence checked by machine, step 7h by k-induction (`make prove-batch-refill`).
 - The functional mode's setup exception on the tiles' scan inputs, with its proof (`make check-scan-inputs`) and two damaged inputs that fail it.
+- The interface document states when `job_ready` falls and returns behind a full result queue (section 4.2), and the bench checks it in every run, with damaged copies of the RTL that fail (`doc/verification.rst` section 3.5).
 - `make fourstate-final` runs the top's four-state testbench on the final netlists of both levels and passes on r15a's (the stitch stage gates `scan_out` with `scan_en`); its damaged twin fails as required.
 Open:
 - The tile's ECO leaves 328 router markers (167 metal spacing, 63 rechecks, 45 shorts, 47 end-of-line, 6 cut spacing) against the requirement of none. Sign-off's routing, drc and lvs items pass on the same database. Its first reroute stops in its third pass on a scan input without access point (`DRT-1231`), and the second reroutes the whole tile, which takes 6,103 s. A trial that restarts each attempt from the saved incremental state met a new scan input without access point in each attempt (`runs/r14_closure.rst` section 8) and is not in the flow.
@@ -206,7 +207,6 @@ Open:
 - Top clock: r15a misses port register skew (116.0 ps at SS against 42 ps, 117 of 918 registers over) and clock slew at TT (154.7 ps at two pins against 60 ps), all on the job port's registers at the west edge, whose tree branch crosses the SRAM bank on nets of 114 and 136 um with 54 and 73 ps of wire delay at SS on global route parasitics, which the tree builder's placement estimate missed; r14a passed clock slew (38.1 ps) and missed port skew by 96.4 ps. A chain of buffers from the clock input, which runs past those registers, cannot meet the mean at both SS and FF (one buffer falls from 20.9 to 10.7 ps, the tree's path from 1,021 to 692 ps), and a balance would have to move every leaf of that branch and of the spine.
 - Top static drop: r15a reads VDD 1.28% and VSS 1.501% against 1.5%, at a register tree buffer in the band (x 171.3, y 298.6 um); r14a read 1.47% and 1.70%. The drop along a tile's M5 strap between two stacks (about 0.23% at the M8 pitch of 22.573 um) is not checked.
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
-- The interface document's section 4.2 says that `job_ready` falls once the intake holds a job behind a full result queue; in the bench's reset run it was still 1 one beat later, so that check was left out of the bench (`doc/verification.rst` section 3.3).
 - Vt recovery on the top: the recovery stage ran on r14a, which is not signed off (RVT 70.7% to 77.4%, standard-cell leakage at TT 35.72 to 28.56 uW), and `make handoff-coburg_me` wrote its hand-off set; the top has no closed database to recover (`runs/r14_closure.rst` section 7).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, the block LEF obstructs the keep-out below M6 too, and r10c's block LEF carries no M9 pin shapes.
 - Cell counts are about twice the plan's estimates (r01); the top's own cells exceed the limit file's 30,000.
