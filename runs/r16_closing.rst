@@ -1,0 +1,139 @@
+.. ===========================================================================
+.. r16_closing.rst : clean make signoff of both levels
+.. ===========================================================================
+
+======================================
+r16 Clean make signoff of both levels
+======================================
+
+Run r16 is the first build of both levels from an empty build folder with
+no ``-o``: synthesis to GDS for the tile and the top, the tile's views, the
+sign-off run of each level and the own checks, all from one command in a
+fresh clone of the repository:
+
+::
+
+   make -j2 signoff THREADS=11 SIGNOFF_JOBS_me_tile=4 SIGNOFF_JOBS_coburg_me=8
+
+The clone was taken at commit fcaa555 and the command started at 22:56 UTC.
+At 00:12 UTC, while the tile's detailed route ran, the clone was moved to
+commit 486829f, which changes only the README, the documents and the bench
+(``tb/``); no input of a flow stage changed, and no sign-off run had
+started. Every flow stage therefore ran on the flow of commit fcaa555, and
+both sign-off runs read the bench of commit 486829f, with the job port
+checks of the verification document, section 3.5. The thread count of every
+OpenROAD stage is 11; synthesis and the GDS stream run on one thread. Under
+``make -j2`` the tile's sign-off run went beside the top's flow, as
+``make signoff`` now allows.
+
+1 Tile
+======
+
+Every stage of the tile ran from synthesis at 11 threads. The databases
+after the tree, global route, detailed route, ECO, tune and final stages
+are the same files, byte for byte, as r12t's and r13t's, which ran at 8
+threads (``md5sum``), and so are the tile's LEF and its Liberty views. The
+GDS differs from r13t's only in the dates of its library and structure
+records, which the stream writes from the clock. The detailed route needed
+the same nine passes to reach no marker, and the ECO again ended with 328
+markers after its first reroute stopped on the same scan input without
+access point (``DRT-1231``).
+
+The stage times were:
+
+================  ==========  ==========================
+Stage             r16, s      r12t and r13t, s (8 thr.)
+================  ==========  ==========================
+synthesis         271         255
+global place      356         338
+place             74          57
+stitch            48          43
+tree              287         269
+global route      282         312
+detailed route    3,466       4,162
+ECO               6,324       6,103
+tune              277         285
+final             228         135 (r12t), 165 (r13t)
+views, 3 corners  not timed   n/a
+sign-off run      2,916       n/a
+(4 jobs)
+================  ==========  ==========================
+
+``signoff run signoff/me_tile.toml`` (signoff 1.6d, 4 jobs) ended
+``SIGNOFF PASS me_tile: 28 passed; not applicable: frozen, macros, antenna,
+rebuilt, levels, faults`` in 2,916 s. Its figures equal r13t's:
+
+=================================  ======================================
+Item                               r16 tile
+=================================  ======================================
+setup, func, SS                    +3.7 ps
+hold, func, SS / FF                +19.9 / +6.7 ps
+static drop VDD / VSS              0.164% / 0.176% against 0.5%
+worst slew                         242.8 ps against 250 ps
+clock slew                         31.5 ps
+router shorts, opens, rules        0, 0, 0
+mutants                            28 of 30 caught (93.3%, 1 proved
+                                   equivalent), control 20 of 20
+bench                              9 of 9 runs, with the job port checks
+=================================  ======================================
+
+The mutant draw's two survivors, 2 (``scale_s2[0]`` inverted in the vertical
+scaler) and 19 (bit 6 of a carry term of the horizontal scaler's first
+level stuck at 1), are the same as in every tile run since r13; the bar of
+85% is met with them.
+
+2 Top
+=====
+
+The top started once the tile's views were written. Its synthesis, scan,
+floorplan, grid and global placement databases are the same files as
+r15a's, and the logs of its place, stitch, tree and global route stages
+equal r15a's line for line apart from times, but from the place stage on
+the database files differ in their bytes. The global route report is the
+same file as r15a's:
+
+=======================  ==================  ==================
+Global route, final      SS                  FF
+=======================  ==================  ==================
+setup WNS / TNS          -96.3 / -7,161.6    +118.0 / 0
+hold WNS / TNS           -41.7 / -485.8      -72.9 / -11,167.5
+overflow                 5,685 segments (M6: 4,773)
+=======================  ======================================
+
+By the rule of judging at global route, r16a does not meet the condition for
+detailed routing (no overflow and setup nearly met), and is routed only
+because the closing run builds the whole flow. The overflow map below
+(written by ``flow/lib/congestion_picture.py`` from the stage's congestion
+report) has the same bands as r15a's: the SRAM bank's east end in the band
+and the rows above and below the spine.
+
+.. image:: images/coburg_me_congestion_r16a.png
+
+*Global route overflow of r16a, 414.72 x 311.04 um, darker squares hold
+more overflowing segments.*
+
+Stage times of the top so far:
+
+================  ==========  ==========================
+Stage             r16a, s     r15a, s (6 and 10 thr.)
+================  ==========  ==========================
+synthesis         47          n/a
+global place      1,145       927
+place             233         185
+stitch            63          45
+tree              778         574
+global route      1,391       1,002
+================  ==========  ==========================
+
+The stages before the route took longer than r15a's at 6 threads, since the
+tile's sign-off run and the tile's Vt recovery ran beside them.
+
+3 Not done
+==========
+
+The top's detailed route started at 03:21 UTC and had not ended when this
+record was written, so the top's ECO, tune, final and GDS stages, the own
+checks on both final databases, the top's sign-off run and the verdict
+table of ``make signoff`` are not in this record. Since the top's logs
+equal r15a's up to its route, the route is expected to repeat r15a's, but
+that is not measured here.
