@@ -851,7 +851,8 @@ Run                 Content
 workload            back-to-back jobs with refill alongside, prints FIGURE
                     batch_cycles and FIGURE filter_pixels
 two_batch           two-batch jobs, ties across batches, td1/td0 = -2 with a
-                    1 pel pattern (DR1)
+                    1 pel pattern (DR1), and a job at a rounding edge of the
+                    distance scale
 window_edges        footprints at logical columns near 0 and 127 before and
                     after releases (DR3), rows near 0 and 63, empty batches,
                     'none' and 'invalid' jobs (DR12), batch origins (case 3)

@@ -150,6 +150,10 @@ earlier batch. Every candidate therefore wins once before a change from 8 to
 0 and once before a change from 0 to 8. The generator checks both, and that
 each winner reaches the last row.
 
+A last job at td0 = 12 and td1 = 2 follows them. Its vector lies two
+below a rounding point of the scaler, so that an error of one in the
+distance scale moves MVD1 (section 5.2).
+
 Register programming dominates the simulated time, because every APB access
 takes several pclk periods. Pattern entries that already hold their value are
 therefore not written again, and runs whose rate classes stay low write 4 or 8
@@ -509,6 +513,9 @@ mutants slow down, on a machine busy with other jobs.
 5 Mutants
 =========
 
+5.1 Draw of the top
+-------------------
+
 The mutant item of run mutants_r1 (signoff 1.6d, RTL of commit 077a2c9,
 output folder ``build/signoff/mutants_r1``) passed. Its figures are given
 below.
@@ -559,6 +566,115 @@ The same mutant binary of run mutants_r1 was run by hand on two_batch with
 the vectors of commit 077a2c9 and with the current ones. With mutant 104 on,
 the earlier vectors pass and the current ones fail at result 24. With no
 mutant on, both pass.
+
+5.2 Draw of the tile
+--------------------
+
+The tile's own configuration draws 30 mutants of the tile's RTL and runs the
+top's bench against each. Its mutant item in run r16 passed with the figures
+below.
+
+==========  ==========================  ========  =========
+Draw        Caught                      Percent   Bar
+==========  ==========================  ========  =========
+all         28 of 30 (1 equivalent)     93.3      85
+control     20 of 20                    100.0     70
+==========  ==========================  ========  =========
+
+Two mutants survived every run of the tile's draw from r13 to r16. Both
+lie in stage 2 of ``mvd_scaler``, which forms the distance scale
+s = abs(td1) x R[abs(td0)]. Both can change MVD1 at legal inputs, so the
+two_batch run now holds a job that catches them. They are listed below.
+
+==========================================  ==================================
+Mutant                                      Outcome
+==========================================  ==================================
+2: bit 0 of ``scale_s2`` inverted at the    caught by two_batch (result 48,
+register output (y scaler,                  winner 1 with SATD 691 in place
+``mvd_scaler.sv`` line 78)                  of winner 0 with SATD 0)
+19: bit 6 of the first two terms of the     caught by two_batch (result 48,
+majority of scale rows 0 to 2 stuck at 1    winner 4 with SATD 83 in place
+(x scaler, ``mvd_scaler.sv`` line 67)       of winner 0 with SATD 0)
+==========================================  ==================================
+
+Mutant 2 changes s by one, and mutant 19 adds 128 to s whenever fewer than
+two of the three row bits at bit 6 are 1, because the majority bit enters
+the sum shifted by one place. Stage 3 multiplies s by abs(MVD0) and rounds
+at 2^13, so the product moves by abs(MVD0) or by 128 abs(MVD0). q changes
+only when the exact product lies within that distance of a rounding
+point, and a change of one in q then survives snapping only at magnitudes
+below 16 or where it crosses a snapping boundary. In the earlier vectors,
+297 of the 299 scored jobs had td1/td0 of 1, -1, 2 or -2, and in the model
+neither mutant changes the MVD1 of any scored candidate of the nine runs.
+
+The two_batch run now ends with one job at td0 = 12 and td1 = 2, centre
+(3, -3). Its candidate 0 has MVD0 (3, -3), and with R[12] = 1365 the product
+of each axis is 3 x 2 x 1365 = 8190, two below 2^13, so q and MVD1 are 0. The
+values under each mutant are given below.
+
+======  ========  ========  =======  ============
+Mutant  Axis      s         Product  MVD1
+======  ========  ========  =======  ============
+none    x and y   2730      8190     (0, 0)
+2       y         2731      8193     (0, -1)
+19      x         2858      8574     (1, 0)
+======  ========  ========  =======  ============
+
+Only row 1 of stage 2 is non-zero at td1 = 2, so the majority bit of
+mutant 19 is always 0 there, and the mutant adds 128 in either of the two
+row groups. The job's source equals candidate 0's prediction and LAMBDA is
+0, so candidate 0 wins with SATD 0, and a move of MVD1 by one unit in
+either axis changes the winner or its SATD. The generator checks that
+candidate 0 wins with SATD 0 and MVD1 (0, 0), and that its prediction
+differs from those with MVD1 one unit off in either axis.
+
+Each mutant was applied by hand to a copy of the RTL outside the
+repository, in a second copy of ``mvd_scaler`` that only the tile's
+scalers use, so that the scalers of ``candidate_gen`` stay as designed. A
+plusarg selects the mutant at run time. Mutant 19 names bit 6 of a 17-bit
+cell, which fits rows 0 to 2 (bits 0 to 16), and it was also run on rows 3
+to 5. The copy was built with the bench item's Verilator command and run on
+two_batch with the earlier and the current vectors.
+
+==============  ===============  ================================================
+Vectors         Mutant           Result
+==============  ===============  ================================================
+earlier         none             BENCH PASS, 48 results
+earlier         2                BENCH PASS
+earlier         19, rows 0 to 2  BENCH PASS
+earlier         19, rows 3 to 5  BENCH PASS
+current         none             BENCH PASS, 49 results
+current         2                BENCH FAIL, result 48 mismatch, got index 1
+                                 SATD 691, expected index 0 SATD 0
+current         19, rows 0 to 2  BENCH FAIL, result 48 mismatch, got index 4
+                                 SATD 83, expected index 0 SATD 0
+current         19, rows 3 to 5  BENCH FAIL, as for rows 0 to 2
+==============  ===============  ================================================
+
+The added job lengthens two_batch from 9.72 us to 9.87 us of simulated
+time in the hand runs above. ``make bench`` with the current vectors passed
+all nine runs in runs bench_tm1 and bench_tm2 (signoff 1.6d, RTL of commit
+486829f, output folder ``build/signoff/coburg_me.bench``, which holds
+bench_tm2). signoff reported 44 s and 46 s of RTL simulation in all, over
+the 40 s at which it warns, with a place and route job on the same machine.
+The eight runs whose vectors did not change took 38.4 s and 39.0 s, against
+33.3 s in run bench_jr2 (section 3.5), so the excess comes from the load and
+not from the added job. The bench has not been timed on an idle machine
+with the current vectors.
+
+The tile's mutant item was then run again with the current vectors in run
+tile_mutants_tm1 (signoff 1.6d, RTL of commit 486829f, output folder
+``build/signoff/tile_mutants``), in 476 s with two jobs. It drew the same
+mutants as run r16 and passed with the figures below. Mutants 2 and 19 were
+both caught by two_batch at result 48, with the same results as the hand
+runs above.
+
+==========  ==========================  ========  =========
+Draw        Caught                      Percent   Bar
+==========  ==========================  ========  =========
+all         30 of 30 (1 equivalent)     100.0     85
+control     20 of 20                    100.0     70
+==========  ==========================  ========  =========
 
 6 Proofs of surviving mutants
 =============================

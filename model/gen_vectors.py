@@ -179,9 +179,10 @@ class Run:
         left = m.STRIP_COLUMNS * self.releases
         return [[row[left:left + m.WINDOW_COLUMNS] for row in frame] for frame in self.frames]
 
-    def prediction(self, descriptor, index):
-        candidates, _ = self.plan(descriptor)
-        footprints = candidates[index].footprints
+    def prediction(self, descriptor, index, footprints=None):
+        if footprints is None:
+            candidates, _ = self.plan(descriptor)
+            footprints = candidates[index].footprints
         windows = self.logical_windows()
         return m.compound_average(*(m.interpolate(windows[k], footprints[k]) for k in (0, 1)))
 
@@ -352,6 +353,14 @@ def require(condition, run, what):
 # Runs
 # ----------------------------------------------------------------------------
 
+def off_by_one(run, descriptor, index, step):
+    candidates, _ = run.plan(descriptor)
+    candidate = candidates[index]
+    mvd1 = (candidate.mvd1[0] + step[0], candidate.mvd1[1] + step[1])
+    footprints = (candidate.footprints[0], m.locate(descriptor.p1, mvd1))
+    return run.prediction(descriptor, index, footprints)
+
+
 SMALL_PATTERN = [(0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (2, 1), (-2, -1), (1, -2)]
 
 
@@ -432,6 +441,25 @@ def run_two_batch():
             if predictions.count(block) == 1:
                 break
         run.job(descriptor, block=block)
+
+    # Scaler rounding edge
+    # MVD0 (3, -3) at td0 = 12 and td1 = 2 gives products of 3 x 2730 = 8190,
+    # two below 2^13, so MVD1 is (0, 0), and a scale of 2731 or more in either
+    # axis rounds it to 1. Candidate 0 wins with SATD 0, so that change shows
+    # in the result.
+    while True:
+        p0 = (run.rng.randint(4, 40), run.rng.randint(6, 40))
+        p1 = (run.rng.randint(4, 40), run.rng.randint(6, 40))
+        descriptor = run.descriptor(p0, p1, (3, -3), 12, 2, 1, False)
+        candidates, _ = run.plan(descriptor)
+        if not (candidates[0].scored and run.fits(descriptor, range(3))):
+            continue
+        block = run.prediction(descriptor, 0)
+        neighbours = [off_by_one(run, descriptor, 0, step)
+                      for step in ((1, 0), (-1, 0), (0, 1), (0, -1))]
+        if block not in neighbours:
+            break
+    run.job(descriptor, block=block)
     run.read(m.STATUS)
     outcome = run.finish()
 
@@ -440,7 +468,7 @@ def run_two_batch():
                 for r in dr1), run, "DR1 rings scored at 17 rows")
     require(cross_batch_ties(outcome) >= 2, run, "ties across batches")
     require(any(r.result.index >= 8 for _, r in scored_jobs(outcome)), run, "winner in batch 1")
-    last = outcome.engine.job_log[-24:]
+    last = outcome.engine.job_log[-25:-1]
     require(all(r.batches[0].rows == 16 and all(r.batches[0].scored) and r.result.satd == 0
                 and r.result.index == winners[n] for n, (_, r) in enumerate(last)),
             run, "bottom-row winners with SATD 0")
@@ -452,7 +480,10 @@ def run_two_batch():
     changes = {(index, n % 2) for n, index in enumerate(winners[:-1])}
     require(changes == {(i, s) for i in range(8) for s in (0, 1)}, run,
             "every candidate winning before both phase changes")
-    return run, "two-batch jobs, DR1 rings at td1 = -2 td0, ties across batches"
+    edge = outcome.engine.job_log[-1][1]
+    require(edge.candidates[0].mvd1 == (0, 0) and edge.result.index == 0 and edge.result.satd == 0,
+            run, "scaler rounding edge won by candidate 0")
+    return run, "two-batch jobs, DR1 rings at td1 = -2 td0, ties across batches, scaler rounding edge"
 
 
 def run_window_edges():

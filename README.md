@@ -98,8 +98,8 @@ RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every result word | 9 of 9 bench runs pass (37.7 s of simulation), reset_clk with resets while one result and a full queue wait, and `job_ready` behind a full result queue checked to the cycle of the interface document's section 4.2 | bench, run bench_jr2 |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 and 15 proved equivalent (`make prove-promote`, `make prove-survivors`); 107: every step of its equivalence, 1 to 7h, checked by machine, step 7h (the order in which a batch refills its stores) by k-induction at depth 30 (`make prove-batch-refill`, 498 s); the mapping of the proofs' row order onto the tile's buses and the composition of the steps are argued | doc/verification.rst sections 5 and 6 |
+| Function, bit-exact to the model | every result word | 9 of 9 bench runs pass (37.7 s of simulation in run bench_jr2; 44 and 46 s with the rounding-edge job, on a machine busy with a route, over the 40 s at which sign-off warns), reset_clk with resets while one result and a full queue wait, and `job_ready` behind a full result queue checked to the cycle of the interface document's section 4.2 | bench, run bench_jr2 |
+| Mutants | 85% of 30 and 70% of 20 caught | tile's draw: 30 of 30 and 20 of 20 (run tile_mutants_tm1), after a two_batch job at a rounding edge of the distance scale caught its survivors 2 and 19 of r16 (28 of 30); top's draw: 29 of 30 (96.7%) and 18 of 20 (90%); survivors 15, 94 and 107; 94 and 15 proved equivalent (`make prove-promote`, `make prove-survivors`); 107: every step of its equivalence, 1 to 7h, checked by machine, step 7h (the order in which a batch refills its stores) by k-induction at depth 30 (`make prove-batch-refill`, 498 s); the mapping of the proofs' row order onto the tile's buses and the composition of the steps are argued | doc/verification.rst sections 5 and 6 |
 | Coverage of lines and branches | 90% | 100% and 100% (1,211 lines, 437 branches), in the top's sign-off run of r10c | doc/verification.rst section 4, sign-off run coburg_me |
 | No unknown control output after reset | four-state simulation | tile: passes (`make fourstate-short`, 7 min), fails on a netlist without one reset; top on the final netlists of r15a, whose stitch stage gates `scan_out` with `scan_en` (`make fourstate-final`): passes, no unknown control output to 1,078.181 ns; a netlist without one reset fails as required (1,090 unknown samples); r13a's final netlists failed on `scan_out` alone (592 samples) | doc/verification.rst sections 7.4 and 7.5 |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
