@@ -11,7 +11,12 @@ compare, result queue and APB registers, and drives eight copies of the
 hardened scoring tile `me_tile`. The kit is ASAP7 and the compute clock is
 1,188 MHz (842 ps).
 
-The design is **not signed off**: the tile is, the top is not. The tile's
+The design is **not signed off**: the tile is, the top is not. Run r16
+(`runs/r16_closing.rst`), the first `make -j2 signoff` from an empty build
+folder with no `-o`, rebuilt the tile from synthesis byte for byte as r13t
+and its sign-off run ended SIGNOFF PASS again (28 checks); its top repeated
+r15a's logs up to global route, and its route, the top's sign-off run and
+the own checks had not ended at this commit. The tile's
 whole `signoff run --record` (me_tile, signoff 1.6d) on run r13t ends
 **SIGNOFF PASS** with 27 checks (setup +3.7 ps at SS, hold +6.7 ps at FF),
 and its Vt recovery, which raised RVT from 68.8% to 87.1% of the cells and
@@ -105,7 +110,7 @@ RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +3.7 ps at sign-off (`bus_data[349]` to `beat_data[349]`), after the tune stage's 57 swaps; r12t before it: -7.9 ps | r13t, sign-off run me_tile |
 | Tile hold at SS and FF | no violation | +6.7 ps at FF and +19.9 ps at SS at sign-off, in both modes | r13t, sign-off run me_tile |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv`; `signoff run --release` on r13t: SIGNOFF PASS me_tile, 28 checks (2,376 s) | r13t, sign-off runs me_tile, me_tile-eco and me_tile_release |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv`; `signoff run --release` on r13t: SIGNOFF PASS me_tile, 28 checks (2,376 s); clean `make -j2 signoff` of r16: SIGNOFF PASS me_tile, 28 checks (2,916 s at 4 jobs), on the same databases | r13t, sign-off runs me_tile, me_tile-eco and me_tile_release; r16 |
 | Tile routing | no router marker, no overflow | r12t: global route without overflow, detailed route without marker after 9 passes (4,162 s at 8 threads); 328 router markers after the ECO's reroute (r11t: 321), which sign-off's routing, drc and lvs items pass; the tune stage changes no wire | r12t, r13t |
 | Top setup and hold | WNS >= 0 at sign-off | r15a at sign-off: setup -111.0 ps at SS (window control into the reference buffer, 397 endpoints, -6.88 ns in all); hold -43.9 ps at SS and -57.2 ps at FF (592 endpoints, -10.42 ns); no repair after the route. r14a: setup -76.9 ps with the tiles' scan inputs out of setup (403 endpoints, -13.07 ns), hold -53.4 ps at SS and -75.2 ps at FF (1,117 endpoints, -34.1 ns); r13a: -164.4 ps and -118.1 ps; r10c: -339.8 ps and -216 ps at SS | r15a, sign-off run coburg_me_r15a; r14a, sign-off runs coburg_me_r14a and coburg_me_r14a_fp |
 | Top routing | no overflow, no marker | r15a: global route 5,685 overflowing segments, detailed route ended after eight passes with 3,460 markers (1,412 shorts, 2,029 on M6), most in the band at the SRAM bank's east end; sign-off counts 73 shorts in its lvs item and 4,755 routing breaks. r14a: 5,343, 2,169 markers, 75 shorts and 2,193 breaks; r10c: 62,551 and 19,710 | r15a, r14a, r10c |
@@ -214,5 +219,5 @@ Open:
 - Stage signatures: the top of r10c was partly built with `make -o`, and the top's rounds r11 and r12a/b with `-o` on the r08 tile's final database, GDS and SPEF. A clean build redoes every stage of both levels.
 - The route and final stages read their constraints before their extracted wires, so their reports count the ports from another register than sign-off does; the tune stage and sign-off read them in sign-off's order, and the global route stage of the top now does too. The ECO stage's report on r14a still reads `router markers 0`, a defect since fixed (it now reports the route stage's markers when it does not route).
 - The tile rebuilt from its tree stage on the current flow (run r15t) is not byte-equal to r13t: the tree stage's mirroring pass mirrored 29,300 instances against 29,301. Its detailed route ended with no marker in 3,931 s (r12t: 4,162 s), with setup -46.2 ps before the ECO (r12t: -72.5 ps); its ECO, tune stage and sign-off were not run, so the top keeps r13t's views.
-- Clean `make signoff` of both levels from an empty build folder and release 1.0 are not done. A clean run takes longer than one working session: the tile's route and ECO about 3 hours at 8 threads and the top's route about 2.5 hours at 10, before the sign-off runs.
+- The clean `make -j2 signoff` of run r16 has built the tile from synthesis through its sign-off run (SIGNOFF PASS, the same databases as r13t) and the top through global route (the same logs as r15a); the top's route, ECO, tune and final stages, the own checks on both final databases and the top's sign-off run had not ended at this commit, so release 1.0 is not done. The run's flow stages use commit fcaa555 and its tile sign-off run the bench of commit 486829f; the rounding-edge job of commit 8ba1445 is not in it. A clean run takes longer than one working session: the tile's route and ECO about 2.7 hours at 11 threads and the top's route about 2 hours, before the top's sign-off run (about 75 minutes).
 - The top's flat timing check reads the functional mode's scan input exception on hierarchical pins, which OpenSTA ignores with a warning for each of the 32 pins; the scan flops' own case analysis covers those paths there.
