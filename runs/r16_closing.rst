@@ -82,6 +82,19 @@ scaler) and 19 (bit 6 of a carry term of the horizontal scaler's first
 level stuck at 1), are the same as in every tile run since r13; the bar of
 85% is met with them.
 
+Beside the top's flow, the tile's part of ``make release`` then ran at 4
+threads in the same folder: ``make me_tile-vt-eco-gds vt-report-me_tile
+handoff-me_tile`` and ``signoff run signoff/me_tile.eco.toml --release
+--out build/signoff/me_tile-eco -j 4``. The recovery database and the
+hand-off Liberty views at SS, TT and FF are again the same files as r13t's,
+and the report reads the same: RVT from 68.8% to 87.1% of the cells and
+standard-cell leakage at TT from 25.43 to 14.43 uW (43.3% less). The release
+run ended ``SIGNOFF PASS me_tile-eco: 29 passed; not applicable: macros,
+antenna, rebuilt, levels, faults`` in 3,727 s, with setup +3.7 ps at SS,
+hold +6.7 ps at FF and a drop of 0.176%. It read the bench and vectors of
+commit 486829f, so its mutant item again found the survivors 2 and 19 (28
+of 30).
+
 2 Top
 =====
 

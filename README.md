@@ -110,7 +110,7 @@ RTL from signoff 1.6d's `--only bench` and `--only mutants` runs
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 | bench workload |
 | Tile setup at SS, 842 ps | WNS >= 0 at sign-off | +3.7 ps at sign-off (`bus_data[349]` to `beat_data[349]`), after the tune stage's 57 swaps; r12t before it: -7.9 ps | r13t, sign-off run me_tile |
 | Tile hold at SS and FF | no violation | +6.7 ps at FF and +19.9 ps at SS at sign-off, in both modes | r13t, sign-off run me_tile |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv`; `signoff run --release` on r13t: SIGNOFF PASS me_tile, 28 checks (2,376 s); clean `make -j2 signoff` of r16: SIGNOFF PASS me_tile, 28 checks (2,916 s at 4 jobs), on the same databases | r13t, sign-off runs me_tile, me_tile-eco and me_tile_release; r16 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (slack, electrical with 242.8 ps worst slew against 250, ir at 0.176%, rtl, equiv, gatesim, bench, coverage, mutants, drc, lvs, routing, clocks, crossings, sdc and the die area goal among them); after the Vt recovery SIGNOFF PASS me_tile-eco, 28 checks with frozen; figures in `runs/signoff.csv`; `signoff run --release` on r13t: SIGNOFF PASS me_tile, 28 checks (2,376 s); clean `make -j2 signoff` of r16: SIGNOFF PASS me_tile, 28 checks (2,916 s at 4 jobs), on the same databases, and its recovery's release run `signoff run signoff/me_tile.eco.toml --release`: SIGNOFF PASS me_tile-eco, 29 checks (3,727 s) | r13t, sign-off runs me_tile, me_tile-eco and me_tile_release; r16 |
 | Tile routing | no router marker, no overflow | r12t: global route without overflow, detailed route without marker after 9 passes (4,162 s at 8 threads); 328 router markers after the ECO's reroute (r11t: 321), which sign-off's routing, drc and lvs items pass; the tune stage changes no wire | r12t, r13t |
 | Top setup and hold | WNS >= 0 at sign-off | r15a at sign-off: setup -111.0 ps at SS (window control into the reference buffer, 397 endpoints, -6.88 ns in all); hold -43.9 ps at SS and -57.2 ps at FF (592 endpoints, -10.42 ns); no repair after the route. r14a: setup -76.9 ps with the tiles' scan inputs out of setup (403 endpoints, -13.07 ns), hold -53.4 ps at SS and -75.2 ps at FF (1,117 endpoints, -34.1 ns); r13a: -164.4 ps and -118.1 ps; r10c: -339.8 ps and -216 ps at SS | r15a, sign-off run coburg_me_r15a; r14a, sign-off runs coburg_me_r14a and coburg_me_r14a_fp |
 | Top routing | no overflow, no marker | r15a: global route 5,685 overflowing segments, detailed route ended after eight passes with 3,460 markers (1,412 shorts, 2,029 on M6), most in the band at the SRAM bank's east end; sign-off counts 73 shorts in its lvs item and 4,755 routing breaks. r14a: 5,343, 2,169 markers, 75 shorts and 2,193 breaks; r10c: 62,551 and 19,710 | r15a, r14a, r10c |
