@@ -1644,5 +1644,9 @@ The items below were not run for this document.
   sections 3.1 and 3.3, output folder ``build/signoff_mutants``) passed in
   1,940 s with 29 of 30 caught in all (96.7%, 1 set aside, bar 85) and 18 of
   20 in control (90.0%, bar 70). Its survivors are again mutants 15, 94 and
-  107, with the descriptions of section 5. The mutant item has not run with
-  the job port checks of section 3.5.
+  107, with the descriptions of section 5. With the job port checks of
+  section 3.5 and the vectors of section 5.2, the top's mutant item of run
+  top_mut_tm (signoff 1.6d, ``--only lock,design,bench,mutants``, RTL of
+  commit 486829f, two jobs) passed in 2,424 s with the same figures and the
+  same three survivors. Its bench item reported 56 s of simulation in all,
+  on a machine busy with a route.
