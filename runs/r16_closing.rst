@@ -144,9 +144,12 @@ tile's sign-off run and the tile's Vt recovery ran beside them.
 3 Not done
 ==========
 
-The top's detailed route started at 03:21 UTC and had not ended when this
-record was written, so the top's ECO, tune, final and GDS stages, the own
-checks on both final databases, the top's sign-off run and the verdict
-table of ``make signoff`` are not in this record. Since the top's logs
-equal r15a's up to its route, the route is expected to repeat r15a's, but
-that is not measured here.
+The top's detailed route started at 03:21 UTC. Its eighth pass ended at
+about 06:20 UTC with 3,460 markers, and each pass counted the same markers
+as r15a's (33,361 after the first). The route stage had not written its
+database when this record was written, so the top's ECO, tune, final and
+GDS stages, the own checks on both final databases, the top's sign-off run
+and the verdict table of ``make signoff`` are not in this record. The run
+resumes with the same command in the same build folder. Because each
+level's sign-off run is a phony target, a resumed make runs the tile's
+sign-off run again.

@@ -15,8 +15,9 @@ The design is **not signed off**: the tile is, the top is not. Run r16
 (`runs/r16_closing.rst`), the first `make -j2 signoff` from an empty build
 folder with no `-o`, rebuilt the tile from synthesis byte for byte as r13t
 and its sign-off run ended SIGNOFF PASS again (28 checks); its top repeated
-r15a's logs up to global route, and its route, the top's sign-off run and
-the own checks had not ended at this commit. The tile's
+r15a's logs up to global route and its route's eight passes ended with
+r15a's 3,460 markers; the top's later stages, its sign-off run and the own
+checks had not ended at this commit. The tile's
 whole `signoff run --record` (me_tile, signoff 1.6d) on run r13t ends
 **SIGNOFF PASS** with 27 checks (setup +3.7 ps at SS, hold +6.7 ps at FF),
 and its Vt recovery, which raised RVT from 68.8% to 87.1% of the cells and
