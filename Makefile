@@ -188,7 +188,11 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 # corners loaded the fast view would carry the slow clock-to-output
 ABSTRACT_STAGE ?= final
 
-build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(wildcard build/me_tile/$(ABSTRACT_STAGE).spef) $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
+# The stage's parasitics are written with its database, whose checksum stands
+# for both. They are not listed: a file name matched when make starts would
+# be missing in a run from an empty build folder and present when a stopped
+# run is resumed, and the changed list would redo the whole top
+build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
 	$(signature)
 
 build/me_tile/views.md5: build/me_tile/abstract.md5
