@@ -201,6 +201,20 @@ if {[llength $spef_read]} {
   set_propagated_clock [all_clocks]
 }
 
+# The functional mode takes setup off the tiles' scan inputs with an
+# exception to their pins. Here those are hierarchical pins, which cannot end
+# a path, so OpenSTA drops it. The same exception is applied through them.
+if {$mode eq "func"} {
+  set scan_inputs {}
+  foreach tile $tiles {
+    set pattern [string map {[ \\[ ] \\]} $tile]/scan_in*
+    set scan_inputs [concat $scan_inputs [get_pins -quiet $pattern]]
+  }
+  verdict tile_scan_inputs [expr {[llength $scan_inputs] == 4 * [llength $tiles]}] \
+    "[llength $scan_inputs] tile scan inputs found for the functional mode's setup exception"
+  set_false_path -setup -through $scan_inputs
+}
+
 set endpoints [llength [sta::endpoints]]
 verdict timed_endpoints [expr {$endpoints > 0}] "$endpoints timing endpoints"
 
