@@ -362,9 +362,9 @@ release-runs:
 
 DAMAGED_BLOCK ?= me_tile
 
-.PHONY: checks-damaged damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat
+.PHONY: checks-damaged damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat damaged-flat-scan-inputs
 .PHONY: damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir
-checks-damaged: damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat damaged-scan-inputs \
+checks-damaged: damaged-legal damaged-vt damaged-latency damaged-scan damaged-scan-top damaged-flat damaged-flat-scan-inputs damaged-scan-inputs \
   damaged-scan-inputs-liberty \
   damaged-utilisation damaged-channel damaged-keepout damaged-keepout-wire damaged-fourstate damaged-ir damaged-static-index
 
@@ -415,6 +415,15 @@ damaged-flat:
 	$(call expect_failure,flat_timing,CORNER=SS MODE=func TOP_NETLIST=$(NETLIST_coburg_me) TILE_NETLIST=$(NETLIST_me_tile) \
 	  TOP_SPEF=$(call spef,coburg_me,SS) TILE_SPEF=$(BUILD)/me_tile/damaged.spef ALLOW_MISSING_PARASITICS=0 \
 	  $(CHECK_STA) checks/flat_timing.tcl,$(CHECK_LOGS)/damaged_flat_timing.log,parasitics_tiles)
+
+# Tile scan inputs under another name in both netlists, so that the
+# functional mode's exception finds no pin; no parasitics, to keep it short
+damaged-flat-scan-inputs:
+	@sed 's/\bscan_in\b/scan_ix/g' $(NETLIST_me_tile) > $(BUILD)/me_tile/damaged_scan_names.v
+	@sed 's/\.scan_in(/.scan_ix(/' $(NETLIST_coburg_me) > $(BUILD)/coburg_me/damaged_scan_names.v
+	$(call expect_failure,flat_timing,CORNER=SS MODE=func TOP_NETLIST=$(BUILD)/coburg_me/damaged_scan_names.v \
+	  TILE_NETLIST=$(BUILD)/me_tile/damaged_scan_names.v ALLOW_MISSING_PARASITICS=1 \
+	  $(CHECK_STA) checks/flat_timing.tcl,$(CHECK_LOGS)/damaged_flat_scan_inputs.log,tile_scan_inputs)
 
 # Floorplan faults on copies of the top's database: a starting cell area
 # 1.3 times the recorded one, the south tile row 8 um lower, one cell
