@@ -87,6 +87,8 @@ r15t    me_tile    route (tile       -46.2     -422        -14.2   0         0  
 r16     me_tile    sign-off, clean   +3.2      0           +6.7    0         328     8,280       r16_closing
                    make signoff
                    (SIGNOFF PASS)
-r16a    coburg_me  global route      -96.3     -7,162      -72.9   5,685     n/a     n/a         r16_closing
-                   (route running)
+r16a    coburg_me  sign-off, clean   -111.0    -8,254      -47.5   5,685     3,460   7,382       r16_closing
+                   make signoff
+                   (SIGNOFF FAIL,
+                   release 1.0)
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================

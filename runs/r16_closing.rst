@@ -141,15 +141,82 @@ global route      1,391       1,002
 The stages before the route took longer than r15a's at 6 threads, since the
 tile's sign-off run and the tile's Vt recovery ran beside them.
 
-3 Not done
-==========
+3 Stop and resume
+=================
 
-The top's detailed route started at 03:21 UTC. Its eighth pass ended at
-about 06:20 UTC with 3,460 markers, and each pass counted the same markers
-as r15a's (33,361 after the first). The route stage had not written its
-database when this record was written, so the top's ECO, tune, final and
-GDS stages, the own checks on both final databases, the top's sign-off run
-and the verdict table of ``make signoff`` are not in this record. The run
-resumes with the same command in the same build folder. Because each
-level's sign-off run is a phony target, a resumed make runs the tile's
-sign-off run again.
+The top's detailed route started at 03:17 UTC and wrote its database at
+06:22 UTC, after eight passes that counted the same markers as r15a's
+(33,361 after the first, 3,460 after the last). The working session ended
+four minutes later, while the stage extracted the routed wires for its
+timing report, and the run stopped there. Its last log lines were:
+
+::
+
+   [INFO DRT-0267] cpu time = 24:08:48, elapsed time = 02:58:59, memory = 18136.59 (MB), peak = 21503.06 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 120577 um^2 93% utilization.
+   [INFO RCX-0442] 56% of 534778 wires extracted
+
+The route database was complete, so the route was not repeated. The two
+commands of ``flow/lib/route.tcl`` after its ``write_db`` (extraction and
+the timing report) were run once by hand on that database at 11 threads
+(247 s). Their report is the same as r15a's line for line. The route stage
+therefore took about 11,120 s to its database, which ``runtimes.txt`` does
+not list.
+
+The run then resumed with the same command in the same folder, at commit
+bdd26b1. That commit and the ones before it since 486829f change no input
+of a flow stage, but the first attempt to resume showed a fault in the
+Makefile: the tile abstract's signature listed the final SPEF by a file
+name that make matched when it started. In the empty folder of the first
+start the file did not yet exist, so the signature left it out; on resume
+it was there, the signature changed, the tile's views were written again
+and the top's scan stage, which lists that signature, would have started
+again. The views came out byte for byte as before and the attempt was
+stopped before any top stage ran. Commit bdd26b1 takes the SPEF out of the
+signature, since the database's checksum already stands for both files
+written by the final stage, and the resumed run went on from the ECO.
+
+4 Top
+=====
+
+The ECO stage does not route again while the route keeps markers, so it
+repaired nothing, and the tune stage kept no swap (476 setup endpoints
+below margin, 1,969 swaps taken back for hold). The final netlist is the
+same file as r15a's, and the final report equals r15a's:
+
+=======================  ==================  ==================
+Final, flow's timing     SS                  FF
+=======================  ==================  ==================
+setup WNS / TNS, ps      -111.0 / -8,253.7   +64.2 / 0
+hold WNS / TNS, ps       -38.1 / -457.4      -47.5 / -6,110.3
+router markers           3,460
+=======================  ======================================
+
+The layout after the route and after the final stage:
+
+.. image:: images/coburg_me_route_r16a.png
+
+*coburg_me of r16a after its detailed route, 414.72 x 311.04 um, units in
+colour.*
+
+.. image:: images/me_tile_route_r16.png
+
+*me_tile of r16 after its detailed route, 103.68 x 129.60 um, units in
+colour.*
+
+The stage times after the route were:
+
+================  ==========  ==========================
+Stage             r16a, s     r15a, s (10 thr.)
+================  ==========  ==========================
+detailed route    ~11,120     7,469
+ECO               276         249
+tune              247         193
+final             205         161
+GDS (1 thread)    31          25
+================  ==========  ==========================
+
+The detailed route took longer than r15a's at 10 threads, because the tile's
+release run (4 jobs) went beside its first hour.
+
