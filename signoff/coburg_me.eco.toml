@@ -100,7 +100,7 @@ name   = "me_tile"
 lef    = "build/me_tile/me_tile.lef"
 gds    = "build/me_tile/vt_eco.gds"
 lib    = { slow = "build/me_tile/me_tile_SS.lib", typical = "build/me_tile/me_tile_TT.lib", fast = "build/me_tile/me_tile_FF.lib" }
-report = "build/signoff/me_tile-eco"
+report = "build/signoff/me_tile-eco/report.json"
 
 # ----------------------------------------------------------------------------
 # Unread inputs
