@@ -180,6 +180,18 @@ arrival as in sign-off. Note that the mean is taken over every register of
 the die, the tiles' included, while the top's sign-off run takes only the
 top's own registers.
 
+The functional SDC takes setup off the tiles' scan inputs with
+``set_false_path -setup -to`` on the tile pins. In the flat netlist those are
+hierarchical pins, which cannot end a path, so OpenSTA drops the exception
+with a warning for each pin. The check therefore applies the same exception
+through them (``-through``) in mode ``func`` and fails its
+``tile_scan_inputs`` item unless it finds four such pins on every tile.
+Before this, the flat runs timed setup into the first scan flop of every
+chain of every tile in the functional mode: on r16a's final netlists the
+worst setup path at SS then ran from tile 3 into tile 4's chain 3 at
+-265.0 ps, and with the exception it is the top's own path of sign-off's
+slack item (-111.0 ps, the window control into the reference buffer).
+
 A driver that reaches no load needs no wire, so the routed database has
 none for it and the SPEF no net. Such drivers are counted apart in the
 parasitics items and do not fail them. On the routed views of r09b they
@@ -230,6 +242,8 @@ Target                           Damage                                      Exp
                                  bypassed
 ``damaged-flat``                 every tenth net dropped from the tile's     ``parasitics_tiles``
                                  SPEF
+``damaged-flat-scan-inputs``     the tiles' scan inputs renamed in copies    ``tile_scan_inputs``
+                                 of both netlists, with no SPEF
 ``damaged-utilisation``          the top's starting cell area raised by 30%  ``utilisation``
 ``damaged-channel``              the south tile row moved 8 um down          ``spine_channel``
 ``damaged-keepout``              one top cell moved into the keep-out        ``keepout_cells``
@@ -882,6 +896,68 @@ placement     open     legal: check_placement stops with its vector range
 
 The drc item and the checks of function, structure and the rest were not
 run on r15a. Every failing item is on the pending list with r15a's figure.
+
+3.17 Closing run (r16)
+----------------------
+
+Run r16 is the first ``make -j2 signoff`` from an empty build folder with
+no ``-o`` (run record r16). Its sign-off runs read the final databases and
+GDS of both levels with signoff 1.6d. On the tile, ``signoff run
+signoff/me_tile.toml -j 4`` ended ``SIGNOFF PASS me_tile: 28 passed`` in
+3,585 s with the figures of section 3.13, and with the bench of the current
+commit the mutant item caught 30 of 30 and 20 of 20. On the top,
+``signoff run signoff/coburg_me.toml -j 8`` ended ``SIGNOFF FAIL coburg_me
+(not signed off): 21 passed; failed: record; open: placement, routing, ir,
+drc, lvs, slack, clocks, electrical`` in 5,184 s. Its first whole run since
+r10c read the function, structure and drawn checks too:
+
+============  =======  =====================================================
+Check         Verdict  Finding
+============  =======  =====================================================
+bench         pass     9 of 9 runs, 45 s of simulation
+gatesim       pass     every run on the synthesised and final netlists
+coverage      pass     100% of 1,227 lines and 449 branches
+mutants       pass     29 of 30 and 18 of 20; survivors 15, 94 and 107
+equiv, rtl    pass     6 of 6 and 7 of 7
+crossings     pass     6 of 6
+slack         open     as r15a (section 3.16): setup -111.0 ps at SS, hold
+                       -43.9 ps at SS and -57.2 ps at FF
+electrical    open     as r15a: 684 slew pins at SS, one capacitance pin
+clocks        open     as r15a: port register skew 116.0 ps at SS, clock
+                       slew 154.7 ps at TT at 2 pins
+lvs           open     73 shorts, no open net
+routing       open     4,755 breaks in 32 of 36 items
+ir            open     VDD 1.31% (pass), VSS 1.513% against 1.5%, at the
+                       register tree buffer of r15a
+drc           open     2,216 breaks in 16 of 19 items in 269 of 1,344
+                       windows: M6 vertical width 1,339, M6 bends 200, V6
+                       spacing 198, M6 spacing 116 and 114, and 11 smaller
+                       classes
+placement     open     legal: check_placement stops (the 'tool:' row)
+record        fail     seven figures moved from r10c's record: setup and
+                       hold slack, cell area, power, wire length and the
+                       exception counts
+============  =======  =====================================================
+
+The drop at VSS reads 0.012 points over r15a's at the same point on the
+same final netlist. The item takes its power from the bench's workload
+run, and the cause of the difference is not traced. The record item compares with the figures of r10c,
+the top's last ``--record`` run. A run of ``signoff run
+signoff/coburg_me.toml --record --only placement,routing,power,slack,
+exceptions`` on r16a was stopped after 35 minutes, when the machine ran out
+of memory with the release runs beside it, and was not started again, so
+the record still holds r10c's figures.
+
+The own checks on the final databases (``make signoff-own STAGE=final``)
+passed 18 of 22: Vt mix, floorplan and placement at both levels, latency,
+scan shift of every chain at both levels, the tiles' scan inputs, the
+tile's drop share, four-state on the tile and the static index. The four
+flat timing runs failed. SS func read setup -265.0 ps on scan links into
+the tiles, before the check applied the scan input exception through the
+tiles' hierarchical pins (section 2), and -111.0 ps with it; hold read
+-79.8 ps at SS func, -67.4 ps at SS shift and -89.7 ps at FF shift. The FF
+func run was ended by the kernel's out-of-memory killer while two sign-off
+runs went beside it, so it gave no verdict and counts as failed.
 
 4 Vt recovery
 =============

@@ -510,6 +510,11 @@ The run took 36 minutes with two jobs (bench item 1,461 s, coverage item
 at 45 s in all, over the 40 s at which signoff warns that gate simulation and
 mutants slow down, on a machine busy with other jobs.
 
+The top's sign-off run of release 1.0 (run r16a, signoff 1.6d, the RTL and
+bench of commit bdd26b1) measured the current RTL with the same result: 1,227
+of 1,227 lines and 449 of 449 branches, with the same 7 points left out. The
+tile's run of r16 covered 464 of 464 lines and 155 of 155 branches.
+
 5 Mutants
 =========
 
