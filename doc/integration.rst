@@ -634,8 +634,8 @@ Release 1.0 is not signed off. The top's sign-off run on the final database
 of r16a (signoff 1.6d) ended ``SIGNOFF FAIL coburg_me (not signed off): 21
 passed; failed: record; open: placement, routing, ir, drc, lvs, slack,
 clocks, electrical``. Timing, routing, clock skew, drop, DRC and LVS remain
-open. The views come from the recovery database of r16a, which had no
-finished sign-off run when these figures were taken. The tile is signed
+open. The views come from the recovery database of r16a, whose release
+run ended ``SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults``. The tile is signed
 off. Its run of r16 ended ``SIGNOFF
 PASS me_tile`` with 28 checks passed, and its release run on the recovery
 database ended ``SIGNOFF PASS me_tile-eco`` with 29 checks passed (run

@@ -949,7 +949,7 @@ of memory with the release runs beside it, and was not started again, so
 the record still holds r10c's figures.
 
 The own checks on the final databases (``make signoff-own STAGE=final``)
-passed 18 of 22: Vt mix, floorplan and placement at both levels, latency,
+passed 13 of 17: Vt mix, floorplan and placement at both levels, latency,
 scan shift of every chain at both levels, the tiles' scan inputs, the
 tile's drop share, four-state on the tile and the static index. The four
 flat timing runs failed. SS func read setup -265.0 ps on scan links into
@@ -1245,3 +1245,29 @@ configuration. Sign-off read setup +3.7 ps at SS, hold +6.7 ps at FF and
 14.23 mW (14.32 mW before). The own checks on the recovered database
 passed: Vt mix RVT 87.13% and SLVT 0.18%, drop share VDD 1.155 mV and VSS
 1.260 mV, and the scan shift of all four chains.
+
+4.7 Release runs (r16)
+----------------------
+
+Release 1.0 takes the recovery of both levels from the clean build of run
+r16. The tile's recovery database and hand-off views are the files of
+section 4.6. The top's recovery on r16a's final database (``make
+coburg_me-vt-eco-gds THREADS=4``, 1,789 s) moved 2,990 cells to RVT, which
+then held 77.7% of the logic cells (71.2% before) and 2.2% SLVT, and cut
+standard-cell leakage at TT from 34.96 to 30.86 uW. The report of ``make
+vt-report-coburg_me`` reads every pin at a duty of 0.5, and the eight SRAMs
+add 1,031.2 uW from their typical-only model, an estimate. The tiles count
+in their own report.
+
+``signoff run signoff/me_tile.eco.toml --release -j 4`` ended ``SIGNOFF
+PASS me_tile-eco: 29 passed`` in 3,641 s, with setup +3.7 ps at SS, hold
++6.7 ps at FF, a drop of 0.176% and 30 of 30 mutants. ``signoff run
+signoff/coburg_me.eco.toml --release -j 8`` ended ``SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults`` in 4,794 s. Its
+frozen item passed 24 of 24 (every cell, net, wire and pin of the final
+database kept, masters aside), and its figures equal the final database's
+to the picosecond at the worst endpoints: setup -111.0 ps at SS (394
+endpoints against 397), hold -43.9 ps at SS and -57.2 ps at FF (585
+endpoints against 592), port register skew 116.0 ps and a drop of 1.513% at
+VSS. A first start of the top's run stopped with no verdict on power and
+ir, because the configuration named the tile's report folder where
+sign-off reads the report file; commit c9ad1a1 corrects it.

@@ -220,3 +220,117 @@ GDS (1 thread)    31          25
 The detailed route took longer than r15a's at 10 threads, because the tile's
 release run (4 jobs) went beside its first hour.
 
+5 Sign-off and own checks
+=========================
+
+Under ``make -j2`` the tile's sign-off run went again beside the top's ECO
+and final stages, since each level's run is a target of its own, and the
+top's run followed the tile's. Both read the bench and vectors of commit
+bdd26b1, so the tile's mutant item now caught 30 of 30 and 20 of 20.
+
+=================================  ======================  ======================
+Item                               me_tile                 coburg_me
+=================================  ======================  ======================
+verdict                            SIGNOFF PASS, 28        SIGNOFF FAIL, 21 passed
+run time, jobs                     3,585 s, 4              5,184 s, 8
+setup, func, SS                    +3.7 ps                 -111.0 ps (397 endpoints)
+hold, SS / FF                      +19.9 / +6.7 ps         -43.9 / -57.2 ps
+port register skew, SS             27.2 ps                 116.0 ps (117 of 918)
+clock slew, TT                     31.5 ps                 154.7 ps (2 pins)
+slew pins over 250 ps, SS          0                       684
+static drop VDD / VSS              0.164% / 0.176%         1.31% / 1.513%
+routing breaks                     0                       4,755 in 32 of 36 items
+lvs shorts / opens                 0 / 0                   73 / 0
+drc breaks (windows read)          0 (36 of 143)           2,216 (269 of 1,344)
+coverage, lines / branches         100% / 100%             100% / 100%
+mutants, all / control             30 of 30 / 20 of 20     29 of 30 / 18 of 20
+=================================  ======================  ======================
+
+The top's record item failed on seven figures that moved since r10c's
+record (``doc/signoff.rst`` section 3.17). The own checks on the final
+databases passed 13 of 17; the four flat timing runs failed, one of them
+(FF func) killed for memory while both sign-off runs went beside it.
+
+Checked on the top's GDS, the V6 spacing breaks, which were 40,462 in r10c
+in the same number of windows, are down to 198 with the grid's cut pitch.
+The largest class is now M6 vertical width (1,339 breaks, such as an M6
+shape 54 nm wide and 1.97 um high at x 200.3, y 270.0 um), spread over the
+die; its cause is not traced. Most of the other classes lie in the band
+over the SRAM bank's east part, where the router markers are.
+
+6 Release
+=========
+
+The release pieces ran in the same folder after the sign-off runs, as the
+steps of ``make release`` one at a time, so that they could go beside each
+other: ``make coburg_me-vt-eco-gds THREADS=4`` (1,789 s), ``make
+vt-report-me_tile vt-report-coburg_me`` and ``make handoff-me_tile
+handoff-coburg_me THREADS=4``, the own checks on the recovery databases
+(``make signoff-own STAGE=vt_eco CHECK_LOGS=build/checks_vt_eco``),
+``make fourstate-final``, and the two release runs. The tile's recovery
+database, report and hand-off views are again the files of r13t's
+recovery. The top's recovery moved 2,990 cells to RVT:
+
+=======  ===========  ==========  ============  ===========  ==========  ============
+Flavour  Cells,       um2,        Leakage uW,   Cells,       um2,        Leakage uW,
+         final        final       final         recovered    recovered   recovered
+=======  ===========  ==========  ============  ===========  ==========  ============
+SLVT     1,160        155.0       16.98         1,011        139.4       15.48
+LVT      12,206       1,265.3     11.96         9,365        996.2       9.05
+RVT      33,110       5,961.8     6.02          36,100       6,246.4     6.33
+=======  ===========  ==========  ============  ===========  ==========  ============
+
+Standard-cell leakage at TT fell from 34.96 to 30.86 uW (11.7%); RVT rose
+from 71.2% to 77.7% of the logic cells. The report reads every pin at a
+duty of 0.5, since no activity was given, and the eight SRAMs add
+1,031.2 uW from their typical-only model, an estimate.
+
+The own checks on the recovery databases passed 13 of 17, with the same
+four flat timing runs failing on the top's own misses (setup -111.0 ps at
+SS func; hold -79.8 ps at SS func, -69.5 ps at SS shift, -92.3 ps at FF
+func and -89.7 ps at FF shift). A first start of the flat runs was ended by
+a memory guard while the top's release run built its simulators, and the
+runs were started again once memory was free. ``make fourstate-final`` on
+the final netlists of both levels passed: ``FOURSTATE PASS: no unknown
+control output from reset to 1078.181 ns``.
+
+The tile's release run, ``signoff run signoff/me_tile.eco.toml --release
+-j 4``, ended ``SIGNOFF PASS me_tile-eco: 29 passed; not applicable:
+macros, antenna, rebuilt, levels, faults`` in 3,641 s, with 30 of 30 and 20
+of 20 mutants caught. A first start of it was ended by the kernel's
+out-of-memory killer after 920 s, while the top's sign-off run, the flat
+timing checks and the hand-off views ran beside it.
+
+The top's first release run stopped with no verdict on power and ir: the
+recovery configuration named the tile's report folder where sign-off reads
+a file (``macro.report: build/signoff/me_tile-eco is empty or is not a
+file``). Commit c9ad1a1 names the report file, and the run was started
+again (``signoff run signoff/coburg_me.eco.toml --release -j 8``). It
+ended ``SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults`` in 4,794 s.
+
+==============================  ==========================  ==========================
+Item, top                       final (sign-off run)        recovery (release run)
+==============================  ==========================  ==========================
+setup, func, SS                 -111.0 ps, 397 endpoints    -111.0 ps, 394 endpoints
+hold, func, SS / FF             -43.9 / -57.2 ps            -43.9 / -57.2 ps
+hold endpoints at FF            592, -10.42 ns              585, -10.24 ns
+port register skew, SS          116.0 ps                    116.0 ps
+clock slew, TT                  154.7 ps                    154.7 ps
+slew pins over 250 ps, SS       684                         684
+static drop VSS                 1.513%                      1.513%
+frozen                          n/a                         24 of 24 items pass
+==============================  ==========================  ==========================
+
+7 Outcome
+=========
+
+The closing run rebuilt both levels from an empty folder with one command
+and reproduced r13t's tile and r15a's top. The tile is signed off and its
+recovery passes its release run. The top repeats r15a's misses, which three
+routed attempts (r13a, r14a, r15a) did not remove: setup and hold, port
+register skew and clock slew on the job port's registers, slew, the drop at
+VSS by 0.013 points, 3,460 router markers with 73 shorts, and 2,216 DRC
+breaks. These stand in the pending list with their best figures, and
+release 1.0 is made from this run with the block not signed off. The top's
+record item fails against r10c's figures, since no ``--record`` run on r16a
+finished.
