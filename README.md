@@ -64,7 +64,7 @@ same databases, unless the last column names another run.
 | Hold at SS and FF | no violation | tile: +19.9 ps at SS, +6.7 ps at FF; top: -43.9 ps at SS and -57.2 ps at FF (585 endpoints at FF, worst `ref_data[62]` into the window FIFO) | r16, r16a release runs |
 | Port budgets and port register skew | skew at most 42 ps | tile: 27.2 ps; top: 116.0 ps at SS on the job port's registers (117 of 918 port registers over) | r16, r16a |
 | Clock slew | at most 60 ps at TT | tile: 31.5 ps; top: 154.7 ps at two job port registers, the other 8,813 clock pins within it | r16, r16a |
-| Slew, capacitance, fanout | 250 ps, Liberty limits, 32 | tile: clean, worst slew 242.8 ps; top: 684 pins over the slew limit at SS (worst 442.2 ps at the reference buffer's capture registers) and one pin 0.02 fF over its capacitance limit | r16, r16a |
+| Slew, capacitance, fanout | 250 ps, Liberty limits, 32 | tile: clean, worst slew 246.2 ps after the recovery (242.8 ps before); top: 684 pins over the slew limit at SS (worst 442.2 ps at the reference buffer's capture registers) and one pin 0.02 fF over its capacitance limit | r16, r16a |
 | Routing | no overflow, no router marker | tile: no overflow, no marker after its detailed route, 328 markers after the ECO's reroute, which sign-off's routing, drc and lvs items pass; top: 5,685 overflowing segments at global route, 3,460 markers after eight passes, 4,755 routing breaks in 32 of 36 items at sign-off | r16, r16a |
 | LVS and DRC | clean; no class of break beyond a stock block's | tile: clean; top: 73 shorts (VDD to VSS among them), no open; DRC 2,216 breaks in 16 rules in the 269 of 1,344 windows that the deck read, 1,339 of them M6 shapes over the maximum vertical width of 640 nm | r16, r16a |
 | Static IR drop | 2% per rail; tile 0.5%, of which 0.25% inside; top 1.5% | tile: VDD 0.164%, VSS 0.176% (own share check VDD 0.165%, VSS 0.180%); top: VDD 1.31% (pass), VSS 1.513% against 1.5% at a register tree buffer in the band (x 171.3, y 298.6 um) | r16, r16a |
