@@ -146,7 +146,7 @@ tile's sign-off run and the tile's Vt recovery ran beside them.
 
 The top's detailed route started at 03:17 UTC and wrote its database at
 06:22 UTC, after eight passes that counted the same markers as r15a's
-(33,361 after the first, 3,460 after the last). The working session ended
+(33,361 after the first, 3,460 after the last). All processes were stopped
 four minutes later, while the stage extracted the routed wires for its
 timing report, and the run stopped there. Its last log lines were:
 

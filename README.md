@@ -31,7 +31,7 @@ Release 1.0 is run r16 (`runs/r16_closing.rst`). It was built by one
 `make -j2 signoff THREADS=11 SIGNOFF_JOBS_me_tile=4
 SIGNOFF_JOBS_coburg_me=8` from an empty build folder, with no `-o`, from
 synthesis to GDS for both levels. Its flow stages ran on the flow of commit
-fcaa555, and the run was resumed at commit bdd26b1 after a session stop
+fcaa555, and the run was resumed at commit bdd26b1 after it was stopped
 (the run record gives the details). The tile came out byte for byte as run
 r13t and the top's final netlist as run r15a's. The release pieces were
 then built in the same folder at commit e600b68 (the tile's recovery
@@ -169,4 +169,4 @@ Open (the block is not signed off; each miss stands in `signoff/pending` with it
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, and the block LEF obstructs the keep-out below M6 too.
 - The top's own cells (33,454 at sign-off) exceed the plan's estimate of 15,000 and the 30,000 planned in the limits, within the limit of 45,000.
-- A clean run takes longer than one working session: the tile's route and ECO about 2.7 hours at 11 threads, the top's route about 3 hours, and each sign-off run about 50 to 90 minutes.
+- A clean run takes about nine hours of machine time: the tile's route and ECO about 2.7 hours at 11 threads, the top's route about 3 hours, and each sign-off run about 50 to 90 minutes.
