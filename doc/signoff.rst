@@ -942,11 +942,12 @@ record        fail     seven figures moved from r10c's record: setup and
 The drop at VSS reads 0.012 points over r15a's at the same point on the
 same final netlist. The item takes its power from the bench's workload
 run, and the cause of the difference is not traced. The record item compares with the figures of r10c,
-the top's last ``--record`` run. A run of ``signoff run
+the top's last ``--record`` run. A first run of ``signoff run
 signoff/coburg_me.toml --record --only placement,routing,power,slack,
 exceptions`` on r16a was stopped after 35 minutes, when the machine ran out
-of memory with the release runs beside it, and was not started again, so
-the record still holds r10c's figures.
+of memory with the release runs beside it. Started again after the release
+runs, it renewed the top's figures in 1,338 s, so that the next run of
+the top compares with r16a.
 
 The own checks on the final databases (``make signoff-own STAGE=final``)
 passed 13 of 17: Vt mix, floorplan and placement at both levels, latency,

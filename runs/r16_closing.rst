@@ -332,5 +332,5 @@ register skew and clock slew on the job port's registers, slew, the drop at
 VSS by 0.013 points, 3,460 router markers with 73 shorts, and 2,216 DRC
 breaks. These stand in the pending list with their best figures, and
 release 1.0 is made from this run with the block not signed off. The top's
-record item fails against r10c's figures, since no ``--record`` run on r16a
-finished.
+record item failed against r10c's figures; a ``--record`` run on r16a's
+final database renewed them afterwards (1,338 s).

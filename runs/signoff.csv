@@ -2,19 +2,19 @@ name,figure,value
 coburg_me,batch_cycles_x_filter_pixels,128
 coburg_me,bench_batch_cycles,64
 coburg_me,bench_filter_pixels,2
-coburg_me,cell_area_um2,7141.46
+coburg_me,cell_area_um2,7382.03
 coburg_me,core_area_um2,128995
 coburg_me,die_area_um2,128995
-coburg_me,excepted_endpoints,244
-coburg_me,exceptions,14
-coburg_me,hold_slack_ns,-0.216002
+coburg_me,excepted_endpoints,276
+coburg_me,exceptions,15
+coburg_me,hold_slack_ns,-0.057168
 coburg_me,max_delays_ns,0.842
 coburg_me,period_ns,0.842
-coburg_me,power_mw,181.726
-coburg_me,setup_slack_ns,-0.384529
+coburg_me,power_mw,186.105
+coburg_me,setup_slack_ns,-0.111037
 coburg_me,synth_cells,35296
 coburg_me,timed_endpoints,45518
-coburg_me,wire_length_um,957446
+coburg_me,wire_length_um,859067
 me_tile,bench_batch_cycles,64
 me_tile,bench_filter_pixels,2
 me_tile,cell_area_um2,8224.52

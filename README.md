@@ -165,7 +165,7 @@ Open (the block is not signed off; each miss stands in `signoff/pending` with it
 - The tile's ECO leaves 328 router markers against the requirement of none, though sign-off's routing, drc and lvs items pass on its database.
 - Flat timing (own check): fails at SS and FF with the top's own misses; setup at SS in func reads -111.0 ps, the path of sign-off's slack item, and hold reads up to 36 ps worse than sign-off's on the same reference port paths, whose port delays count from the mean clock arrival over every register of the die. The cause of that difference is not traced. The check's new `tile_scan_inputs` item was seen to fail on a damaged input (`damaged-flat-scan-inputs`).
 - `check_placement` stops with a vector range error on the top, in the flow and in sign-off's placement item (a 'tool:' row, tried again on r16a under signoff 1.6d with the same stop); the own placement check stands in and passes.
-- The record item fails in the top's runs: `runs/signoff.csv` holds the top's figures of r10c and no row for its recovery configuration. A `--record` run on r16a's final database was started and stopped to free memory for the release run, and was not run again; none was run for the recovery configuration.
+- The record item failed in the top's runs of r16a: `runs/signoff.csv` held the top's figures of r10c and holds no row for its recovery configuration. The top's row was renewed from r16a's final database after the release runs (`signoff run signoff/coburg_me.toml --record --only placement,routing,power,slack,exceptions`, 1,338 s); none was written for the recovery configuration.
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, and the block LEF obstructs the keep-out below M6 too.
 - The top's own cells (33,454 at sign-off) exceed the plan's estimate of 15,000 and the 30,000 planned in the limits, within the limit of 45,000.
