@@ -48,6 +48,10 @@ the top's at commit c9ad1a1:
 | me_tile | `signoff run signoff/me_tile.eco.toml --release` (r16) | SIGNOFF PASS me_tile-eco, 29 checks (3,641 s at 4 jobs) |
 | coburg_me | `signoff run signoff/coburg_me.eco.toml --release` (r16a) | SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults (4,794 s at 8 jobs) |
 
+`.ci/run` (`make test`) on a clean clone of commit be53dd9 passed 9 of 9
+steps in 1,856 s. Later commits change the documents and the record file
+`runs/signoff.csv` only.
+
 ## Targets and results
 
 Figures come from the release runs above and from the own checks on the
