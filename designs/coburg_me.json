@@ -75,7 +75,8 @@
       "+test=reset_clk +seed=6",
       "+test=reset_apb +seed=7",
       "+test=reset_both +seed=8",
-      "+test=framing +seed=9"
+      "+test=framing +seed=9",
+      "+test=full_flush +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

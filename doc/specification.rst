@@ -872,4 +872,7 @@ reset_both          both resets at the minimum length from a random start
                     state and in each cycle of an APB transfer (case 5)
 framing             framing errors on both interfaces, and rst_n mid-strip
                     and mid-job with the senders going on (DR5)
+full_flush          the next strip offered in the cycle after the last free
+                    strip fills, FLUSH while that beat is still offered, and
+                    jobs on the new strip 0
 ==================  ==========================================================

@@ -79,7 +79,9 @@ The reference driver runs beside the control stream with the ops below.
 =====  ====================================================================
 Op     Action
 =====  ====================================================================
-0x01   reference beat: ref_first = arg[0], ref_data = data[255:0]
+0x01   reference beat: ref_first = arg[0], ref_data = data[255:0]. With
+       arg[1] = 1 the beat is offered in the cycle after the previous
+       transfer, with no gap.
 0x02   sync point arg: the control stream may wait for it
 0x03   wait until the control stream has completed data[7:0] writes of 1 to
        CTRL.FLUSH in all
@@ -134,7 +136,7 @@ reference 0.
 3 Bench runs
 ============
 
-The bench has nine runs, listed in the specification (section 7). The
+The bench has ten runs, listed in the specification (section 7). The
 window_edges run holds a job at td1 = 3 td0 whose row spread exceeds 19, so
 the batch stops at 32 rows and its lowest loaded footprints are not scored.
 
@@ -488,6 +490,52 @@ resets-judged check does, and was not shown failing. The damages were made
 in ``job_intake`` and ``result_queue`` only, and each acts only behind a
 queue without a free credit, except the three credits, so that normal flow
 control in the intake stays as built.
+
+3.6 Reference port with every strip full
+----------------------------------------
+
+The interface monitor also applies the rule that ``ref_ready`` is 0 while
+the strip under the write pointer is full (interface document, section 4.1).
+It counts strips from the beats accepted, framed as the interface document
+gives it (section 4.3), so a strip counts as full from the cycle after its
+beat 127 is accepted. Every job with the release flag counts as one freed
+strip once its last beat is accepted, so the count of full strips is a lower
+bound. The monitor reads only the ports. The checks are given below, and
+each fails the run.
+
+=============  ===============================================================
+Check          Rule
+=============  ===============================================================
+full window    while all four strips are full by this count, ``ref_ready`` is
+               0, from the cycle after beat 127 of the last free strip is
+               accepted
+offered beat   in full_flush, a beat was offered in that first cycle at least
+               twice
+=============  ===============================================================
+
+The ports do not show the cycle in which a FLUSH lands, only that
+``ref_ready`` is 0 in it (interface document, section 3.2). From the cycle in
+which a write of 1 to CTRL.FLUSH is seen on APB until PREADY completes it,
+the monitor therefore keeps two counts: the count without the FLUSH, and the
+count restarted at the latest cycle with ``ref_ready`` at 0, which gives the
+fewest strips of all cycles in which the FLUSH can have landed. A window is
+judged full only when both counts are full. After a write completed without
+PSLVERR the restarted count is kept. A FLUSH that ``presetn`` cancels may
+have landed or not, so nothing is judged after it until the next reset of the
+clk domain. In reset_apb that leaves the part after the cancelled FLUSH
+unjudged.
+
+The run full_flush programs the registers and sends four strips, then beat 0
+of a fifth strip with arg[1] = 1, so that it is offered in the cycle after
+the window fills. Two jobs read the full window, and a FLUSH follows while
+that beat is still offered. The beat then starts strip 0 of the new window.
+Three more strips fill it, beat 0 of the next strip is again offered at
+once, and no job is sent until every strip is full. Four jobs read strip 0,
+the last with the release flag, and four more read all four strips,
+including the one filled after the release. A port that takes the beat
+offered after the window fills loses it at the FLUSH and drops the rest of
+its strip, which shifts the window by one strip, so the results after the
+FLUSH differ from the model.
 
 4 Coverage
 ==========

@@ -21,6 +21,9 @@ MIN_RESET   = 8
 # Clk cycles from the last job beat to rst_n when results are held
 HELD_RESET_DELAY = 400
 
+# Reference beat offered in the cycle after the previous transfer
+REF_PROMPT = 0x02
+
 
 # ----------------------------------------------------------------------------
 # Picture content
@@ -93,12 +96,13 @@ class Run:
 
     # Reference stream
 
-    def send_fill(self, beats=m.STRIP_BEATS):
+    def send_fill(self, beats=m.STRIP_BEATS, prompt=False):
         left = m.STRIP_COLUMNS * self.fills_sent
         for beat in range(beats):
             window, row = divmod(beat, m.WINDOW_ROWS)
             pixels = self.frames[window][row][left:left + m.STRIP_COLUMNS]
-            self.reference.append(m.Record(m.REF_BEAT, int(beat == 0), m.pack_pixels(pixels)))
+            flags = int(beat == 0) | (REF_PROMPT if prompt and beat == 0 else 0)
+            self.reference.append(m.Record(m.REF_BEAT, flags, m.pack_pixels(pixels)))
         if beats == m.STRIP_BEATS:
             self.fills_sent += 1
 
@@ -149,12 +153,13 @@ class Run:
         self.read(m.RATE + 4 * self.rng.randrange(rate_count))
         self.read(m.PATTERN + 4 * self.rng.randrange(len(patterns)))
 
-    def flush(self, partial_beats=0):
+    def flush(self, partial_beats=0, streaming=False):
         if partial_beats:
             self.send_fill(partial_beats)
         self.write(m.CTRL, 1)
         self.flushes += 1
-        self.reference.append(m.Record(m.REF_FLUSH, 0, self.flushes))
+        if not streaming:
+            self.reference.append(m.Record(m.REF_FLUSH, 0, self.flushes))
         self.new_epoch()
 
     # Jobs
@@ -854,6 +859,42 @@ def run_framing():
     return run, "framing errors on both interfaces, rst_n mid-strip and mid-job, saturation"
 
 
+def run_full_flush():
+    run = Run("full_flush", 12)
+    run.random_program(pattern_words(SMALL_PATTERN), rate_count=8)
+
+    # The next strip's beat 0 is offered in the cycle after the last free
+    # strip fills, and is still offered when the FLUSH lands
+    run.top_up()
+    point = run.sync()
+    run.wait(point)
+    for _ in range(2):
+        run.random_job(strips=(0, 1, 2, 3))
+    run.flush(streaming=True)
+    run.send_fill(prompt=True)
+    run.top_up()
+
+    # Window full again, with no job until every strip is full
+    point = run.sync()
+    run.send_fill(prompt=True)
+    run.wait(point)
+    for number in range(4):
+        run.random_job(strips=(0,), release=number == 3)
+    for _ in range(4):
+        run.random_job(strips=(0, 1, 2, 3))
+    run.read(m.STATUS)
+    outcome = run.finish()
+
+    log = outcome.engine.job_log
+    require(outcome.engine.flushes == 1 and [job.base for job, _ in log[:2]] == [0, 0],
+            run, "two jobs before the FLUSH")
+    require(len(log) == 10 and all(r.result.status == m.STATUS_SCORED for _, r in log[2:]),
+            run, "eight scored jobs after the FLUSH")
+    require(all(job.fills() == [0] for job, _ in log[2:6]), run, "four jobs on the new strip 0")
+    require(any(4 in job.fills() for job, _ in log[6:]), run, "a job on the strip filled after the release")
+    return run, "beat offered as the window fills, FLUSH with the DMA streaming, jobs on the new strip 0"
+
+
 def run_fourstate():
     run = Run("fourstate", 10)
     run.send_fill()
@@ -945,7 +986,8 @@ def run_fourstate_tile():
 
 
 RUNS = [run_workload, run_two_batch, run_window_edges, run_backpressure, run_params_flush,
-        run_reset_clk, run_reset_apb, run_reset_both, run_framing, run_fourstate]
+        run_reset_clk, run_reset_apb, run_reset_both, run_framing, run_full_flush,
+        run_fourstate]
 
 
 def main():

@@ -16,7 +16,7 @@ PACKAGE       = ROOT / "rtl" / "common" / "me_pkg.sv"
 SPECIFICATION = ROOT / "doc" / "specification.rst"
 CASES         = ROOT / "tests" / "cases"
 RUNS          = ("workload", "two_batch", "window_edges", "backpressure", "params_flush",
-                 "reset_clk", "reset_apb", "reset_both", "framing")
+                 "reset_clk", "reset_apb", "reset_both", "framing", "full_flush")
 
 
 def entry(dx, dy):

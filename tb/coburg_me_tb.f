@@ -12,6 +12,7 @@
 //   +test=reset_apb +seed=7
 //   +test=reset_both +seed=8
 //   +test=framing +seed=9
+//   +test=full_flush +seed=12
 
 tb/models/fakeram_256x64.sv
 tb/interface_monitor.sv
