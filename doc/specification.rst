@@ -875,4 +875,6 @@ framing             framing errors on both interfaces, and rst_n mid-strip
 full_flush          the next strip offered in the cycle after the last free
                     strip fills, FLUSH while that beat is still offered, and
                     jobs on the new strip 0
+strip_restart       strips restarted by ref_first at beats 40 and 80, with
+                    scored footprints on row 0 of window 0
 ==================  ==========================================================

@@ -136,7 +136,7 @@ reference 0.
 3 Bench runs
 ============
 
-The bench has ten runs, listed in the specification (section 7). The
+The bench has eleven runs, listed in the specification (section 7). The
 window_edges run holds a job at td1 = 3 td0 whose row spread exceeds 19, so
 the batch stops at 32 rows and its lowest loaded footprints are not scored.
 
@@ -536,6 +536,22 @@ including the one filled after the release. A port that takes the beat
 offered after the window fills loses it at the FLUSH and drops the rest of
 its strip, which shifts the window by one strip, so the results after the
 FLUSH differ from the model.
+
+3.7 Restarted strips
+--------------------
+
+The run strip_restart sends strip 0 as beat 0 with every pixel 0, 39 random
+beats, and then a restart beat with ``ref_first`` = 1 and every pixel 255,
+followed by the 127 beats of the restarted strip. Strip 1 restarts the same
+way after 80 beats, where the count has passed into window 1. Each restart
+beat is beat 0 of its strip (interface document, section 4.3), so row 0 of
+window 0 holds 255 in both strips. Every PATTERN entry is 0, and nine jobs
+in each strip with p0 = (x, 2) for x from 2 to 10, centre MVD0 (0, 1) and
+td0 = td1 = 1 place every footprint of reference 0 on row 0 at vertical
+phase 2. Each source equals the model's prediction, so every job returns
+SATD 0. The generator checks that the first beat 0, if left in row 0, would
+change the SATD of every job. Both STATUS reads must count two reference
+framing errors.
 
 4 Coverage
 ==========

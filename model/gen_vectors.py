@@ -106,6 +106,12 @@ class Run:
         if beats == m.STRIP_BEATS:
             self.fills_sent += 1
 
+    # A strip started with a beat 0 of other data and restarted after cut beats
+    def send_restarted_fill(self, cut, first_value=0):
+        self.reference.append(m.Record(m.REF_BEAT, 1, m.pack_pixels([first_value] * m.STRIP_COLUMNS)))
+        self.raw_beats([0] * (cut - 1))
+        self.send_fill()
+
     def top_up(self):
         while self.fills_sent < self.releases + m.STRIPS:
             self.send_fill()
@@ -895,6 +901,60 @@ def run_full_flush():
     return run, "beat offered as the window fills, FLUSH with the DMA streaming, jobs on the new strip 0"
 
 
+def stale_row_satd(run, descriptor, block, stale_row):
+    candidates, _ = run.plan(descriptor)
+    windows = run.logical_windows()
+    windows[0] = [stale_row] + windows[0][1:]
+    footprints = candidates[0].footprints
+    average = m.compound_average(*(m.interpolate(windows[k], footprints[k]) for k in (0, 1)))
+    return m.satd(block, average)
+
+
+def run_strip_restart():
+    run = Run("strip_restart", 13)
+    run.read(m.ID)
+
+    # Strip 0 restarts at beat 40 in window 0 and strip 1 at beat 80 in
+    # window 1. Row 0 of window 0 first arrives as 0 and then as 255.
+    restarts = ((0, 40), (1, 80))
+    first_value = 0
+    for strip, cut in restarts:
+        left = m.STRIP_COLUMNS * strip
+        run.frames[0][0][left:left + m.STRIP_COLUMNS] = [255] * m.STRIP_COLUMNS
+        run.send_restarted_fill(cut, first_value)
+    run.top_up()
+    point = run.sync()
+    run.wait(point)
+    run.read(m.STATUS)
+
+    # Footprints from row 0 at vertical phase 2, every pattern entry 0, and
+    # each source equal to the prediction
+    stale = [first_value] * m.WINDOW_COLUMNS
+    stale_satds = []
+    for strip, _ in restarts:
+        left = m.STRIP_COLUMNS * strip
+        for x in range(2, 11):
+            p0 = (left + x, 2)
+            p1 = (left + x, 20 + x)
+            descriptor = run.descriptor(p0, p1, (0, 1), 1, 1, 1, False)
+            block = run.prediction(descriptor, 0)
+            run.job(descriptor, block=block)
+            stale_satds.append(stale_row_satd(run, descriptor, block, stale))
+    run.read(m.STATUS)
+    outcome = run.finish()
+
+    log = outcome.engine.job_log
+    require(all(r.result.status == m.STATUS_SCORED and r.result.satd == 0 for _, r in log),
+            run, "SATD 0 on every job")
+    require(all(c.footprints[0].y == 0 and c.footprints[0].phase_y == 2
+                for _, r in log for c in r.candidates), run, "footprints from row 0 at phase 2")
+    require(all(value > 0 for value in stale_satds), run, "a stale row 0 seen in every result")
+    reads = [r for r in run.control if r.op == m.CTL_READ and r.data >> 32 == m.STATUS]
+    values = [r.data & 0xFFFFFFFF for r in reads]
+    require(values == [0x10000 | len(restarts)] * 2, run, f"STATUS counts {[hex(v) for v in values]}")
+    return run, "strips restarted at beats 40 and 80, footprints on row 0 of window 0"
+
+
 def run_fourstate():
     run = Run("fourstate", 10)
     run.send_fill()
@@ -987,7 +1047,7 @@ def run_fourstate_tile():
 
 RUNS = [run_workload, run_two_batch, run_window_edges, run_backpressure, run_params_flush,
         run_reset_clk, run_reset_apb, run_reset_both, run_framing, run_full_flush,
-        run_fourstate]
+        run_strip_restart, run_fourstate]
 
 
 def main():

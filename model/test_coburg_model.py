@@ -16,7 +16,8 @@ PACKAGE       = ROOT / "rtl" / "common" / "me_pkg.sv"
 SPECIFICATION = ROOT / "doc" / "specification.rst"
 CASES         = ROOT / "tests" / "cases"
 RUNS          = ("workload", "two_batch", "window_edges", "backpressure", "params_flush",
-                 "reset_clk", "reset_apb", "reset_both", "framing", "full_flush")
+                 "reset_clk", "reset_apb", "reset_both", "framing", "full_flush",
+                 "strip_restart")
 
 
 def entry(dx, dy):
@@ -561,6 +562,20 @@ def test_reference_framing_errors():
     for record in records[1:6] + fill_records(1, fill_value):
         engine.ref_beat(record.arg, record.data)
     assert engine.ref_errors == 2 and engine.fill_count == 2
+
+
+@pytest.mark.parametrize("cut", [1, 40, 64, 80, 127])
+def test_restart_beat_is_beat_0(cut):
+    engine = m.CoburgEngine()
+    records = fill_records(0, fill_value)
+    stale = m.pack_pixels([0xEE] * 32)
+    engine.ref_beat(1, stale)
+    for record in records[1:cut]:
+        engine.ref_beat(0, stale)
+    for record in records:
+        engine.ref_beat(record.arg, record.data)
+    assert engine.ref_errors == 1 and engine.fill_count == 1
+    assert engine.fills[0] == [m.unpack_pixels(record.data, 32) for record in records]
 
 
 def test_job_framing_errors():

@@ -153,7 +153,7 @@ placed database, and `signoff run --early` on both levels. Other targets:
 ## Status
 
 Closed:
-- Specification, interface and review table; Python model with 134 unit tests; vectors for ten bench runs.
+- Specification, interface and review table; Python model with 140 unit tests; vectors for eleven bench runs.
 - The closing `make -j2 signoff` from an empty build folder with no `-o` (run r16), both levels from synthesis to GDS with their sign-off runs and the own checks, and release 1.0 built from it (`runs/r16_closing.rst`).
 - RTL of both levels at full size. The bench passes all nine runs bit-exact on the RTL and on both levels' netlists, with coverage of 100% of lines and branches at both levels and the mutant bars met at both levels.
 - The tile is signed off: `make signoff` from an empty build folder gives SIGNOFF PASS on it (28 checks), its Vt recovery gives SIGNOFF PASS in its own configuration, and the own checks pass on both databases (drop share, Vt mix, placement, floorplan, latency, scan shift).
