@@ -29,14 +29,14 @@ THREADS=${THREADS:-6}
   step early_top make --no-print-directory early-coburg_me THREADS=2
 ) &
 
-# The top's bench with mutants: the bench exercises both levels
-step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,mutants \
+# The top's bench with coverage and mutants: the bench exercises both levels
+step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/coburg_me.ci -j 6 &
 
 # The tile's own configuration on the same bench, then its flow through
 # global placement with the checks on the placed database
 (
-  step bench_tile signoff run signoff/me_tile.toml --only lock,design,bench \
+  step bench_tile signoff run signoff/me_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/me_tile.ci -j 2
 ) &
 (

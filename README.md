@@ -107,13 +107,13 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's unit tests, the static index proof (and the same check on a damaged copy of the RTL, which must fail), `signoff run --only lock,design,bench,mutants`
-on the top and `--only lock,design,bench` on the tile, the tile's flow
-through global placement with the constraint and floorplan checks (and the
-floorplan check on a damaged database, which must fail), the own Vt mix
-check on the tile and the own latency check on both synthesised netlists
-(each also on a damaged input, which must fail), the tile's views from its
-placed database, and `signoff run --early` on both levels. Other targets:
+It runs the model's unit tests, the static index proof (and the same check on a damaged copy of the RTL, which must fail), `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, the tile's flow through global placement with the
+constraint and floorplan checks (and the floorplan check on a damaged
+database, which must fail), the own Vt mix check on the tile and the own
+latency check on both synthesised netlists (each also on a damaged input,
+which must fail), the tile's views from its placed database, and `signoff
+run --early` on both levels. Other targets:
 
 | Target | Effect |
 |---|---|
