@@ -37,17 +37,23 @@ switch $fault {
     puts "damage_floorplan: $moved south-row tiles moved 8 um down"
   }
   keepout {
-    # A cell of the band moves to the middle of the keep-out
+    # A placed cell moves to the middle of the keep-out. Fixed cells, such
+    # as the repeater banks' flops, refuse a move.
     set x [expr {round(($die_width - $keepout_size / 2.0) * $dbu)}]
     set y [expr {round(($die_height - $keepout_size / 2.0) * $dbu)}]
+    set moved ""
     foreach inst [$db_block getInsts] {
       set master [$inst getMaster]
-      if {![$master isBlock] && [$master getType] eq "CORE" && [$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+      if {![$master isBlock] && [$master getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setLocation $x $y
-        puts "damage_floorplan: [$inst getName] moved into the keep-out"
+        set moved [$inst getName]
         break
       }
     }
+    if {$moved eq ""} {
+      error "no placed cell to move in $::env(ODB)"
+    }
+    puts "damage_floorplan: $moved moved into the keep-out"
   }
   keepout-wire {
     # A path of clk is added to its routed wire, across the middle of the
