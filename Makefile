@@ -274,7 +274,7 @@ check-floorplan-damaged: build/$(DAMAGED_BLOCK)/$(CHECK_STAGE).odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-constraints
+.PHONY: ci ci-top ci-constraints
 ci-constraints: build/me_tile/global_place.odb
 	@BLOCK=me_tile STAGE=global_place $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  $(LIB)/ci_check.tcl > build/me_tile/ci_check.log 2>&1 || { grep "^FAIL\|rror" build/me_tile/ci_check.log; exit 1; }
@@ -287,6 +287,15 @@ ci:
 	$(MAKE) check-vt-me_tile STAGE=global_place
 	$(MAKE) damaged-vt DAMAGED_BLOCK=me_tile STAGE=global_place
 
+# The top is taken to detailed placement, since its global placement leaves
+# cells in the keep-out, which has rows cut back but no placement blockage,
+# and only legalisation moves them out. It reads the tile's placed views.
+ci-top:
+	$(MAKE) coburg_me-place ABSTRACT_STAGE=place
+	$(MAKE) check-floorplan-coburg_me CHECK_STAGE=place ABSTRACT_STAGE=place
+	$(MAKE) check-floorplan-damaged DAMAGED_BLOCK=coburg_me CHECK_STAGE=place ABSTRACT_STAGE=place
+	$(MAKE) damaged-keepout STAGE=place
+
 check-floorplan-%: build/%/$(CHECK_STAGE).odb
 	@BLOCK=$* ODB=build/$*/$(CHECK_STAGE).odb $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $(THREADS) flow/check_floorplan.tcl
@@ -295,7 +304,8 @@ check-floorplan-%: build/%/$(CHECK_STAGE).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# CI places only the tile, so the top's early run reads its netlist
+# The top's early run reads its netlist, so that in CI it does not wait for
+# the top's placement
 .PHONY: early bench model-test test
 early: early-me_tile early-coburg_me
 

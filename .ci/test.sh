@@ -34,7 +34,8 @@ step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,cover
   --out build/signoff/coburg_me.ci -j 6 &
 
 # The tile's own configuration on the same bench, then its flow through
-# global placement with the checks on the placed database
+# global placement with the checks on the placed database, and the top
+# placed on the tile's placed views with the floorplan check
 (
   step bench_tile signoff run signoff/me_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/me_tile.ci -j 2
@@ -43,6 +44,7 @@ step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,cover
   step flow_tile   make --no-print-directory ci THREADS=$THREADS
   step early_tile  make --no-print-directory early-me_tile THREADS=$THREADS
   step tile_views  make --no-print-directory me_tile-abstract ABSTRACT_STAGE=place THREADS=$THREADS
+  step flow_top    make --no-print-directory ci-top THREADS=$THREADS
 ) &
 
 wait
@@ -58,7 +60,7 @@ step latency bash -c "make --no-print-directory check-latency STAGE=synth THREAD
 
 passed=0
 failed=0
-for name in model static_index early_top bench_top bench_tile flow_tile early_tile tile_views latency; do
+for name in model static_index early_top bench_top bench_tile flow_tile early_tile tile_views flow_top latency; do
   verdict=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))

@@ -112,8 +112,14 @@ on both levels, the tile's flow through global placement with the
 constraint and floorplan checks (and the floorplan check on a damaged
 database, which must fail), the own Vt mix check on the tile and the own
 latency check on both synthesised netlists (each also on a damaged input,
-which must fail), the tile's views from its placed database, and `signoff
-run --early` on both levels. Other targets:
+which must fail), the tile's views from its placed database, the top's flow
+through detailed placement on those views with the floorplan check (`make
+ci-top`, also on a copy with one SRAM unmirrored and on one with a cell in
+the keep-out, each of which must fail), and `signoff run --early` on both
+levels. CI does not route the top, so the floorplan check's `keepout_wires`
+item finds no signal wire to judge there, and signal wires below M6 in the
+keep-out are caught only by `make signoff`. This miss is listed in
+`signoff/pending`. Other targets:
 
 | Target | Effect |
 |---|---|
