@@ -20,26 +20,26 @@ step() {
 
 THREADS=${THREADS:-6}
 
-# Model and the proof of the tile's static index, then the top's early run
-# on its netlist
+# Model and the proof of the tile's static index, the top's early run on
+# its netlist, and the tile's own configuration on the top's bench. The
+# tile's run starts last, so that its bench and coverage builds of the
+# whole bench (about 6 GB each in Verilator) do not start with the top's.
 (
   step model    python3 -m pytest -q model
   step static_index bash -c "make --no-print-directory check-static-index \
     && make --no-print-directory damaged-static-index"
   step early_top make --no-print-directory early-coburg_me THREADS=2
+  step bench_tile signoff run signoff/me_tile.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/me_tile.ci -j 2
 ) &
 
 # The top's bench with coverage and mutants: the bench exercises both levels
 step bench_top signoff run signoff/coburg_me.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/coburg_me.ci -j 6 &
 
-# The tile's own configuration on the same bench, then its flow through
-# global placement with the checks on the placed database, and the top
-# placed on the tile's placed views with the floorplan check
-(
-  step bench_tile signoff run signoff/me_tile.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/me_tile.ci -j 2
-) &
+# The tile's flow through global placement with the checks on the placed
+# database, then the top placed on the tile's placed views with the
+# floorplan check
 (
   step flow_tile   make --no-print-directory ci THREADS=$THREADS
   step early_tile  make --no-print-directory early-me_tile THREADS=$THREADS
