@@ -484,9 +484,10 @@ rst_n alone    ``ref_ready``, ``job_ready`` and ``res_valid`` are 0 while
                the ``clk`` domain is in reset, and results of accepted jobs
                are lost. Afterwards both input interfaces drop beats until
                one with ``ref_first`` or ``job_first``. An APB access during
-               the reset completes with PSLVERR = 1, except that one whose
-               setup phase starts within two ``pclk`` periods of the
-               release may complete either way.
+               the reset completes with PSLVERR = 1, except that one that
+               the ``clk`` side answered before the reset keeps that answer,
+               and one whose setup phase starts within two ``pclk`` periods
+               of the release may complete either way.
 presetn alone  PREADY and PSLVERR are 0. A held register write or FLUSH
                that has not landed is cancelled. Jobs, reference writes and
                results go on.

@@ -192,9 +192,9 @@ A write to LAMBDA, RATE or PATTERN is held until every job accepted before it
 has returned its result. From the next descriptor boundary on (at once if no
 job is between its descriptor and its last source beat), ``job_ready`` is 0.
 When the last accepted job's result has been taken on the result interface,
-the write lands, ``job_ready`` is restored and PREADY rises. Every job
-accepted before the write completes uses the old values, and every later job
-the new ones. Reads never wait for jobs.
+the write lands, ``job_ready`` is restored and PREADY rises. Every job whose
+descriptor is accepted before the write lands uses the old values, and every
+later job the new ones. Reads never wait for jobs.
 
 A write of 1 to CTRL.FLUSH proceeds the same way. ``job_ready`` falls at the
 next descriptor boundary while ``ref_ready`` keeps working, so that jobs that
@@ -335,9 +335,13 @@ the engine, the result queue, the registers (to their reset values) and the
 strip scoreboard. Results of accepted jobs are lost. After it, both input
 interfaces drop beats until a marked beat.
 
-The APB side keeps running. An access that is under way when the clk domain
-enters reset, or whose setup phase starts after that and at least two pclk
-periods before ``rst_n`` rises, completes with PSLVERR = 1. One whose setup phase starts later, while
+The APB side keeps running. An access that the clk side has answered before
+the clk domain enters reset completes with that answer. The clk side answers
+an access that does not wait for jobs (section 3.2) within two pclk periods
+of the start of its setup phase, and never within the first. Any other
+access that is under way when the clk domain enters reset, or whose setup
+phase starts after that and at least two pclk periods before ``rst_n`` rises,
+completes with PSLVERR = 1. One whose setup phase starts later, while
 the clk domain is still in reset, may complete either way, because its
 request reaches the clk side across the synchroniser. No access is repeated
 or lost when the clk domain leaves reset, and an access in the first pclk

@@ -257,8 +257,9 @@ repeat or lose an access (DR4). The rules below keep them in step.
 ========================  =====================================================
 State                     Rule
 ========================  =====================================================
-clk domain in reset       ``ack`` follows the synchronised ``req``, and the
-                          response is held at PSLVERR = 1, PRDATA = 0
+clk domain in reset       ``ack`` follows the synchronised ``req``, and a
+                          request seen in reset is answered with
+                          PSLVERR = 1, PRDATA = 0
 pclk domain in reset      ``req`` follows the synchronised ``ack``
 both in reset             the clk side sees presetn (synchronised into clk)
                           and holds ``ack`` at 0, and ``req`` follows it, so
