@@ -474,8 +474,8 @@ both        overlapping for 8 pclk periods      both domains
 No order is required between the two resets, and either may be asserted
 alone at any time. What the parent sees in each case is given below, and
 the interface document (sections 5.2 to 5.4) gives the full outcome. An
-access in the first ``pclk`` cycle after a domain leaves reset completes
-normally.
+access in the first ``pclk`` cycle after a domain leaves reset completes,
+with PSLVERR = 1 while the ``clk`` domain is still in reset.
 
 =============  ===========================================================
 Case           Seen at the ports

@@ -37,7 +37,8 @@ scan_out      out    5      scan chain outputs, driven 0 until chains are stitch
 
 The fetch DMA writes reference rows through a valid/ready interface. A beat
 is transferred in a cycle of ``clk`` in which ``ref_valid`` and ``ref_ready``
-are both 1.
+are both 1. The source may lower valid, or change the beat, before the beat
+is accepted.
 
 ============  =====  =====  ==================================================
 Port          Dir    Width  Description
@@ -183,7 +184,7 @@ Offset   Name          Acc   Reset    Fields
 =======  ============  ====  =======  ========================================
 
 Unused bits read as 0. The framing error counters saturate at 255. STATUS
-idle is 1 when no accepted job has yet to return its result.
+idle is 1 when no job is outstanding (section 4.2).
 
 3.2 Register writes and jobs
 ----------------------------
@@ -192,9 +193,10 @@ A write to LAMBDA, RATE or PATTERN is held until every job accepted before it
 has returned its result. From the next descriptor boundary on (at once if no
 job is between its descriptor and its last source beat), ``job_ready`` is 0.
 When the last accepted job's result has been taken on the result interface,
-the write lands, ``job_ready`` is restored and PREADY rises. Every job whose
-descriptor is accepted before the write lands uses the old values, and every
-later job the new ones. Reads never wait for jobs.
+in cycle r, the write lands, ``job_ready`` is 1 again in cycle r + 3, and
+PREADY rises. Every job whose descriptor is accepted before the write lands
+uses the old values, and every later job the new ones. Reads and failed
+writes (section 3.3) never wait for jobs.
 
 A write of 1 to CTRL.FLUSH proceeds the same way. ``job_ready`` falls at the
 next descriptor boundary while ``ref_ready`` keeps working, so that jobs that
@@ -203,7 +205,8 @@ result, in one cycle every strip becomes free, the write pointer returns to
 strip 0, the oldest strip becomes strip 0, the STATUS counters are kept, and
 the reference interface drops beats until a beat with ``ref_first``. A strip
 that was partly written is lost. ``ref_ready`` is 0 in that cycle. PREADY
-rises after it. A write of 0 to CTRL completes at once.
+rises after it, and ``job_ready`` is 1 again in cycle r + 5. A write with
+FLUSH = 0 completes at once, and the other bits of CTRL are ignored.
 
 3.3 Errors
 ----------
@@ -278,11 +281,14 @@ With fewer jobs outstanding, ``job_ready`` is 0 in the cycle after a beat
 is accepted while the intake holds a whole job that does not start in that
 cycle, and 1 again in the cycle after that job starts.
 A whole job starts at the earliest in the second cycle after its last beat is
-accepted, and later while the candidate generator is busy. Once the engine
-has finished every job that it can start, ``job_ready`` is 1 unless five jobs
-are outstanding and the beat after them has been accepted. Register writes
-that wait for jobs (section 3.2) and resets (section 5) lower ``job_ready``
-by their own rules.
+accepted, and later while the candidate generator is busy with the job ahead.
+The generator is busy at most until the last batch of the job ahead starts
+reading or, where that batch reads no row, until the result of the job ahead
+reaches the result queue, and the held job starts in that cycle at the
+latest. Once the engine has finished every job that it can start,
+``job_ready`` is 1 unless five jobs are outstanding and the beat after them
+has been accepted. Register writes that wait for jobs (section 3.2) and
+resets (section 5) lower ``job_ready`` by their own rules.
 
 4.3 Framing
 -----------
@@ -363,7 +369,8 @@ in the first pclk cycle after ``presetn`` rises completes normally.
 
 With both resets asserted together for their minimum overlap, from any
 state, both domains start clean and an access in the first cycle after
-either reset rises completes normally.
+either reset rises completes, with PSLVERR = 1 while the clk domain is still
+in reset (section 5.2).
 
 6 Tile interface
 ================
