@@ -474,8 +474,8 @@ both        overlapping for 8 pclk periods      both domains
 No order is required between the two resets, and either may be asserted
 alone at any time. What the parent sees in each case is given below, and
 the interface document (sections 5.2 to 5.4) gives the full outcome. An
-access in the first ``pclk`` cycle after a domain leaves reset completes
-normally.
+access in the first ``pclk`` cycle after a domain leaves reset completes,
+with PSLVERR = 1 while the ``clk`` domain is still in reset.
 
 =============  ===========================================================
 Case           Seen at the ports
@@ -484,9 +484,10 @@ rst_n alone    ``ref_ready``, ``job_ready`` and ``res_valid`` are 0 while
                the ``clk`` domain is in reset, and results of accepted jobs
                are lost. Afterwards both input interfaces drop beats until
                one with ``ref_first`` or ``job_first``. An APB access during
-               the reset completes with PSLVERR = 1, except that one whose
-               setup phase starts within two ``pclk`` periods of the
-               release may complete either way.
+               the reset completes with PSLVERR = 1, except that one that
+               the ``clk`` side answered before the reset keeps that answer,
+               and one whose setup phase starts within two ``pclk`` periods
+               of the release may complete either way.
 presetn alone  PREADY and PSLVERR are 0. A held register write or FLUSH
                that has not landed is cancelled. Jobs, reference writes and
                results go on.
