@@ -139,6 +139,10 @@ reference 0.
 The bench has eleven runs, listed in the specification (section 7). The
 window_edges run holds a job at td1 = 3 td0 whose row spread exceeds 19, so
 the batch stops at 32 rows and its lowest loaded footprints are not scored.
+The bench's sources hold valid and the beat until it is accepted, and the
+interface monitor flags a change before then, so no run lowers valid or
+changes a beat before acceptance, which the interface document allows
+(section 1.2).
 
 The two_batch run ends with 24 one-batch jobs of 16 rows that follow each
 other at once. Odd candidates reach the last batch row in reference 0 and
@@ -500,7 +504,8 @@ It counts strips from the beats accepted, framed as the interface document
 gives it (section 4.3), so a strip counts as full from the cycle after its
 beat 127 is accepted. Every job with the release flag counts as one freed
 strip once its last beat is accepted, so the count of full strips is a lower
-bound. The monitor reads only the ports. The checks are given below, and
+bound, and the monitor never checks that ``ref_ready`` returns to 1 after a
+release. It reads only the ports. The checks are given below, and
 each fails the run.
 
 =============  ===============================================================
