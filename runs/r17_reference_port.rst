@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. r17_reference_port.rst : both levels rebuilt on the mended reference port
+.. ===========================================================================
+
+====================================================
+r17 Both levels rebuilt on the mended reference port
+====================================================
+
+Commit 9ca84aa mends two faults of the reference write interface in the
+window control: the port took one beat while the last free strip's beat 127
+still waited in its buffer, and a beat with ``ref_first`` within a strip was
+written at the old count's row instead of row 0. The bench runs full_flush
+and strip_restart fail on the RTL before it and pass on it (verification
+document, sections 3.6 and 3.7). Only the top's RTL changed, so run r17
+lays the top out once more with the flow of release 1.0 (r16) and nothing
+else changed: between the flow commit of r16 (fcaa555) and 9ca84aa no file
+under ``flow/`` and no RTL file but ``rtl/top/window_ctrl.sv`` changed.
+
+The build folder was empty at the start, so the tile was built again from
+synthesis as well. Both levels ran in a fresh clone at commit 589f4d5 (tile)
+and 9ca84aa (top) with the commands below, every OpenROAD stage at 11
+threads as in r16:
+
+::
+
+   make me_tile-abstract build/me_tile/final.gds THREADS=11
+   make coburg_me-final build/coburg_me/final.gds THREADS=11
+
+1 Tile
+======
+
+The tile's stages took the times below. The route reached no marker, and
+the ECO ended again with 328 markers, as in r12t to r16.
+
+================  ==========  ==========
+Stage             r17, s      r16, s
+================  ==========  ==========
+synthesis         183         271
+global place      234         356
+place             45          74
+stitch            32          48
+tree              186         287
+global route      159         282
+detailed route    2,048       3,466
+ECO               3,761       6,324
+tune              196         277
+final             127         228
+================  ==========  ==========
+
+The stages ran faster than r16's because nothing else ran beside them for
+most of the time. The r16 databases were not kept, so r17's files could not
+be compared with them byte for byte. Their checksums are recorded here for
+the next rebuild (``md5sum``):
+
+::
+
+   156d9b3b2b9fd9cbc59ccafa84e82eef  build/me_tile/final.v
+   7f03b9ca6c68096e94bff4015b0f9cec  build/me_tile/me_tile.lef
+   9b68e3e8ad33dad1d1a3ed1c76db5df2  build/me_tile/me_tile_SS.lib
+   f81c3c1c5b99249f6291e80fa3e61a5a  build/me_tile/me_tile_TT.lib
+   ad42efdd4d288fb321e3e945f3300a39  build/me_tile/me_tile_FF.lib
+
+``signoff run signoff/me_tile.toml`` (signoff 1.6d, 4 jobs, at commit
+9ca84aa, whose bench adds the reference port rule of the interface monitor)
+ended ``SIGNOFF PASS me_tile: 28 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults`` in about 1,810 s, with setup +3.7 ps and
+hold +6.7 ps, r16's figures.
+
+2 Top to global route
+=====================
+
+The top's stages to global route took the times below.
+
+================  ==========  ==========
+Stage             r17a, s     r16a, s
+================  ==========  ==========
+synthesis         41          47
+global place      904         1,145
+place             77          233
+stitch            29          63
+tree              443         778
+global route      997         1,391
+================  ==========  ==========
+
+The change of the window control alters the netlist, and from global
+placement on the top's layout differs from r15a's and r16a's. At global
+route it reads:
+
+=======================  ==================  ==================
+Global route, final      r17a                r16a
+=======================  ==================  ==================
+setup WNS / TNS, ps      -255.4 / -24,696    -96.3 / -7,162
+hold SS WNS / TNS, ps    -48.4 / -320        -41.7 / -486
+hold FF WNS / TNS, ps    -64.8 / -14,215     -72.9 / -11,168
+overflowing segments     5,579 (M6: 4,656)   5,685 (M6: 4,773)
+=======================  ==================  ==================
+
+The stage's repair on its own parasitics took setup from -402.3 ps to
+-46.6 ps (552 endpoints, 25 left), and the hold repair after it inserted 922
+buffers. Setup then read -216.1 ps on the same parasitics and -255.4 ps
+after the block was legalised and routed again. The worst path runs from
+``res_ready`` into the result queue's waiting entries through two delay
+cells that hold repair placed on the port's fanout (a BUFx2 and an HB4xp67
+of 166 ps), one of them inserted by the tree stage:
+
+::
+
+   915.73 1255.73 ^ input external delay
+   54.94  1334.23 ^ u_result_queue/hold18755/Y (BUFx2_ASAP7_75t_R)
+   166.07 1681.50 v u_result_queue/hold18756/Y (HB4xp67_ASAP7_75t_R)
+                  -255.43   slack (VIOLATED)
+
+This is the same mechanism as r12b's and r14a's (hold buffers on pins that
+a short path and a long path share; run record r15, section 1), and none of
+the mended logic is on the failing paths. The overflow map keeps r16a's
+bands, at the SRAM bank's east end and along the spine:
+
+.. image:: images/coburg_me_congestion_r17a.png
+
+*Global route overflow of r17a, 414.72 x 311.04 um, darker squares hold
+more overflowing segments.*
+
+.. image:: images/coburg_me_global_route_r17a.png
+
+*coburg_me of r17a after global route, units in colour.*
+
+By the rule of judging at global route, r17a does not meet the condition
+for detailed routing. It is routed all the same, since it is the layout of
+the mended RTL that the top's sign-off runs need, and a layout that closes
+the top is not in reach of the flow as it stands (three routed attempts,
+r13a to r15a).
+
+3 Not done
+==========
+
+The top's detailed route started at 02:32 UTC. Its ECO, tune and final
+stages, the top's sign-off run and that of its recovery configuration, and
+the own checks on the new layout have not run yet. Until they have, the
+top's layout and sign-off figures in the README and the pending list stay
+those of r16a, built from the RTL before commit 9ca84aa.

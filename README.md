@@ -19,6 +19,14 @@ views and this release were made from the top's best routed database, as
 the requirements allow, and every missed target stays in `signoff/pending`
 with its best figure and cause.
 
+Since release 1.0 the top's RTL has changed once (commit 9ca84aa, section
+RTL freeze): the reference port no longer takes a beat while every strip of
+the window buffer is full or about to be, and a beat that restarts a strip is
+written to row 0. The top has not yet been laid out and signed off on this
+RTL (run r17, `runs/r17_reference_port.rst`), so its layout and sign-off
+figures below are still release 1.0's, from the RTL before that commit. The
+bench, coverage and mutant figures are measured on the current RTL.
+
 <img src="runs/images/coburg_me_final_r16a.png" alt="coburg_me of run r16a after its final stage" width="450">
 
 *coburg_me after its final stage (run r16a), 414.72 x 311.04 um: the band
@@ -90,9 +98,14 @@ outputs come straight from flops, since r10c's `ref_ready` ran from the
 reset synchroniser through the reset tree, -384.5 ps at sign-off), and
 1eb5eba and d103f34 (the port ready is formed for both outcomes of the
 handshake, proved equal to the RTL before by Yosys `equiv_induct`, since
-`ref_valid` met seven gates before its flop in r11). The tile's RTL has not
-changed. Release 1.0 is built from this RTL, and its bench, coverage and
-mutant figures are measured on it.
+`ref_valid` met seven gates before its flop in r11). Release 1.0 is built
+from that RTL. The fourth change, 9ca84aa, came after the release, with the
+bench runs full_flush and strip_restart as its reason, which failed on the
+RTL before it: the port's ready now counts a beat that waits in the port
+buffer to fill the last free strip, and a beat with `ref_first` within a
+strip is written to row 0 (interface document, sections 4.1 and 4.3). The
+proofs of `make prove-promote` and `make prove-survivors`, two of which read
+the window control, pass on it. The tile's RTL has not changed.
 
 ## Using the repository
 
