@@ -56,9 +56,16 @@ the top's at commit c9ad1a1:
 | me_tile | `signoff run signoff/me_tile.eco.toml --release` (r16) | SIGNOFF PASS me_tile-eco, 29 checks (3,641 s at 4 jobs) |
 | coburg_me | `signoff run signoff/coburg_me.eco.toml --release` (r16a) | SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults (4,794 s at 8 jobs) |
 
-`.ci/run` (`make test`) on a clean clone of commit be53dd9 passed 9 of 9
-steps in 1,856 s. Later commits change the documents and the record file
-`runs/signoff.csv` only.
+The steps of `make test` were run on a clean clone of commit c848f9b, one
+by one beside the top's detailed route of r17a, with the two sign-off runs
+at 2 jobs in place of 6 and 2 and the flow steps at 3 threads in place of
+6, because the whole `.ci/run` beside that route was stopped by the memory
+limit: all ten steps passed (the top's bench, coverage and mutants in
+2,471 s, the tile's in 900 s, the top's placement with its floorplan checks
+in 1,186 s). The same `make test` at CI's own settings passed 10 of 10
+steps in 1,838 s on commit 8b96e66, the CI change before it was joined
+with the reference port change, on a loaded machine. Later commits than
+c848f9b change the documents only.
 
 ## Targets and results
 
@@ -67,9 +74,9 @@ same databases, unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact to the model | every result word | 9 of 9 bench runs pass on the RTL, on the synthesised netlists and on the final netlists of both levels (bench and gatesim items), with `reset_clk` resets while one result and a full result queue wait, and `job_ready` behind a full result queue checked to the cycle (interface document, section 4.2) | r16a, sign-off run coburg_me |
-| Coverage of lines and branches | 90% | top: 100% and 100% (1,227 lines, 449 branches); tile: 100% and 100% (464 lines, 155 branches) | r16a, r16 |
-| Mutants | 85% of 30 and 70% of 20 caught | tile: 30 of 30 and 20 of 20; top: 29 of 30 and 18 of 20, survivors 15, 94 and 107, of which 94 and 15 are proved equivalent (`make prove-promote`, `make prove-survivors`) and 107 is checked by machine step by step, with the composition of the steps argued (verification document, section 6) | r16, r16a |
+| Function, bit-exact to the model | every result word | 11 of 11 bench runs pass on the current RTL, among them full_flush and strip_restart with the reference port's full-window rule checked to the cycle; in release 1.0, 9 of 9 runs passed on the RTL of that time, on the synthesised netlists and on the final netlists of both levels (bench and gatesim items), with `reset_clk` resets while one result and a full result queue wait, and `job_ready` behind a full result queue checked to the cycle (interface document, section 4.2) | CI's steps at commit c848f9b; r16a, sign-off run coburg_me |
+| Coverage of lines and branches | 90% | top: 100% and 100% (1,228 lines, 451 branches); tile: 100% and 100% (464 lines, 155 branches) | CI's steps at commit c848f9b; r17 tile sign-off |
+| Mutants | 85% of 30 and 70% of 20 caught | tile: 30 of 30 and 20 of 20; top: 29 of 30 and 18 of 20, survivors 15, 94 and 107, of which 94 and 15 are proved equivalent (`make prove-promote`, `make prove-survivors`, both passed again on the current RTL) and 107 is checked by machine step by step, with the composition of the steps argued (verification document, section 6) | r17 tile sign-off; CI's steps at commit c848f9b |
 | No unknown control output after reset | four-state simulation | passes on the final netlists of both levels: no unknown control output from reset to 1,078.181 ns; a netlist without one reset fails as required (`fourstate-final-damaged`, run on r15a) | `make fourstate-final` on r16a |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 (goals item) | r16a |
 | Setup | 1,188 MHz (842 ps) at SS, 0.63 V, 100 C, 5% OCV | tile: setup +3.7 ps at SS (`bus_data[349]` to `beat_data[349]`); top: setup -111.0 ps at SS (window control read pointer into the reference buffer, 394 of 22,692 endpoints, -6.85 ns in all) | r16, r16a release runs |
@@ -174,15 +181,19 @@ keep-out are caught only by `make signoff`. This miss is listed in
 Closed:
 - Specification, interface and review table; Python model with 140 unit tests; vectors for eleven bench runs.
 - The closing `make -j2 signoff` from an empty build folder with no `-o` (run r16), both levels from synthesis to GDS with their sign-off runs and the own checks, and release 1.0 built from it (`runs/r16_closing.rst`).
-- RTL of both levels at full size. The bench passes all nine runs bit-exact on the RTL and on both levels' netlists, with coverage of 100% of lines and branches at both levels and the mutant bars met at both levels.
+- RTL of both levels at full size. The bench passes all eleven runs bit-exact on the current RTL, with coverage of 100% of lines and branches at both levels and the mutant bars met at both levels. The netlists of release 1.0 passed the nine runs of that time; the netlists of the current top RTL have not yet been simulated.
 - The tile is signed off: `make signoff` from an empty build folder gives SIGNOFF PASS on it (28 checks), its Vt recovery gives SIGNOFF PASS in its own configuration, and the own checks pass on both databases (drop share, Vt mix, placement, floorplan, latency, scan shift).
 - Vt recovery at both levels as a scripted stage on the final database, with its own sign-off configurations (`doc/signoff.rst` section 4) and its report of cells, area and leakage by flavour.
 - Hand-off views of both levels from the recovery databases (`make handoff-BLOCK`): GDS, LEF and Liberty at SS, TT and FF, each Liberty view in a session of its own from an SDC without port drivers, the netlist, SPEF and the SDC of each mode; `doc/integration.rst` gives what chip integration needs.
 - The top's floorplan, wire budget, grid and bump array, and clock tree, each reviewed by a reviewer with no part in it (`doc/design_review.rst` section 2). The grid's V6 cut pitch took the V6 spacing breaks from 40,462 (r10c) to 198 (r16a).
 - Own checks with damaged inputs that fail them (`make checks-damaged`), among them the flat timing check, which now applies the functional mode's exception on the tiles' scan inputs through their hierarchical pins.
 - Mutant 107: every step of its equivalence checked by machine, step 7h by k-induction (`make prove-batch-refill`).
+- Reference port (commit 9ca84aa): the port no longer takes a beat while every strip is full or filled by the beat in its buffer, and a restart beat is written to row 0. The bench runs full_flush and strip_restart and the interface monitor's full-window rule fail on the RTL before it and pass on it (`doc/verification.rst` sections 3.6 and 3.7).
+- CI holds coverage and mutants on both levels and the top's floorplan targets (keep-outs, pin sides, SRAM and tile orientation, spine channel) on the top placed on the tile's placed views, with two damaged copies that must fail.
+- Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
+- The top on the current RTL: run r17a, the first layout of commit 9ca84aa, reached global route with setup -255.4 ps (res_ready into the result queue through hold delay cells) and 5,579 overflowing segments, and its detailed route is under way (`runs/r17_reference_port.rst`). The top's sign-off run, that of its recovery configuration, the own checks and the release figures on the new layout have not run, so every top figure below is release 1.0's, from the RTL before 9ca84aa.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
 - Top DRC: 2,216 breaks in 16 rules in the 269 windows read (r16a). 1,339 of them are M6 shapes over the deck's maximum vertical width of 640 nm (such as one 54 nm wide and 1.97 um high), spread over the die, whose cause is not traced; most of the rest lie in the band over the SRAM bank's east part, where the router markers are.
 - The tile's ECO leaves 328 router markers against the requirement of none, though sign-off's routing, drc and lvs items pass on its database.
@@ -190,6 +201,8 @@ Open (the block is not signed off; each miss stands in `signoff/pending` with it
 - `check_placement` stops with a vector range error on the top, in the flow and in sign-off's placement item (a 'tool:' row, tried again on r16a under signoff 1.6d with the same stop); the own placement check stands in and passes.
 - The record item failed in the top's runs of r16a: `runs/signoff.csv` held the top's figures of r10c and holds no row for its recovery configuration. The top's row was renewed from r16a's final database after the release runs (`signoff run signoff/coburg_me.toml --record --only placement,routing,power,slack,exceptions`, 1,338 s); none was written for the recovery configuration.
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
+- Interface facts found in simulation and not yet written in the interface document: with no job outstanding, a held LAMBDA, RATE or PATTERN write still lowers `job_ready` for one cycle and a FLUSH for three; and with no reference data the port takes three jobs and a beat of one-batch jobs, but two jobs and a beat of two-batch jobs.
+- The bench's sources never withdraw valid before acceptance, which the interface allows, and the full-window rule of the interface monitor never checks that `ref_ready` returns to 1 after a release (`doc/verification.rst` sections 3 and 3.6).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, and the block LEF obstructs the keep-out below M6 too.
 - The top's own cells (33,454 at sign-off) exceed the plan's estimate of 15,000 and the 30,000 planned in the limits, within the limit of 45,000.
 - A clean run takes about nine hours of machine time: the tile's route and ECO about 2.7 hours at 11 threads, the top's route about 3 hours, and each sign-off run about 50 to 90 minutes.
