@@ -91,4 +91,10 @@ r16a    coburg_me  sign-off, clean   -111.0    -8,254      -47.5   5,685     3,4
                    make signoff
                    (SIGNOFF FAIL,
                    release 1.0)
+r17     me_tile    sign-off, tile    +3.2      0           +6.7    0         328     n/a         r17_reference_port
+                   rebuilt (SIGNOFF
+                   PASS)
+r17a    coburg_me  sign-off, mended  -225.5    -20,102     -118.0  5,579     3,898   n/a         r17_reference_port
+                   reference port
+                   (SIGNOFF FAIL)
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================

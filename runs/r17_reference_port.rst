@@ -130,11 +130,79 @@ the mended RTL that the top's sign-off runs need, and a layout that closes
 the top is not in reach of the flow as it stands (three routed attempts,
 r13a to r15a).
 
-3 Not done
+3 Top route and final
+=====================
+
+The detailed route ran its eight passes in 5,394 s (peak 21.6 GB) and ended
+with 3,898 markers (r16a: 3,460):
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+Pass   0       1       2       3       4       5       6       7
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+r17a   37,728  13,213  10,507  5,636   4,683   4,370   4,069   3,898
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+The ECO stage does not route again while the route keeps markers (158 s),
+and the tune stage kept no swap (721 setup endpoints below margin, 2,677
+swaps taken back for hold). The final stage's report reads:
+
+=======================  ==================  ==================
+Final, flow's timing     r17a                r16a
+=======================  ==================  ==================
+setup WNS / TNS SS, ps   -225.5 / -20,102    -111.0 / -8,254
+hold WNS SS, ps          -91.6               -38.1
+hold WNS / TNS FF, ps    -118.0 / -30,652    -47.5 / -6,110
+router markers           3,898               3,460
+=======================  ==================  ==================
+
+The worst setup path is the global route's, from ``res_ready`` into the
+result queue through the hold delay cells. The worst hold path at FF runs
+from ``job_data[22]`` into the job intake's port register, where the port
+registers' clock arrives late against the port budget, as in every routed
+top since r13a.
+
+4 Top sign-off
+==============
+
+``signoff run signoff/coburg_me.toml`` (signoff 1.6d, 8 jobs, at commit
+9ca84aa) ended in about 2,510 s with ``SIGNOFF FAIL coburg_me (not signed
+off): 21 passed; failed: record; open: placement, routing, ir, drc, lvs,
+slack, clocks, electrical``, the same items as r16a's. Its figures:
+
+=================================  ====================  ====================
+Item                               r17a                  r16a
+=================================  ====================  ====================
+setup, func, SS                    -255.4 ps (673        -111.0 ps (397
+                                   endpoints)            endpoints)
+output setup, func, SS             -84.7 ps on           not recorded
+                                   ``job_ready``
+hold, func, SS / FF                -69.1 / -103.6 ps     -43.9 / -57.2 ps
+port register skew, SS             128.9 ps (186 of      116.0 ps (117 of
+                                   918 over)             918 over)
+clock slew, TT                     44.4 ps (pass)        154.7 ps
+slew pins over the limit, SS       805 (worst 463.7 ps)  684 (worst 442.2 ps)
+static drop VDD / VSS              1.78% / 2.04%         1.31% / 1.513%
+router markers / LVS shorts        3,951 / 83            3,460 / 73
+DRC breaks (M6 width of them)      2,133 (1,323)         2,216 (1,339)
+bench, gate simulation             11 of 11 runs, 22     9 of 9, 18 of 18
+                                   of 22 netlist runs
+coverage, lines / branches         1,228 / 451, 100%     1,227 / 449, 100%
+mutants                            29 of 30, 18 of 20    29 of 30, 18 of 20
+=================================  ====================  ====================
+
+The record item failed because setup and hold lie outside 2% of r16a's row
+in ``runs/signoff.csv``. The placement item's legality check stopped again
+with the vector range error of its 'tool:' row. The worst drop lies at
+x 80.4, y 294.6 um, in a channel of the SRAM bank, where r14a's lay. The
+routing and DRC breaks sit where r16a's did: in the band over the SRAM
+bank's east part (x 135 to 192 um, y 262 to 300 um), along the supply
+straps at y 110 and 156 um over the south tiles, and at the west edge's
+port pins. The new RTL passes every function item: bench, gate simulation
+of the synthesised and final netlists, coverage and mutants.
+
+5 Not done
 ==========
 
-The top's detailed route started at 02:32 UTC. Its ECO, tune and final
-stages, the top's sign-off run and that of its recovery configuration, and
-the own checks on the new layout have not run yet. Until they have, the
-top's layout and sign-off figures in the README and the pending list stay
-those of r16a, built from the RTL before commit 9ca84aa.
+The recovery configuration's sign-off run of the new layout, its hand-off
+views and the own checks on it have not run. The release of the block is
+still release 1.0, built from r16a.

@@ -22,10 +22,14 @@ with its best figure and cause.
 Since release 1.0 the top's RTL has changed once (commit 9ca84aa, section
 RTL freeze): the reference port no longer takes a beat while every strip of
 the window buffer is full or about to be, and a beat that restarts a strip is
-written to row 0. The top has not yet been laid out and signed off on this
-RTL (run r17, `runs/r17_reference_port.rst`), so its layout and sign-off
-figures below are still release 1.0's, from the RTL before that commit. The
-bench, coverage and mutant figures are measured on the current RTL.
+written to row 0. Run r17 (`runs/r17_reference_port.rst`) laid out both
+levels again on this RTL with release 1.0's flow: the tile again gives
+SIGNOFF PASS, and the top SIGNOFF FAIL with the same open items and worse
+timing, which the table after the targets gives. The Vt recovery, hand-off
+views and release runs have not been redone on r17a, so the block's release
+is still release 1.0, built from the RTL before that commit, and the targets
+table gives its figures. The bench, coverage and mutant figures are measured
+on the current RTL.
 
 <img src="runs/images/coburg_me_final_r16a.png" alt="coburg_me of run r16a after its final stage" width="450">
 
@@ -96,6 +100,23 @@ same databases, unless the last column names another run.
 | Top's own cells | 30,000 in the limits (sign-off's bar 45,000) | 33,454, buffers and ties aside (size item passes); tile 57,390 after synthesis | r16a, r16 |
 | Starting utilisation | tile 58%, top 54% | tile 57%, top 55.3% | r06e, r04 |
 | Channel between tile rows | at most 12 um | 5.84 um | r03 |
+
+The top's sign-off run on the current RTL (r17a, `signoff run
+signoff/coburg_me.toml`, signoff 1.6d, 8 jobs, about 2,510 s) ended
+`SIGNOFF FAIL coburg_me (not signed off): 21 passed; failed: record; open:
+placement, routing, ir, drc, lvs, slack, clocks, electrical`:
+
+| Item | r17a | Release 1.0 (r16a) |
+|---|---|---|
+| Setup at SS | -255.4 ps, `res_ready` into the result queue through hold delay cells (673 endpoints); `job_ready` output -84.7 ps | -111.0 ps |
+| Hold at SS and FF | -69.1 and -103.6 ps (700 endpoints at FF, worst `job_data[22]` into the job port register) | -43.9 and -57.2 ps |
+| Port register skew at SS | 128.9 ps (186 of 918 over) | 116.0 ps |
+| Clock slew at TT | 44.4 ps, passes | 154.7 ps |
+| Slew pins over the limit at SS | 805 | 684 |
+| Static drop VDD and VSS | 1.78% and 2.04% at a channel of the SRAM bank | 1.31% and 1.513% |
+| Router markers, LVS shorts | 3,951 and 83 | 3,460 and 73 |
+| DRC breaks | 2,133 (1,323 of them M6 over the maximum vertical width) | 2,216 (1,339) |
+| Bench, gate simulation, coverage, mutants | pass: 11 of 11 runs, 22 of 22 netlist runs, 100% of 1,228 lines and 451 branches, 29 of 30 and 18 of 20 | pass |
 
 ## RTL freeze
 
@@ -193,7 +214,7 @@ Closed:
 - Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
-- The top on the current RTL: run r17a, the first layout of commit 9ca84aa, reached global route with setup -255.4 ps (res_ready into the result queue through hold delay cells) and 5,579 overflowing segments, and its detailed route is under way (`runs/r17_reference_port.rst`). The top's sign-off run, that of its recovery configuration, the own checks and the release figures on the new layout have not run, so every top figure below is release 1.0's, from the RTL before 9ca84aa.
+- The top on the current RTL: r17a, the layout of commit 9ca84aa with release 1.0's flow, is signed off FAIL with worse timing than release 1.0 (setup -255.4 ps, hold -103.6 ps at FF; hold delay cells that the tree and global route stages put on pins shared with long paths), and its record item fails against release 1.0's row of `runs/signoff.csv`. Its Vt recovery, the sign-off run of its recovery configuration, its hand-off views and the own checks on it have not run, so release 1.0 stays the block's release.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
 - Top DRC: 2,216 breaks in 16 rules in the 269 windows read (r16a). 1,339 of them are M6 shapes over the deck's maximum vertical width of 640 nm (such as one 54 nm wide and 1.97 um high), spread over the die, whose cause is not traced; most of the rest lie in the band over the SRAM bank's east part, where the router markers are.
 - The tile's ECO leaves 328 router markers against the requirement of none, though sign-off's routing, drc and lvs items pass on its database.
