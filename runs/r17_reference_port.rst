@@ -200,9 +200,50 @@ straps at y 110 and 156 um over the south tiles, and at the west edge's
 port pins. The new RTL passes every function item: bench, gate simulation
 of the synthesised and final netlists, coverage and mutants.
 
-5 Not done
+5 Own checks and recovery
+=========================
+
+``make signoff-own STAGE=final THREADS=3`` on r17's final databases passed
+13 of its 17 checks. The four flat timing runs fail on the top's own misses:
+
+=================  ===================  ===================
+Flat run           setup WNS, ps        hold WNS, ps
+=================  ===================  ===================
+SS func            -203.3               -114.5
+SS shift           +521.7               -101.6
+FF func            +84.3                -152.2
+FF shift           +644.5               -155.3
+=================  ===================  ===================
+
+The Vt recovery of both levels ran on the final databases (``make
+BLOCK-vt-eco-gds``). The tile's recovery took RVT from 68.8% to 87.1% of its
+cells, as in r16, and ``signoff run signoff/me_tile.eco.toml --release`` (4
+jobs, about 1,560 s) ended ``SIGNOFF PASS me_tile-eco: 29 passed``, setup
++3.7 ps and hold +6.7 ps. The top's recovery took RVT from 71.6% to 77.8%,
+and ``signoff run signoff/coburg_me.eco.toml --release`` (6 jobs, about
+3,420 s) ended ``SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed;
+failed: placement, routing, ir, drc, lvs, slack, clocks, electrical,
+record``, with frozen 24 of 24 and the figures of the final database (setup
+-255.3 ps, hold -103.6 ps at FF). Its record item stopped because
+``runs/signoff.csv`` holds no row for that configuration.
+``make vt-report-BLOCK`` gives the leakage at TT, 25 C, before and after:
+
+=========  ====================  ====================  =========
+Level      standard cells, uW    after recovery, uW    SRAMs, uW
+=========  ====================  ====================  =========
+me_tile    25.43                 14.43                 n/a
+coburg_me  30.02                 26.06                 1,031.20
+=========  ====================  ====================  =========
+
+The SRAM figure rests on the macro's typical-only model and is an
+estimate. ``make fourstate-final`` on r17's final netlists passed: no
+unknown control output from reset to 1,078.181 ns.
+
+6 Not done
 ==========
 
-The recovery configuration's sign-off run of the new layout, its hand-off
-views and the own checks on it have not run. The release of the block is
-still release 1.0, built from r16a.
+No hand-off set was built from r17's recovery databases, so release 1.0
+(r16) stays the block's release. ``runs/signoff.csv`` keeps r16a's row for
+the top, against which r17a's record item fails, and has no row for the
+top's recovery configuration. The routed top's misses were not repaired:
+the flow has no repair after a route that keeps router markers.

@@ -25,11 +25,13 @@ the window buffer is full or about to be, and a beat that restarts a strip is
 written to row 0. Run r17 (`runs/r17_reference_port.rst`) laid out both
 levels again on this RTL with release 1.0's flow: the tile again gives
 SIGNOFF PASS, and the top SIGNOFF FAIL with the same open items and worse
-timing, which the table after the targets gives. The Vt recovery, hand-off
-views and release runs have not been redone on r17a, so the block's release
-is still release 1.0, built from the RTL before that commit, and the targets
-table gives its figures. The bench, coverage and mutant figures are measured
-on the current RTL.
+timing, which the table after the targets gives. The Vt recovery and the
+release runs of both recovery configurations were run on r17 as well
+(SIGNOFF PASS me_tile-eco, SIGNOFF FAIL coburg_me-eco), but no hand-off set
+was built from them, so the block's release is still release 1.0, built
+from the RTL before that commit and carrying the two reference port faults
+that it mends. The targets table gives release 1.0's figures. The bench,
+coverage and mutant figures are measured on the current RTL.
 
 <img src="runs/images/coburg_me_final_r16a.png" alt="coburg_me of run r16a after its final stage" width="450">
 
@@ -117,6 +119,18 @@ placement, routing, ir, drc, lvs, slack, clocks, electrical`:
 | Router markers, LVS shorts | 3,951 and 83 | 3,460 and 73 |
 | DRC breaks | 2,133 (1,323 of them M6 over the maximum vertical width) | 2,216 (1,339) |
 | Bench, gate simulation, coverage, mutants | pass: 11 of 11 runs, 22 of 22 netlist runs, 100% of 1,228 lines and 451 branches, 29 of 30 and 18 of 20 | pass |
+
+On r17's databases, `signoff run signoff/me_tile.eco.toml --release` ended
+`SIGNOFF PASS me_tile-eco: 29 passed` (about 1,560 s at 4 jobs), and
+`signoff run signoff/coburg_me.eco.toml --release` ended `SIGNOFF FAIL
+coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir,
+drc, lvs, slack, clocks, electrical, record` (about 3,420 s at 6 jobs),
+frozen 24 of 24, with the final database's figures. The Vt recovery took the
+top's RVT share from 71.6% to 77.8% and its standard-cell leakage from 30.02
+to 26.06 uW, and the tile's from 25.43 to 14.43 uW. The own checks on r17's
+final databases passed 13 of 17 (the four flat timing runs fail, worst
+setup -203.3 ps at SS and hold -155.3 ps at FF), and `make fourstate-final`
+passed on r17's final netlists.
 
 ## RTL freeze
 
@@ -214,7 +228,7 @@ Closed:
 - Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
-- The top on the current RTL: r17a, the layout of commit 9ca84aa with release 1.0's flow, is signed off FAIL with worse timing than release 1.0 (setup -255.4 ps, hold -103.6 ps at FF; hold delay cells that the tree and global route stages put on pins shared with long paths), and its record item fails against release 1.0's row of `runs/signoff.csv`. Its Vt recovery, the sign-off run of its recovery configuration, its hand-off views and the own checks on it have not run, so release 1.0 stays the block's release.
+- The top on the current RTL: r17a, the layout of commit 9ca84aa with release 1.0's flow, is signed off FAIL with worse timing than release 1.0 (setup -255.4 ps, hold -103.6 ps at FF; hold delay cells that the tree and global route stages put on pins shared with long paths), and its record item fails against release 1.0's row of `runs/signoff.csv`. Its recovery configuration fails in the same items; no hand-off set was built from r17, so release 1.0, which carries the two reference port faults, stays the block's release. `runs/signoff.csv` holds no row for the recovery configuration, so that run's record item fails.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
 - Top DRC: 2,216 breaks in 16 rules in the 269 windows read (r16a). 1,339 of them are M6 shapes over the deck's maximum vertical width of 640 nm (such as one 54 nm wide and 1.97 um high), spread over the die, whose cause is not traced; most of the rest lie in the band over the SRAM bank's east part, where the router markers are.
 - The tile's ECO leaves 328 router markers against the requirement of none, though sign-off's routing, drc and lvs items pass on its database.
