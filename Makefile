@@ -419,7 +419,8 @@ $(MEND)/synth.v: $(MEND)/synth.md5
 	@rm -rf $(MEND)/root
 
 build/coburg_me/mend.md5: build/coburg_me/final.odb build/coburg_me/synth.v $(MEND)/synth.v eco/mend.tcl \
-  eco/functional_patch.py $(LIB)/corners.tcl flow/coburg_me/setup.tcl $(LIB)/platform.tcl $(coburg_me_SDC) FORCE
+  eco/functional_patch.py $(LIB)/corners.tcl flow/coburg_me/setup.tcl flow/coburg_me/route.tcl $(LIB)/platform.tcl \
+  $(coburg_me_SDC) FORCE
 	$(signature)
 
 build/coburg_me/mend.odb: build/coburg_me/mend.md5

@@ -43,8 +43,10 @@ is an ECO on it (section 5) with a configuration of its own,
 RTL, ``build/coburg_me/mend/synth.v``, with the same limits and the tile's
 same views. Its design description, ``designs/coburg_me.mend.json``, reads
 the patched copies of the window control and of the bench, and its
-``[frozen]`` table holds the ports, pins, outline and clock tree of
-``final.odb``, and the place of every cell that the mend does not remove.
+``[frozen]`` table holds the ports, pins, outline, clock tree and cell
+places of ``final.odb``. The cells that the mend removes or moves, the
+clock buffers of section 5 among them, belong in its exceptions, which
+stay empty until a mended database has been judged.
 
 Both levels are timed in the modes ``func`` and ``shift``. ``func`` holds
 ``scan_en`` at 0 by case analysis, and ``shift`` runs every clock at
@@ -1312,10 +1314,27 @@ input of a closed stage changes.
    module output, every load outside the window control, through the
    flow's buffers), and cells that then drive nothing are removed.
 3. The new cells are placed at the mean place of their neighbours and
-   legalised with every other cell locked. Only they are then sized and
-   buffered, on placement parasitics, and legalised again.
-4. The nets whose pins changed lose their wires and are routed again with
-   the route stage's passes, and fill goes back into the gaps.
+   legalised with every other cell locked.
+4. The whole top is repaired on the extracted wires of ``final.spef``,
+   with the patch's nets and every net that the repair changes estimated
+   from the placement: slew with ``scan_en`` free, then setup and hold
+   with ``scan_en`` held at 0. The top's route gets no repair in the
+   flow, and the start database keeps its route's setup, hold and slew
+   misses, which the mend must not leave worse than release 1.0's.
+5. A load of a delay cell with negative setup slack through it moves
+   ahead of the cell, unless hold at FF through it then falls below the
+   margin. An HB1xp67 goes before each end point that the hold repair
+   leaves under the margin at FF, and comes out again where setup at SS
+   falls below its margin.
+6. Every ungated clock buffer that stands more than half a strap pitch
+   beyond the last M5 strap of its row moves to that strap, since it is
+   fed along the M1 and M2 rails from there.
+7. New, resized and moved cells are legalised with every other cell
+   locked, and the cells of ``final.odb`` that were removed or moved are
+   written to ``build/coburg_me/mend/removed_cells.txt`` and
+   ``moved_cells.txt`` for the ``[frozen]`` table. The nets whose pins
+   changed lose their wires and are routed again with the route stage's
+   passes, and fill goes back into the gaps.
 
 The result is ``mend.odb`` with its DEF, netlist, SDC and SPEF, and
 ``make coburg_me-mend-gds`` streams it. Random simulation only picks the

@@ -21,8 +21,10 @@ gds   = "build/coburg_me/mend.gds"
 # ----------------------------------------------------------------------------
 
 # The mend adds the changed cones of the window control beside the closed
-# layout and removes the cells that drove only the old ones. No other cell
-# moves, and the ports, pins, outline and clock tree stay as they were.
+# layout, removes the cells left driving nothing, repairs the whole top and
+# moves a few clock buffers off row ends. The ports, pins and outline stay
+# as they were. Removed and moved cells are listed here once a mended
+# database has been judged.
 [frozen]
 start  = "build/coburg_me/final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
