@@ -103,4 +103,7 @@ r18     me_tile    final (release    +3.1      0           +6.0    0         349
 r18a    coburg_me  final (release    -179.5    -74,040     -53.7   5,369     2,940   n/a         r18_rebuild_mend
                    1.0 rebuilt on a
                    new machine)
+r19     coburg_me  mend ECO on       -162.6    -2,182      -77.3   n/a       n/a     n/a         r19_mend_repair
+                   r18a, repaired,
+                   before its route
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================

@@ -105,15 +105,17 @@ the RTL in `rtl/` every bench run breaks the full-window rule, and
 full_flush and strip_restart also end with results that differ from the
 model; on the patched copy all eleven runs pass (CI's step `bench_top`).
 
-`make coburg_me-mend` carries the patch into the top's routed database of
-release 1.0 as a functional ECO (`doc/signoff.rst` section 5): it
-synthesises the patched copy, compares the window control of both
-netlists, copies the cones of the changed end points into `final.odb`,
-places and sizes only the new cells with every other cell locked, and
-routes only the nets whose pins changed. `signoff/coburg_me.mend.toml`
-(`coburg_me-mend`) judges the result with a `[frozen]` table against
-`final.odb`, and the Vt recovery, its configuration `coburg_me-eco` and
-the hand-off set start from it. A full layout of the patched RTL on
+`make coburg_me-mend` carries the patch into the top's routed database as
+a functional ECO (`doc/signoff.rst` section 5): it synthesises the patched
+copy, compares the window control of both netlists, copies the cones of the
+changed end points into `final.odb`, repairs the whole top on its extracted
+wires (slew, setup, hold, and delay cells where the hold repair leaves the
+reference port's inputs short), moves ungated clock buffers off row ends
+beyond the last supply strap, legalises the new, resized and moved cells
+with every other cell locked, and routes only the nets whose pins changed.
+`signoff/coburg_me.mend.toml` (`coburg_me-mend`) judges the result with a
+`[frozen]` table against `final.odb`, and the Vt recovery, its
+configuration `coburg_me-eco` and the hand-off set start from it. A full layout of the patched RTL on
 release 1.0's flow (run r17a, `runs/r17_reference_port.rst`) came out worse
 than release 1.0 in timing, port register skew, slew, drop, router markers
 and LVS shorts, since the changed netlist moved the whole placement, and is
@@ -136,13 +138,17 @@ The thread count is not the cause found: the tile's databases through
 global route, and the first pass of its detailed route, are the same at 11
 and 14 threads. r18a is not a start from which the mend can keep release
 1.0's figures, and release 1.0's own routed database is not on this
-machine. The mend ECO, run on r18a to measure what the ECO itself
-changes, kept the router markers (2,760 against r18a's 2,940) but read
-setup -1,077.7 ps at SS on the mended `ready_q` path and hold -71.7 ps at
-FF (r18a: -179.5 and -53.7 ps): the copied cone is synthesis's logic,
-sized only by itself, and the routed wires add most of the delay (the
-path read -316.1 ps on placement estimates). No routed database carries the mend with release
-1.0's figures, so the block's release is still release 1.0.
+machine. Sign-off of r18a (run r19, `runs/r19_mend_repair.rst`; timing, layout
+and decks only) confirms it: setup -145.1 ps at SS, hold -73.0 ps at FF,
+786 slew pins, drop 1.724% (VDD) and 1.841% (VSS) at one register tree
+buffer at a row end, and 84 LVS shorts are worse than release 1.0's, while
+port register skew (85.0 ps), clock slew, routing breaks (2,983) and DRC
+(2,080) are better. The mend ECO therefore repairs the whole top. Stopped
+before its route, it reads setup -162.6 ps (the mended `ready_q`; r18a's
+own report read that register at -174.2 ps before the mend) and TNS
+-2,182 ps at SS by the flow's timing, against -437.9 ps
+and -51,664 ps after the patch alone. No mended database has been routed with
+these steps and judged, so the block's release is still release 1.0.
 
 ## RTL freeze
 
@@ -242,8 +248,8 @@ Closed:
 - Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
-- Reference port mend in a routed database: release 1.0's views carry both faults. The mend ECO is written, but release 1.0's routed database does not rebuild on the current machine, and the rebuilt top r18a is worse than release 1.0 in setup (-179.5 against -111.0 ps by the flow's timing) and in hold at FF (-53.7 against -47.5 ps), so an ECO on it cannot give a database at least as good as release 1.0; and the ECO as written loses 898 ps of setup at SS on `ready_q` and 18 ps of hold at FF against its own start (r18). The Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
-- The `[frozen]` table of `signoff/coburg_me.mend.toml` lists no exception yet, so its placement item will fail on the cells that a mend removes (14 in r18's ECO) until they are listed with their reason; no sign-off run has judged a mended database.
+- Reference port mend in a routed database: release 1.0's views carry both faults. Release 1.0's routed database does not rebuild on the current machine, and the rebuilt top r18a misses release 1.0's setup, hold at FF, slew, drop and LVS figures at sign-off (r19). The mend ECO now repairs the whole top and moves clock buffers off row ends, but its full run, with its detailed route, has not been judged, and by the flow's timing before the route the mended `ready_q` still reads -162.6 ps, about 50 ps short of release 1.0's -111.0 ps. The Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
+- The `[frozen]` table of `signoff/coburg_me.mend.toml` lists no exception yet, so its placement and clock tree items will fail on the cells that the mend removes or moves (the ECO writes them to `build/coburg_me/mend/removed_cells.txt` and `moved_cells.txt`) until they are listed with their reason; no sign-off run has judged a mended database.
 - Release 1.0 does not rebuild from the committed files on the current machine (r18): the tile's ECO route and every top stage from global route on differ from release 1.0's, with no change of input; the cause beyond the machine and its tool build is not traced.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
 - Top DRC: 2,216 breaks in 16 rules in the 269 windows read (r16a). 1,339 of them are M6 shapes over the deck's maximum vertical width of 640 nm (such as one 54 nm wide and 1.97 um high), spread over the die, whose cause is not traced; most of the rest lie in the band over the SRAM bank's east part, where the router markers are.
