@@ -694,10 +694,10 @@ puts "mend: [llength $removed_all] cells of the closed layout removed, [llength 
 foreach move $clock_moves {
   lassign $move inst x reach
   set after [clock_cell_reach $inst $rows $columns_by_net]
-  puts [format "mend: clock cell %s moved from x %.3f to %.3f um, %.3f to %s um from a strap" [$inst getName] \
+  puts [format "mend: clock cell %s moved from x %.3f to %.3f um, from %.3f um off a strap to %s" [$inst getName] \
     [expr {double($x) / $dbu}] [expr {double([lindex [$inst getLocation] 0]) / $dbu}] \
     [expr {double($reach) / $dbu}] \
-    [expr {[llength $after] ? [format %.3f [expr {double([lindex $after 0]) / $dbu}]] : "no strap"}]]
+    [expr {[llength $after] ? [format "%.3f um" [expr {double([lindex $after 0]) / $dbu}]] : "between two straps"}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -718,10 +718,15 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  # A dont_touch cell refuses the reconnection (ODB-0370) until freed
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
   }
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt

@@ -112,15 +112,28 @@ the new cells. On r18a it finds eight BUFx16f, ``wire14339`` and
 strap; a first form that counted every clock cell found 66, most of them
 gated buffers drawing 0.2 to 2.8 uW.
 
-3 Not run
-=========
+3 Full run, stopped at the route
+================================
 
-The hold cell and clock cell steps, the legalisation after them and the
-detailed route have not run to their end: the ECO with every step was
-started on r18a and had not finished when this record was written. No
-sign-off run has judged a mended database, so the mend's ``[frozen]``
-exceptions (cells that the repair removes or moves, now written to
-``build/coburg_me/mend/removed_cells.txt`` and ``moved_cells.txt``) are
-still not listed. The setup figures above already show that the mended
-``ready_q`` stays about 50 ps short of release 1.0's -111.0 ps by the
-flow's timing, which read r18a 34 ps worse than sign-off did.
+``make coburg_me-mend THREADS=12`` with every step ran on r18a up to the
+route. The hold cell step put 543, 430, 297 and 160 HB1xp67 cells in its
+four rounds and took 28, 64, 143 and 155 of them out again for setup:
+
+========================================  ==========  =========  =======  =======  ======
+After                                     Setup WNS   Setup TNS  Hold SS  Hold FF  Slew
+========================================  ==========  =========  =======  =======  ======
+hold cells                                -162.6      -1,641     -33.6    -47.0    30
+========================================  ==========  =========  =======  =======  ======
+
+By the flow's timing, hold is now better than release 1.0's sign-off
+figures (-43.9 ps at SS, -57.2 ps at FF) and setup is not. The clock cell
+step moved eight BUFx16f: ``wire14339`` from x 79.8 to 76.2 um (4.5 to
+0.9 um from a strap) and ``clkbuf_leaf_8_clock_trunk_net_regs`` from
+x 79.7 to 75.5 um among them. Legalisation left 92 cells of ``final.odb``
+removed and 88 moved, and 4,382 nets were to be routed again. The ECO then
+stopped with ``ODB-0370`` when it connected a pin of a dont_touch cell
+again to make the global router route its net; the script now frees such
+a cell for that step. No route, extraction or sign-off of a mended
+database followed, so the mend's ``[frozen]`` exceptions are still not
+listed, and the drop, slew, LVS and DRC figures of a mended top are not
+known.

@@ -147,8 +147,11 @@ port register skew (85.0 ps), clock slew, routing breaks (2,983) and DRC
 before its route, it reads setup -162.6 ps (the mended `ready_q`; r18a's
 own report read that register at -174.2 ps before the mend) and TNS
 -2,182 ps at SS by the flow's timing, against -437.9 ps
-and -51,664 ps after the patch alone. No mended database has been routed with
-these steps and judged, so the block's release is still release 1.0.
+and -51,664 ps after the patch alone, and hold -33.6 ps at SS and -47.0 ps
+at FF after its delay cells. Its first full run stopped at the route
+(`ODB-0370` on a dont_touch cell, since mended in the script). No mended
+database has been routed with these steps and judged, so the block's
+release is still release 1.0.
 
 ## RTL freeze
 
@@ -248,7 +251,7 @@ Closed:
 - Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
-- Reference port mend in a routed database: release 1.0's views carry both faults. Release 1.0's routed database does not rebuild on the current machine, and the rebuilt top r18a misses release 1.0's setup, hold at FF, slew, drop and LVS figures at sign-off (r19). The mend ECO now repairs the whole top and moves clock buffers off row ends, but its full run, with its detailed route, has not been judged, and by the flow's timing before the route the mended `ready_q` still reads -162.6 ps, about 50 ps short of release 1.0's -111.0 ps. The Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
+- Reference port mend in a routed database: release 1.0's views carry both faults. Release 1.0's routed database does not rebuild on the current machine, and the rebuilt top r18a misses release 1.0's setup, hold at FF, slew, drop and LVS figures at sign-off (r19). The mend ECO now repairs the whole top and moves clock buffers off row ends, but its full run stopped before the route (`ODB-0370`, since mended in the script) and no mended database has been routed or judged. By the flow's timing before the route, hold reads -47.0 ps at FF, and the mended `ready_q` still reads -162.6 ps, about 50 ps short of release 1.0's -111.0 ps. The Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
 - The `[frozen]` table of `signoff/coburg_me.mend.toml` lists no exception yet, so its placement and clock tree items will fail on the cells that the mend removes or moves (the ECO writes them to `build/coburg_me/mend/removed_cells.txt` and `moved_cells.txt`) until they are listed with their reason; no sign-off run has judged a mended database.
 - Release 1.0 does not rebuild from the committed files on the current machine (r18): the tile's ECO route and every top stage from global route on differ from release 1.0's, with no change of input; the cause beyond the machine and its tool build is not traced.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
