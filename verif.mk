@@ -368,3 +368,31 @@ prove-batch-refill:
 	  check store_at_column_start "assert (store_fresh);"; \
 	  [ $$status -eq 0 ] || { echo "batch_refill: sby ended with status $$status"; exit 1; }; \
 	  echo "batch_refill: PROVED by k-induction, every wrong run failed on its own claim"
+
+# Survivor 104 of the mended draw, an entry's clock enable that ignores the
+# handshake, on the patched window control. The target passes only on a
+# proof by k-induction, with the wrong run failing on its own claim.
+PORT_BUFFER_LOG := $(FORMAL_DIR)/port_buffer.log
+
+.PHONY: prove-port-buffer
+prove-port-buffer: coburg_me-mend-sources
+	@mkdir -p $(FORMAL_DIR)
+	@echo "== port_buffer"
+	@timeout -k 60 600 $(SBY) --sequential -j 1 -f tests/formal/port_buffer.sby \
+	    --prefix $(FORMAL_DIR)/port_buffer > $(PORT_BUFFER_LOG) 2>&1; status=$$?; \
+	  grep "DONE" $(PORT_BUFFER_LOG); \
+	  grep -q "[/[]port_buffer_prove\] summary: successful proof by k-induction\.$$" $(PORT_BUFFER_LOG) \
+	    && grep -q "[/[]port_buffer_prove\] DONE (PASS, rc=0)" $(PORT_BUFFER_LOG) \
+	    || { echo "port_buffer_prove: not proved"; tail -20 $(PORT_BUFFER_LOG); exit 1; }; \
+	  grep -q "[/[]port_buffer_claim_one\] DONE (FAIL, rc=0)" $(PORT_BUFFER_LOG) \
+	    || { echo "port_buffer_claim_one: did not fail"; exit 1; }; \
+	  lines=$$(sed -n "s|.*[/[]port_buffer_claim_one\] summary: *failed assertion .* at port_buffer\.sv:\([0-9]*\)\..*|\1|p" \
+	    $(PORT_BUFFER_LOG) | sort -u); \
+	  [ -n "$$lines" ] || { echo "port_buffer_claim_one: no failed assertion"; exit 1; }; \
+	  for line in $$lines; do \
+	    sed -n "$${line}p" tests/formal/port_buffer.sv | grep -qF "assert (u_window_ctrl.head_pop);" \
+	      || { echo "port_buffer_claim_one: assertion of line $$line failed"; exit 1; }; \
+	  done; \
+	  echo "port_buffer_claim_one: FAIL as required, on line $$lines"; \
+	  [ $$status -eq 0 ] || { echo "port_buffer: sby ended with status $$status"; exit 1; }; \
+	  echo "port_buffer: PROVED by k-induction, the wrong run failed on its own claim"

@@ -3,10 +3,202 @@ interface monitor rule that fail without it (interface document, sections
 4.1 and 4.3). make applies it to a copy of the frozen sources.
 
 diff --git a/rtl/top/window_ctrl.sv b/rtl/top/window_ctrl.sv
-index f6751d2..7aa31c6 100644
+index f6751d2..15da9d5 100644
 --- a/rtl/top/window_ctrl.sv
 +++ b/rtl/top/window_ctrl.sv
-@@ -299,8 +299,12 @@ module window_ctrl
+@@ -165,7 +165,6 @@ module window_ctrl
+   logic start_read;
+   logic issue;
+   logic last_row;
+-  logic release_oldest;
+ 
+   assign start = slot_even & ~batch_active & (timer == 2'd0) & plan_valid & ~flush_armed
+                & (plan_empty | (context_ready & strips_full));
+@@ -194,9 +193,6 @@ module window_ctrl
+   assign read_rotate1 = start_read ? plan_group1[1:0] : batch_rotate1;
+   assign last_row     = issue & ({1'b0, row} == (start_read ? plan_rows : batch_rows) - 6'd1);
+ 
+-  assign release_oldest = (start & plan_empty & plan_release)
+-                        | (last_row & (start_read ? plan_release : batch_release));
+-
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       batch_active <= 1'b0;
+@@ -233,7 +229,6 @@ module window_ctrl
+   logic [1:0]   write_pointer;
+   logic [6:0]   beat_index;
+   logic         dropping;
+-  logic         write_slot;
+   logic         strip_open;
+ 
+   logic [1:0]   write_pointer_next;
+@@ -242,65 +237,132 @@ module window_ctrl
+   strip_state_t strip_state_next [4];
+   logic [1:0]   oldest_next;
+ 
+-  assign write_slot = ~issue & ~(batch_active & slot_even) & ~flush_armed;
+   assign strip_open = (strip_state[write_pointer] != STRIP_FULL);
+ 
+-  always_comb begin
+-    write_pointer_next = write_pointer;
+-    beat_index_next    = beat_index;
+-    dropping_next      = dropping;
+-    strip_state_next   = strip_state;
+-    oldest_next        = oldest;
+-    head_pop           = 1'b0;
+-    write_valid        = 1'b0;
+-    framing_error      = 1'b0;
+-
+-    if ((fifo_count != 2'd0) & ~flush_armed) begin
+-      if (head_first) begin
+-        if (strip_open & write_slot) begin
+-          head_pop                        = 1'b1;
+-          write_valid                     = 1'b1;
+-          framing_error                   = (beat_index != 7'd0);
+-          dropping_next                   = 1'b0;
+-          beat_index_next                 = 7'd1;
+-          strip_state_next[write_pointer] = STRIP_FILLING;
++  // The plan's strip check makes start late, so the scoreboard's next state
++  // and the port's ready are formed for both values of start and chosen by
++  // it last.
++  for (genvar started = 0; started < 2; started++) begin : g_start
++    logic         start_read;
++    logic         issue;
++    logic [4:0]   row;
++    logic         last_row;
++    logic         release_oldest;
++    logic         write_slot;
++    logic         head_pop;
++    logic         write_valid;
++    logic         framing_error;
++    logic [1:0]   write_pointer_next;
++    logic [6:0]   beat_index_next;
++    logic         dropping_next;
++    strip_state_t strip_state_next [4];
++    logic [1:0]   oldest_next;
++
++    assign start_read     = 1'(started) & ~plan_empty;
++    assign issue          = start_read | (batch_active & (timer == 2'd0));
++    assign row            = start_read ? 5'd0 : batch_row;
++    assign last_row       = issue & ({1'b0, row} == (start_read ? plan_rows : batch_rows) - 6'd1);
++    assign release_oldest = (1'(started) & plan_empty & plan_release)
++                          | (last_row & (start_read ? plan_release : batch_release));
++    assign write_slot     = ~issue & ~(batch_active & slot_even) & ~flush_armed;
++
++    always_comb begin
++      write_pointer_next = write_pointer;
++      beat_index_next    = beat_index;
++      dropping_next      = dropping;
++      strip_state_next   = strip_state;
++      oldest_next        = oldest;
++      head_pop           = 1'b0;
++      write_valid        = 1'b0;
++      framing_error      = 1'b0;
++
++      if ((fifo_count != 2'd0) & ~flush_armed) begin
++        if (head_first) begin
++          if (strip_open & write_slot) begin
++            head_pop                        = 1'b1;
++            write_valid                     = 1'b1;
++            framing_error                   = (beat_index != 7'd0);
++            dropping_next                   = 1'b0;
++            beat_index_next                 = 7'd1;
++            strip_state_next[write_pointer] = STRIP_FILLING;
++          end
++        end else if (dropping) begin
++          head_pop = 1'b1;
++        end else if (beat_index == 7'd0) begin
++          head_pop      = 1'b1;
++          framing_error = 1'b1;
++          dropping_next = 1'b1;
++        end else if (strip_open & write_slot) begin
++          head_pop        = 1'b1;
++          write_valid     = 1'b1;
++          beat_index_next = beat_index + 7'd1;
++          if (beat_index == 7'd127) begin
++            strip_state_next[write_pointer] = STRIP_FULL;
++            write_pointer_next              = write_pointer + 2'd1;
++          end
+         end
+-      end else if (dropping) begin
+-        head_pop = 1'b1;
+-      end else if (beat_index == 7'd0) begin
+-        head_pop      = 1'b1;
+-        framing_error = 1'b1;
+-        dropping_next = 1'b1;
+-      end else if (strip_open & write_slot) begin
+-        head_pop        = 1'b1;
+-        write_valid     = 1'b1;
+-        beat_index_next = beat_index + 7'd1;
+-        if (beat_index == 7'd127) begin
+-          strip_state_next[write_pointer] = STRIP_FULL;
+-          write_pointer_next              = write_pointer + 2'd1;
++      end
++
++      if (release_oldest) begin
++        strip_state_next[oldest] = STRIP_FREE;
++        oldest_next              = oldest + 2'd1;
++      end
++
++      // Every strip is freed and a part-written strip is lost
++      if (flush_armed) begin
++        for (int strip = 0; strip < 4; strip++) begin
++          strip_state_next[strip] = STRIP_FREE;
+         end
++        write_pointer_next = 2'd0;
++        oldest_next        = 2'd0;
++        beat_index_next    = 7'd0;
++        dropping_next      = 1'b1;
+       end
+     end
+ 
+-    if (release_oldest) begin
+-      strip_state_next[oldest] = STRIP_FREE;
+-      oldest_next              = oldest + 2'd1;
+-    end
++    // Ready is formed for both outcomes of this cycle's handshake, so that
++    // ref_valid meets a single gate before the flop. A beat left in the
++    // buffer that is beat 127 of its strip fills that strip when it is
++    // written. If the strip after it is full, ready must already be 0, or
++    // the port takes a beat that no strip can hold.
++    logic [1:0] count_if_idle;
++    logic [1:0] count_if_accepted;
++    logic       ready_common;
++    logic       last_beat_waits;
++    (* keep *) logic ready_if_idle;
++    (* keep *) logic ready_if_accepted;
++
++    assign count_if_idle     = head_pop ? fifo_count - 2'd1 : fifo_count;
++    assign count_if_accepted = head_pop ? fifo_count : fifo_count + 2'd1;
++    assign ready_common      = (strip_state_next[write_pointer_next] != STRIP_FULL) & ~flush_request;
++    assign last_beat_waits   = (beat_index_next == 7'd127)
++                             & (strip_state_next[write_pointer_next + 2'd1] == STRIP_FULL);
++    assign ready_if_idle     = ready_common & (count_if_idle != 2'd2)
++                             & ~((count_if_idle == 2'd1) & last_beat_waits);
++    assign ready_if_accepted = ready_common & (count_if_accepted != 2'd2)
++                             & ~((count_if_accepted == 2'd1) & last_beat_waits);
++  end
+ 
+-    // Every strip is freed and a part-written strip is lost
+-    if (flush_armed) begin
+-      for (int strip = 0; strip < 4; strip++) begin
+-        strip_state_next[strip] = STRIP_FREE;
+-      end
+-      write_pointer_next = 2'd0;
+-      oldest_next        = 2'd0;
+-      beat_index_next    = 7'd0;
+-      dropping_next      = 1'b1;
++  always_comb begin
++    head_pop           = start ? g_start[1].head_pop : g_start[0].head_pop;
++    write_valid        = start ? g_start[1].write_valid : g_start[0].write_valid;
++    framing_error      = start ? g_start[1].framing_error : g_start[0].framing_error;
++    write_pointer_next = start ? g_start[1].write_pointer_next : g_start[0].write_pointer_next;
++    beat_index_next    = start ? g_start[1].beat_index_next : g_start[0].beat_index_next;
++    dropping_next      = start ? g_start[1].dropping_next : g_start[0].dropping_next;
++    oldest_next        = start ? g_start[1].oldest_next : g_start[0].oldest_next;
++    for (int strip = 0; strip < 4; strip++) begin
++      strip_state_next[strip] = start ? g_start[1].strip_state_next[strip]
++                                      : g_start[0].strip_state_next[strip];
      end
    end
  
@@ -21,32 +213,28 @@ index f6751d2..7aa31c6 100644
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -336,17 +340,26 @@ module window_ctrl
-   // by it last, so that ref_valid meets a single gate before the flop. The
-   // two candidates are kept as nets, or synthesis folds ref_valid back into
-   // the count compare (r11: seven gates from the port).
-+  //
-+  // A beat left in the buffer that is beat 127 of its strip fills that strip
-+  // when it is written. If the strip after it is full, ready must already be
-+  // 0, or the port takes a beat that no strip can hold.
-   logic [1:0] count_if_idle;
-   logic [1:0] count_if_accepted;
-   logic       ready_common;
-+  logic       last_beat_waits;
+@@ -332,21 +394,12 @@ module window_ctrl
+     end
+   end
+ 
+-  // Ready is formed for both outcomes of this cycle's handshake and chosen
+-  // by it last, so that ref_valid meets a single gate before the flop. The
+-  // two candidates are kept as nets, or synthesis folds ref_valid back into
+-  // the count compare (r11: seven gates from the port).
+-  logic [1:0] count_if_idle;
+-  logic [1:0] count_if_accepted;
+-  logic       ready_common;
++  // Ready for this cycle's start, chosen by the handshake last
    (* keep *) logic ready_if_idle;
    (* keep *) logic ready_if_accepted;
  
-   assign count_if_idle     = head_pop ? fifo_count - 2'd1 : fifo_count;
-   assign count_if_accepted = head_pop ? fifo_count : fifo_count + 2'd1;
-   assign ready_common      = (strip_state_next[write_pointer_next] != STRIP_FULL) & ~flush_request;
+-  assign count_if_idle     = head_pop ? fifo_count - 2'd1 : fifo_count;
+-  assign count_if_accepted = head_pop ? fifo_count : fifo_count + 2'd1;
+-  assign ready_common      = (strip_state_next[write_pointer_next] != STRIP_FULL) & ~flush_request;
 -  assign ready_if_idle     = ready_common & (count_if_idle != 2'd2);
 -  assign ready_if_accepted = ready_common & (count_if_accepted != 2'd2);
-+  assign last_beat_waits   = (beat_index_next == 7'd127)
-+                           & (strip_state_next[write_pointer_next + 2'd1] == STRIP_FULL);
-+  assign ready_if_idle     = ready_common & (count_if_idle != 2'd2)
-+                           & ~((count_if_idle == 2'd1) & last_beat_waits);
-+  assign ready_if_accepted = ready_common & (count_if_accepted != 2'd2)
-+                           & ~((count_if_accepted == 2'd1) & last_beat_waits);
++  assign ready_if_idle     = start ? g_start[1].ready_if_idle : g_start[0].ready_if_idle;
++  assign ready_if_accepted = start ? g_start[1].ready_if_accepted : g_start[0].ready_if_accepted;
  
    always_ff @(posedge clk) begin
      if (!port_reset_n) begin
