@@ -591,11 +591,11 @@ mutants slow down, on a machine busy with other jobs.
 The top's sign-off run of release 1.0 (run r16a, signoff 1.6d, the RTL and
 bench of commit bdd26b1) gave the same result on the RTL of that time: 1,227
 of 1,227 lines and 449 of 449 branches, with the same 7 points left out. On
-the patched RTL and bench of the reference port mend (CI's step
-``bench_top`` at commit e55f930, output folder
-``build/signoff/coburg_me-mend.ci``) the top covers 1,228 of 1,228 lines
-and 451 of 451 branches, and the tile (CI's step ``bench_tile``) 464 of 464
-lines and 155 of 155 branches.
+the patched RTL and bench of the reference port mend (run r20, ``signoff run
+signoff/coburg_me.mend.toml --only lock,design,bench,coverage,mutants``,
+the patch of commit 6aff7ae) the top covers 1,242 of 1,242 lines and 473 of
+473 branches, and the tile (CI's step ``bench_tile`` at commit e55f930) 464
+of 464 lines and 155 of 155 branches.
 
 5 Mutants
 =========
@@ -645,11 +645,29 @@ window select (tile 2, reference 1,         or more, and candidate_gen
 
 ``make prove-survivors`` holds the proofs of mutants 15 and 107, except
 step 7h of mutant 107, which ``make prove-batch-refill`` holds. The mutant
-descriptions above are the notes of the mutant item of run mutants_r1. The
-draw of the patched RTL of the reference port mend (CI's step
-``bench_top`` at commit e55f930) catches the same 29 of 30 and 18 of
-20, with the same survivors 15, 94 and 107. ``make prove-promote`` and
-``make prove-survivors`` pass on the RTL in ``rtl/`` (both run at commit f3cbf26).
+descriptions above are the notes of the mutant item of run mutants_r1.
+``make prove-promote`` and ``make prove-survivors`` pass on the RTL in
+``rtl/`` (both run at commit f3cbf26).
+
+The patched RTL of the reference port mend holds more expressions in the
+window control, so its draw is numbered differently. Its mutant item in run
+r20 caught 29 of 30 (1 set aside) and 18 of 20. The survivors are listed
+below with the numbers of that draw.
+
+==========================================  ==================================
+Mutant                                      Outcome
+==========================================  ==================================
+15: quotient bit 5 stuck at 0 in the        equivalent, the mutant 15 of the
+``magnitude < 64`` step select (tile 6, x,  table above (section 6.2)
+``me_pkg.sv`` line 34)
+97: promote inverted for the active         equivalent, the mutant 94 of the
+vertical phase copy (tile 3, reference 0,   table above (section 6.1)
+``tile_scaler.sv`` line 88)
+104: ``accept`` stuck at 1 in the clock     equivalent, proved by k-induction
+enable of entry 0 of the reference port     on the patched window control
+buffer (``window_ctrl.sv`` line 91 of the   (section 6.5)
+patched copy)
+==========================================  ==================================
 
 The same mutant binary of run mutants_r1 was run by hand on two_batch with
 the vectors of commit 077a2c9 and with the current ones. With mutant 104 on,
@@ -1430,6 +1448,38 @@ step_select, prove         under 1 s  PASS, successful proof by k-induction
 step_select, cover         under 1 s  PASS, reached at step 0
 step_select, wrong_bit     under 1 s  FAIL as required at step 0
 =========================  =========  ================================================
+
+6.5 Port buffer mutant
+----------------------
+
+Mutant 104 of the mended draw clocks entry 0 of the reference port buffer
+whenever the buffer's write pointer is 0, with or without a handshake. An
+entry holds a beat that has not been written only with two beats buffered,
+when the write pointer equals the read pointer and that entry is the head.
+The head then leaves the buffer in the same cycle, or a FLUSH clears the
+buffer, so the extra load never replaces a beat that is still to be
+written, and the mutant changes no output.
+
+``make prove-port-buffer`` proves this with SymbiYosys and the solver z3 on
+the patched window control (``tests/formal/port_buffer.sv``), with every
+input free from a reset and ``reset_n`` one cycle behind the port reset, as
+the top forms them. Beside the claim it asserts that the write pointer is
+the read pointer plus the count, and three facts that hold the induction to
+reachable states (no fourth count, no fourth strip state, row reads only in
+even slots). The wrong run claims that the head leaves whenever a beat is
+buffered, also during a FLUSH, and must fail on that assertion.
+
+=====================  ===========  ==========================================
+Task                   Time         Result
+=====================  ===========  ==========================================
+prove, depth 12        1 s          PASS, successful proof by k-induction
+claim_one, depth 16    under 1 s    FAIL as required at step 7, on the claim
+=====================  ===========  ==========================================
+
+Two buffered beats need a full strip before a batch, at least 130 cycles
+after reset, so no cover of that state was run: a bounded search of 290 steps
+was stopped at step 49 after 5 minutes. The claim was also proved on the
+frozen window control, so the proof does not tell the two apart.
 
 7 Four-state simulation
 =======================

@@ -71,8 +71,8 @@ same databases, unless the last column names another run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Function, bit-exact to the model | every result word | release 1.0: 9 of 9 bench runs on its RTL, on the synthesised netlists and on the final netlists of both levels (bench and gatesim items), with `reset_clk` resets while one result and a full result queue wait, and `job_ready` behind a full result queue checked to the cycle (interface document, section 4.2); the same nine pass on the RTL in `rtl/`; the patched RTL of the reference port mend passes 11 of 11, among them full_flush and strip_restart with the port's full-window rule checked to the cycle | r16a, sign-off run coburg_me; CI's steps `bench_frozen` and `bench_top` at commit e55f930 |
-| Coverage of lines and branches | 90% | top, patched RTL: 100% and 100% (1,228 lines, 451 branches); top, release 1.0: 100% and 100% (1,227 lines, 449 branches); tile: 100% and 100% (464 lines, 155 branches) | CI's steps `bench_top` and `bench_tile` at commit e55f930; r16a |
-| Mutants | 85% of 30 and 70% of 20 caught | tile: 30 of 30 and 20 of 20; top, patched RTL: 29 of 30 (1 set aside) and 18 of 20, survivors 15, 94 and 107, the same as release 1.0's, of which 94 and 15 are proved equivalent (`make prove-promote`, `make prove-survivors`) and 107 is checked by machine step by step, with the composition of the steps argued (verification document, section 6) | CI's steps `bench_tile` and `bench_top` at commit e55f930; r16a |
+| Coverage of lines and branches | 90% | top, patched RTL: 100% and 100% (1,242 lines, 473 branches); top, release 1.0: 100% and 100% (1,227 lines, 449 branches); tile: 100% and 100% (464 lines, 155 branches) | r20 (patched RTL of commit 6aff7ae); CI's step `bench_tile` at commit e55f930; r16a |
+| Mutants | 85% of 30 and 70% of 20 caught | tile: 30 of 30 and 20 of 20; top, patched RTL: 29 of 30 (1 set aside) and 18 of 20, survivors 15, 97 and 104 of its own draw, each proved equivalent (`make prove-survivors`, `make prove-promote`, `make prove-port-buffer`); top, release 1.0: the same counts with survivors 15, 94 and 107, of which 94 and 15 are proved equivalent and 107 is checked by machine step by step, with the composition of the steps argued (verification document, sections 5.1 and 6) | r20 (patched RTL of commit 6aff7ae); CI's step `bench_tile` at commit e55f930; r16a |
 | No unknown control output after reset | four-state simulation | passes on the final netlists of both levels: no unknown control output from reset to 1,078.181 ns; a netlist without one reset fails as required (`fourstate-final-damaged`, run on r15a) | `make fourstate-final` on r16a |
 | Throughput, batch cycles x filter width | at most 128 | 64 x 2 = 128 (goals item) | r16a |
 | Setup | 1,188 MHz (842 ps) at SS, 0.63 V, 100 C, 5% OCV | tile: setup +3.7 ps at SS (`bus_data[349]` to `beat_data[349]`); top: setup -111.0 ps at SS (window control read pointer into the reference buffer, 394 of 22,692 endpoints, -6.85 ns in all) | r16, r16a release runs |
@@ -212,6 +212,7 @@ keep-out are caught only by `make signoff`. This miss is listed in
 | `make fourstate-short`, `make fourstate`, `make fourstate-final` | four-state reset simulation in Icarus, of the tile (7 min), of the top's RTL netlist (about an hour and 13 GB) or of the final netlists of both levels (about 8 minutes and 8.2 GB); `fourstate-final-damaged` must fail |
 | `make prove-promote` | proofs that mutant 94 is equivalent (6 minutes) |
 | `make prove-survivors` | proofs and structure checks for mutants 15 and 107, each with a run that must fail (about 20 minutes) |
+| `make prove-port-buffer` | the k-induction proof that mutant 104 of the mended draw is equivalent, and its wrong run, which must fail on its own claim (under a minute) |
 | `make prove-batch-refill` | the k-induction proof of step 7h of mutant 107 and its four wrong runs, each of which must fail on its own claim (8 minutes) |
 | `make check-static-index`, `damaged-static-index` | proof that the top ties each tile's `tile_index` to its copy number, and the same check on a damaged copy of the RTL, which must fail |
 | `make picture-BLOCK PICTURE_STAGE=...` | layout picture into `runs/images` |
