@@ -106,4 +106,11 @@ r18a    coburg_me  final (release    -179.5    -74,040     -53.7   5,369     2,9
 r19     coburg_me  mend ECO on       -162.6    -2,182      -77.3   n/a       n/a     n/a         r19_mend_repair
                    r18a, repaired,
                    before its route
+r20     me_tile    final (release    +5.2      0           +6.7    0         328     n/a         r20_mend_route
+                   1.0 rebuilt on
+                   an Intel Xeon)
+r20a    coburg_me  global route      -96.3     -7,162      -72.9   5,685     n/a     n/a         r20_mend_route
+                   (release 1.0
+                   rebuilt, route
+                   running)
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================

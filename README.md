@@ -25,8 +25,10 @@ the window buffer is full, or filled by the beat in the port's buffer, is
 lost at a FLUSH or reset, and a beat that restarts a strip is written to
 the wrong row. A DMA that keeps streaming across a FLUSH therefore loses a
 strip, and every later result is wrong with no error reported. Their mend
-is a functional ECO on the top's routed database; no routed database with
-release 1.0's figures carries it yet, and no release does.
+is a functional ECO on the top's routed database. It has not yet been
+routed and judged in a database, so no delivered view carries it: the last
+finished layout is release 1.0's (flow stages of commit fcaa555, release
+pieces of commit e600b68), and its views carry both faults.
 
 <img src="runs/images/coburg_me_final_r16a.png" alt="coburg_me of run r16a after its final stage" width="450">
 
@@ -121,37 +123,18 @@ than release 1.0 in timing, port register skew, slew, drop, router markers
 and LVS shorts, since the changed netlist moved the whole placement, and is
 not used.
 
-Release 1.0's databases do not rebuild byte for byte on the current
-machine (Debian 13.6, OpenROAD 26Q2; run r18, `runs/r18_rebuild_mend.rst`).
-From an empty build folder with release 1.0's flow inputs, at 14 threads,
-the tile's ECO ends with 349 router markers (release 1.0: 328), and the
-top's final database r18a reads, by the flow's own timing against release
-1.0's (r16a) in the same report:
-
-| Final stage, flow's timing | r18a | Release 1.0 (r16a) |
-|---|---|---|
-| Setup WNS / TNS at SS | -179.5 / -74,040 ps | -111.0 / -8,254 ps |
-| Hold WNS at SS / FF | -34.2 / -53.7 ps | -38.1 / -47.5 ps |
-| Router markers after the detailed route | 2,940 | 3,460 |
-
-The thread count is not the cause found: the tile's databases through
-global route, and the first pass of its detailed route, are the same at 11
-and 14 threads. r18a is not a start from which the mend can keep release
-1.0's figures, and release 1.0's own routed database is not on this
-machine. Sign-off of r18a (run r19, `runs/r19_mend_repair.rst`; timing, layout
-and decks only) confirms it: setup -145.1 ps at SS, hold -73.0 ps at FF,
-786 slew pins, drop 1.724% (VDD) and 1.841% (VSS) at one register tree
-buffer at a row end, and 84 LVS shorts are worse than release 1.0's, while
-port register skew (85.0 ps), clock slew, routing breaks (2,983) and DRC
-(2,080) are better. The mend ECO therefore repairs the whole top. Stopped
-before its route, it reads setup -162.6 ps (the mended `ready_q`; r18a's
-own report read that register at -174.2 ps before the mend) and TNS
--2,182 ps at SS by the flow's timing, against -437.9 ps
-and -51,664 ps after the patch alone, and hold -33.6 ps at SS and -47.0 ps
-at FF after its delay cells. Its first full run stopped at the route
-(`ODB-0370` on a dont_touch cell, since mended in the script). No mended
-database has been routed with these steps and judged, so the block's
-release is still release 1.0.
+The mend's layout stands as follows. Its one full run (r19,
+`runs/r19_mend_repair.rst`, with the patch before commit 6aff7ae) was on
+r18a, a rebuild of release 1.0 on an AMD EPYC machine that did not come out
+as release 1.0 and missed its sign-off figures; that run stopped at the
+route (`ODB-0370`, since mended in the script). In run r20
+(`runs/r20_mend_route.rst`), on an Intel Xeon machine with the same
+OpenROAD binary, `make coburg_me-final THREADS=14` from an empty build
+folder rebuilt the tile as release 1.0's (the same netlist, LEF and
+Liberty files) and the top's global route with release 1.0's report to the
+last digit; the top's detailed route was still running at the commit that
+records it. The mend ECO has not run on that rebuild, so no mended
+database has been routed, extracted or judged.
 
 ## RTL freeze
 
@@ -252,9 +235,9 @@ Closed:
 - Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
-- Reference port mend in a routed database: release 1.0's views carry both faults. Release 1.0's routed database does not rebuild on the current machine, and the rebuilt top r18a misses release 1.0's setup, hold at FF, slew, drop and LVS figures at sign-off (r19). The mend ECO now repairs the whole top and moves clock buffers off row ends, but its full run stopped before the route (`ODB-0370`, since mended in the script) and no mended database has been routed or judged. By the flow's timing before the route, hold reads -47.0 ps at FF, and the mended `ready_q` still reads -162.6 ps, about 50 ps short of release 1.0's -111.0 ps. The Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
+- Reference port mend in a routed database: the last finished layout is release 1.0's (flow stages of commit fcaa555, release pieces of commit e600b68), and its views carry both faults. The mend ECO's one full run (r19, on the rebuild r18a) stopped at the route; its rerun on r20's rebuild of release 1.0 has not started, since that rebuild's top route was still running. No mended database has been routed or judged, and the Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
 - The `[frozen]` table of `signoff/coburg_me.mend.toml` lists no exception yet, so its placement and clock tree items will fail on the cells that the mend removes or moves (the ECO writes them to `build/coburg_me/mend/removed_cells.txt` and `moved_cells.txt`) until they are listed with their reason; no sign-off run has judged a mended database.
-- Release 1.0 does not rebuild from the committed files on the current machine (r18): the tile's ECO route and every top stage from global route on differ from release 1.0's, with no change of input; the cause beyond the machine and its tool build is not traced.
+- Release 1.0 rebuilds from the committed files on one machine and not on another: on an Intel Xeon (r20) the tile's netlist, LEF and Liberty views are release 1.0's files and the top's global route report equals release 1.0's, while on an AMD EPYC with the same OpenROAD binary (r18) the tile's ECO route and every top stage from global route on differed. The cause beyond the processor is not traced, and r20's top was not yet routed.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
 - Top DRC: 2,216 breaks in 16 rules in the 269 windows read (r16a). 1,339 of them are M6 shapes over the deck's maximum vertical width of 640 nm (such as one 54 nm wide and 1.97 um high), spread over the die, whose cause is not traced; most of the rest lie in the band over the SRAM bank's east part, where the router markers are.
 - The tile's ECO leaves 328 router markers against the requirement of none, though sign-off's routing, drc and lvs items pass on its database.
@@ -266,4 +249,4 @@ Open (the block is not signed off; each miss stands in `signoff/pending` with it
 - The bench's sources never withdraw valid before acceptance, which the interface allows, and the full-window rule of the interface monitor never checks that `ref_ready` returns to 1 after a release (`doc/verification.rst` sections 3 and 3.6).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, and the block LEF obstructs the keep-out below M6 too.
 - The top's own cells (33,454 at sign-off) exceed the plan's estimate of 15,000 and the 30,000 planned in the limits, within the limit of 45,000.
-- A clean run takes about seven hours of machine time: to the final databases about four hours at 14 threads on the current machine (r18: the tile's route and ECO 1.3 hours, the top's route 1.5 hours), and each sign-off run about 50 to 90 minutes.
+- A clean run takes seven hours of machine time or more: to the top's global route 4.4 hours at 14 threads on r20's machine (the tile's route and ECO 2.5 hours of it), then the top's route (about 3 hours at 11 threads in release 1.0), and each sign-off run about 50 to 90 minutes.
