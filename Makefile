@@ -33,6 +33,27 @@ me_tile_GDS     :=
 coburg_me_GDS   := build/me_tile/final.gds
 
 # ----------------------------------------------------------------------------
+# Closed databases kept in the tree
+# ----------------------------------------------------------------------------
+
+# A level named in CLOSED (make CLOSED="me_tile coburg_me" ...) takes its
+# final database from closed/LEVEL instead of running its stages. The folder
+# holds the final stage's database, netlists, constraints, parasitics,
+# report and scan chains, compressed, and the sums of every file that the
+# restore gives, the final DEF among them, which it writes again from the
+# database (flow/lib/closed.tcl). The tile's folder also holds its abstract
+# views, from which the top is built. `make closed-keep KEEP=LEVEL` writes
+# the folder from a finished build. Without CLOSED every level is built
+# from its sources.
+CLOSED ?=
+CLOSED_FILES := final.odb final.v final_pg.v final.sdc final.spef final.rpt chains.txt
+
+# The abstract views written from each level's final database. The tile's
+# are kept with it, since the top is built on them.
+CLOSED_VIEWS_me_tile   := me_tile.lef me_tile_handoff.lef me_tile_SS.lib me_tile_TT.lib me_tile_FF.lib
+CLOSED_VIEWS_coburg_me := coburg_me.lef coburg_me_SS.lib coburg_me_TT.lib coburg_me_FF.lib
+
+# ----------------------------------------------------------------------------
 # Stage signatures
 # ----------------------------------------------------------------------------
 
@@ -139,15 +160,36 @@ build/$(1)/tune.md5: build/$(1)/eco.odb $(LIB)/tune.tcl $(LIB)/corners.tcl flow/
 build/$(1)/tune.odb: build/$(1)/tune.md5
 	$$(call openroad_stage,$(1),tune)
 
+ifeq ($(filter $(1),$(CLOSED)),)
 build/$(1)/final.md5: build/$(1)/tune.odb $(LIB)/finish.tcl $(LIB)/corners.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
 	$$(signature)
 
 build/$(1)/final.odb: build/$(1)/final.md5
 	$$(call openroad_stage,$(1),finish)
 
-# Written by the stages that make final.odb and stitch.odb
-build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
 build/$(1)/chains.txt: build/$(1)/stitch.odb ;
+else
+# The final database read back from closed/$(1), every file checked
+# against the sum taken from the build that was kept
+build/$(1)/final.odb: $(addprefix closed/$(1)/,$(addsuffix .xz,$(CLOSED_FILES)) MD5SUMS) $(LIB)/closed.tcl
+	@echo "== $(1) final from closed/$(1)"
+	@mkdir -p build/$(1)
+	@rm -f $$@
+	@for file in $(CLOSED_FILES); do \
+	  xz -dc closed/$(1)/$$$$file.xz > build/$(1)/$$$$file.new && mv build/$(1)/$$$$file.new build/$(1)/$$$$file \
+	    || { rm -f build/$(1)/$$$$file.new $$@; exit 1; }; \
+	done
+	@BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(LIB)/closed.tcl \
+	  > build/$(1)/closed.log 2>&1 || { tail -20 build/$(1)/closed.log; rm -f $$@; exit 1; }
+	@(cd build/$(1) && md5sum --check --strict --quiet $(CURDIR)/closed/$(1)/MD5SUMS) || { rm -f $$@; exit 1; }
+	@echo "$(1): $(CLOSED_FILES) final.def restored, each equal to the kept build's"
+
+build/$(1)/chains.txt: build/$(1)/final.odb ;
+endif
+
+# Written by the stages that make final.odb and stitch.odb, or by the
+# restore
+build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
 
 build/$(1)/gds.md5: build/$(1)/final.odb $(LIB)/stream.py $$($(1)_GDS) FORCE
 	$$(signature)
@@ -195,6 +237,7 @@ ABSTRACT_STAGE ?= final
 build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
 	$(signature)
 
+ifeq ($(filter me_tile,$(CLOSED)),)
 build/me_tile/views.md5: build/me_tile/abstract.md5
 	@for corner in SS TT FF; do \
 	  echo "== me_tile abstract $$corner"; \
@@ -204,11 +247,51 @@ build/me_tile/views.md5: build/me_tile/abstract.md5
 	done
 	@md5sum build/me_tile/me_tile.lef build/me_tile/me_tile_handoff.lef build/me_tile/me_tile_SS.lib \
 	  build/me_tile/me_tile_TT.lib build/me_tile/me_tile_FF.lib > $@
+else
+# With the tile's database kept, the top reads the views kept with it, the
+# files from which the kept top was built
+build/me_tile/views.md5: build/me_tile/final.odb $(addprefix closed/me_tile/,$(addsuffix .xz,$(CLOSED_VIEWS_me_tile)) VIEWS.md5)
+	@for file in $(CLOSED_VIEWS_me_tile); do \
+	  xz -dc closed/me_tile/$$file.xz > build/me_tile/$$file || exit 1; \
+	done
+	@cd build/me_tile && md5sum --check --strict --quiet $(CURDIR)/closed/me_tile/VIEWS.md5
+	@md5sum build/me_tile/me_tile.lef build/me_tile/me_tile_handoff.lef build/me_tile/me_tile_SS.lib \
+	  build/me_tile/me_tile_TT.lib build/me_tile/me_tile_FF.lib > $@
+endif
 
 build/coburg_me/scan.md5: build/me_tile/views.md5
 
 .PHONY: me_tile-abstract
 me_tile-abstract: build/me_tile/views.md5
+
+# Keeps a level's final database in closed/LEVEL (make closed-keep
+# KEEP=LEVEL), from the build as it stands: the final stage's files
+# compressed, the sums of those files and of its DEF, and for the tile its
+# abstract views with their sums
+KEEP ?=
+
+.PHONY: closed-keep
+closed-keep:
+	@if [ -z "$(filter $(KEEP),$(BLOCKS))" ] || [ $(words $(KEEP)) -ne 1 ]; then \
+	  echo "closed-keep: KEEP must be one of $(BLOCKS)"; exit 1; \
+	fi
+	@echo "== $(KEEP) final kept in closed/$(KEEP)"
+	@rm -rf closed/$(KEEP)
+	@mkdir -p closed/$(KEEP)
+	@for file in $(CLOSED_FILES) $(if $(filter me_tile,$(KEEP)),$(CLOSED_VIEWS_me_tile)); do \
+	  xz -6 -T4 -c build/$(KEEP)/$$file > closed/$(KEEP)/$$file.xz || exit 1; \
+	done
+	@cd build/$(KEEP) && md5sum $(CLOSED_FILES) final.def > $(CURDIR)/closed/$(KEEP)/MD5SUMS
+	@if [ $(KEEP) = me_tile ]; then \
+	  cd build/me_tile && md5sum $(CLOSED_VIEWS_me_tile) > $(CURDIR)/closed/me_tile/VIEWS.md5; \
+	fi
+	@du -sh closed/$(KEEP)
+
+# The restore on three damaged copies of the tile's kept database, each of
+# which must fail (flow/closed_damaged.sh)
+.PHONY: closed-damaged
+closed-damaged:
+	@bash flow/closed_damaged.sh
 
 # Hand-off views of the block, from its final database and SPEF, each
 # corner in a session of its own

@@ -52,6 +52,11 @@ step bench_top bash -c "make --no-print-directory coburg_me-mend-sources \
   step flow_top    make --no-print-directory ci-top THREADS=$THREADS
 ) &
 
+# The tile's closed database read back from the tree, with its own checks,
+# and the same restore on four damaged copies, each of which must fail
+step closed bash -c "make --no-print-directory CLOSED=me_tile build/me_tile/final.odb THREADS=1 \
+  && make --no-print-directory closed-damaged" &
+
 wait
 
 # Latency from SRAM read to the tile inputs on both synthesised netlists,
@@ -65,7 +70,7 @@ step latency bash -c "make --no-print-directory check-latency STAGE=synth THREAD
 
 passed=0
 failed=0
-for name in model static_index early_top bench_frozen bench_top bench_tile flow_tile early_tile tile_views flow_top latency; do
+for name in model static_index early_top bench_frozen bench_top bench_tile flow_tile early_tile tile_views flow_top closed latency; do
   verdict=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
