@@ -36,22 +36,53 @@ coburg_me_GDS   := build/me_tile/final.gds
 # Closed databases kept in the tree
 # ----------------------------------------------------------------------------
 
-# A level named in CLOSED (make CLOSED="me_tile coburg_me" ...) takes its
-# final database from closed/LEVEL instead of running its stages. The folder
-# holds the final stage's database, netlists, constraints, parasitics,
-# report and scan chains, compressed, and the sums of every file that the
-# restore gives, the final DEF among them, which it writes again from the
-# database (flow/lib/closed.tcl). The tile's folder also holds its abstract
-# views, from which the top is built. `make closed-keep KEEP=LEVEL` writes
-# the folder from a finished build. Without CLOSED every level is built
-# from its sources.
-CLOSED ?=
-CLOSED_FILES := final.odb final.v final_pg.v final.sdc final.spef final.rpt chains.txt
+# A word LEVEL:STAGE in CLOSED (make CLOSED="me_tile:final
+# coburg_me:global_route" ...) takes that stage's database and files from
+# closed/LEVEL/STAGE instead of running the stage, so that the stages before
+# it do not run either. The folder holds the stage's database and the files
+# that later steps read from it, compressed, and the sums of every file that
+# the restore gives; a final stage's DEF is written again from the database
+# (flow/lib/closed.tcl) and checked against its sum too. The tile's final
+# folder also holds its abstract views, from which the top is built. `make
+# closed-keep KEEP=LEVEL:STAGE` writes the folder from a build. Without
+# CLOSED every level is built from its sources.
+CLOSED        ?=
+CLOSED_STAGES := global_route final
+CLOSED_FILES_global_route := global_route.odb global_route.rpt chains.txt
+CLOSED_FILES_final        := final.odb final.v final_pg.v final.sdc final.spef final.rpt chains.txt
+CLOSED_SUMS_global_route   = $(CLOSED_FILES_global_route)
+CLOSED_SUMS_final          = $(CLOSED_FILES_final) final.def
 
-# The abstract views written from each level's final database. The tile's
-# are kept with it, since the top is built on them.
-CLOSED_VIEWS_me_tile   := me_tile.lef me_tile_handoff.lef me_tile_SS.lib me_tile_TT.lib me_tile_FF.lib
-CLOSED_VIEWS_coburg_me := coburg_me.lef coburg_me_SS.lib coburg_me_TT.lib coburg_me_FF.lib
+# The tile's abstract views, written from its final database, are kept
+# with it, since the top is built on them
+CLOSED_VIEWS_me_tile := me_tile.lef me_tile_handoff.lef me_tile_SS.lib me_tile_TT.lib me_tile_FF.lib
+
+# The top's later stages read the tile's views, which its own earlier
+# stages would have asked for
+me_tile_CLOSED_NEEDS   :=
+coburg_me_CLOSED_NEEDS := build/me_tile/views.md5
+
+# Stage $(2) of level $(1) read back from closed/$(1)/$(2), every file
+# checked against the sum taken from the build that was kept
+define closed_restore
+build/$(1)/$(2).odb: $(addprefix closed/$(1)/$(2)/,$(addsuffix .xz,$(CLOSED_FILES_$(2))) MD5SUMS) $(LIB)/closed.tcl \
+  $($(1)_CLOSED_NEEDS)
+	@echo "== $(1) $(2) from closed/$(1)/$(2)"
+	@mkdir -p build/$(1)
+	@rm -f $$@
+	@for file in $(CLOSED_FILES_$(2)); do \
+	  xz -dc closed/$(1)/$(2)/$$$$file.xz > build/$(1)/$$$$file.new && mv build/$(1)/$$$$file.new build/$(1)/$$$$file \
+	    || { rm -f build/$(1)/$$$$file.new $$@; exit 1; }; \
+	done
+	@if [ $(2) = final ]; then \
+	  BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(LIB)/closed.tcl \
+	    > build/$(1)/closed_$(2).log 2>&1 || { tail -20 build/$(1)/closed_$(2).log; rm -f $$@; exit 1; }; \
+	fi
+	@(cd build/$(1) && md5sum --check --strict --quiet $(CURDIR)/closed/$(1)/$(2)/MD5SUMS) || { rm -f $$@; exit 1; }
+	@echo "$(1): $(CLOSED_SUMS_$(2)) restored, each equal to the kept build's"
+
+build/$(1)/chains.txt: build/$(1)/$(2).odb ;
+endef
 
 # ----------------------------------------------------------------------------
 # Stage signatures
@@ -136,11 +167,15 @@ build/$(1)/cts.md5: build/$(1)/stitch.odb $(LIB)/cts.tcl $(LIB)/corners.tcl flow
 build/$(1)/cts.odb: build/$(1)/cts.md5
 	$$(call openroad_stage,$(1),cts)
 
+ifeq ($(filter $(1):global_route,$(CLOSED)),)
 build/$(1)/global_route.md5: build/$(1)/cts.odb $(LIB)/global_route.tcl $(LIB)/corners.tcl flow/$(1)/route.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
 	$$(signature)
 
 build/$(1)/global_route.odb: build/$(1)/global_route.md5
 	$$(call openroad_stage,$(1),global_route)
+else
+$$(eval $$(call closed_restore,$(1),global_route))
+endif
 
 build/$(1)/route.md5: build/$(1)/global_route.odb $(LIB)/route.tcl $(LIB)/corners.tcl flow/$(1)/route.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
 	$$(signature)
@@ -160,31 +195,18 @@ build/$(1)/tune.md5: build/$(1)/eco.odb $(LIB)/tune.tcl $(LIB)/corners.tcl flow/
 build/$(1)/tune.odb: build/$(1)/tune.md5
 	$$(call openroad_stage,$(1),tune)
 
-ifeq ($(filter $(1),$(CLOSED)),)
+ifeq ($(filter $(1):final,$(CLOSED)),)
 build/$(1)/final.md5: build/$(1)/tune.odb $(LIB)/finish.tcl $(LIB)/corners.tcl flow/$(1)/setup.tcl $(LIB)/platform.tcl $$($(1)_SDC) FORCE
 	$$(signature)
 
 build/$(1)/final.odb: build/$(1)/final.md5
 	$$(call openroad_stage,$(1),finish)
-
-build/$(1)/chains.txt: build/$(1)/stitch.odb ;
 else
-# The final database read back from closed/$(1), every file checked
-# against the sum taken from the build that was kept
-build/$(1)/final.odb: $(addprefix closed/$(1)/,$(addsuffix .xz,$(CLOSED_FILES)) MD5SUMS) $(LIB)/closed.tcl
-	@echo "== $(1) final from closed/$(1)"
-	@mkdir -p build/$(1)
-	@rm -f $$@
-	@for file in $(CLOSED_FILES); do \
-	  xz -dc closed/$(1)/$$$$file.xz > build/$(1)/$$$$file.new && mv build/$(1)/$$$$file.new build/$(1)/$$$$file \
-	    || { rm -f build/$(1)/$$$$file.new $$@; exit 1; }; \
-	done
-	@BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(LIB)/closed.tcl \
-	  > build/$(1)/closed.log 2>&1 || { tail -20 build/$(1)/closed.log; rm -f $$@; exit 1; }
-	@(cd build/$(1) && md5sum --check --strict --quiet $(CURDIR)/closed/$(1)/MD5SUMS) || { rm -f $$@; exit 1; }
-	@echo "$(1): $(CLOSED_FILES) final.def restored, each equal to the kept build's"
+$$(eval $$(call closed_restore,$(1),final))
+endif
 
-build/$(1)/chains.txt: build/$(1)/final.odb ;
+ifeq ($(filter $(addprefix $(1):,$(CLOSED_STAGES)),$(CLOSED)),)
+build/$(1)/chains.txt: build/$(1)/stitch.odb ;
 endif
 
 # Written by the stages that make final.odb and stitch.odb, or by the
@@ -237,7 +259,7 @@ ABSTRACT_STAGE ?= final
 build/me_tile/abstract.md5: build/me_tile/$(ABSTRACT_STAGE).odb $(LIB)/abstract.tcl $(me_tile_SDC) FORCE
 	$(signature)
 
-ifeq ($(filter me_tile,$(CLOSED)),)
+ifeq ($(filter me_tile:final,$(CLOSED)),)
 build/me_tile/views.md5: build/me_tile/abstract.md5
 	@for corner in SS TT FF; do \
 	  echo "== me_tile abstract $$corner"; \
@@ -250,11 +272,11 @@ build/me_tile/views.md5: build/me_tile/abstract.md5
 else
 # With the tile's database kept, the top reads the views kept with it, the
 # files from which the kept top was built
-build/me_tile/views.md5: build/me_tile/final.odb $(addprefix closed/me_tile/,$(addsuffix .xz,$(CLOSED_VIEWS_me_tile)) VIEWS.md5)
+build/me_tile/views.md5: build/me_tile/final.odb $(addprefix closed/me_tile/final/,$(addsuffix .xz,$(CLOSED_VIEWS_me_tile)) VIEWS.md5)
 	@for file in $(CLOSED_VIEWS_me_tile); do \
-	  xz -dc closed/me_tile/$$file.xz > build/me_tile/$$file || exit 1; \
+	  xz -dc closed/me_tile/final/$$file.xz > build/me_tile/$$file || exit 1; \
 	done
-	@cd build/me_tile && md5sum --check --strict --quiet $(CURDIR)/closed/me_tile/VIEWS.md5
+	@cd build/me_tile && md5sum --check --strict --quiet $(CURDIR)/closed/me_tile/final/VIEWS.md5
 	@md5sum build/me_tile/me_tile.lef build/me_tile/me_tile_handoff.lef build/me_tile/me_tile_SS.lib \
 	  build/me_tile/me_tile_TT.lib build/me_tile/me_tile_FF.lib > $@
 endif
@@ -264,31 +286,36 @@ build/coburg_me/scan.md5: build/me_tile/views.md5
 .PHONY: me_tile-abstract
 me_tile-abstract: build/me_tile/views.md5
 
-# Keeps a level's final database in closed/LEVEL (make closed-keep
-# KEEP=LEVEL), from the build as it stands: the final stage's files
-# compressed, the sums of those files and of its DEF, and for the tile its
-# abstract views with their sums
-KEEP ?=
+# Keeps stage STAGE of level LEVEL in closed/LEVEL/STAGE (make closed-keep
+# KEEP=LEVEL:STAGE), from the build as it stands: the stage's files
+# compressed, their sums, for a final stage the sum of its DEF, and for the
+# tile's final stage its abstract views with their sums
+KEEP       ?=
+KEEP_LEVEL  = $(word 1,$(subst :, ,$(KEEP)))
+KEEP_STAGE  = $(word 2,$(subst :, ,$(KEEP)))
+KEEP_DIR    = closed/$(KEEP_LEVEL)/$(KEEP_STAGE)
+KEEP_VIEWS  = $(if $(filter me_tile:final,$(KEEP)),$(CLOSED_VIEWS_me_tile))
 
 .PHONY: closed-keep
 closed-keep:
-	@if [ -z "$(filter $(KEEP),$(BLOCKS))" ] || [ $(words $(KEEP)) -ne 1 ]; then \
-	  echo "closed-keep: KEEP must be one of $(BLOCKS)"; exit 1; \
+	@if [ -z "$(filter $(KEEP_LEVEL),$(BLOCKS))" ] || [ -z "$(filter $(KEEP_STAGE),$(CLOSED_STAGES))" ] \
+	    || [ $(words $(KEEP)) -ne 1 ]; then \
+	  echo "closed-keep: KEEP must be LEVEL:STAGE, a level of $(BLOCKS) and a stage of $(CLOSED_STAGES)"; exit 1; \
 	fi
-	@echo "== $(KEEP) final kept in closed/$(KEEP)"
-	@rm -rf closed/$(KEEP)
-	@mkdir -p closed/$(KEEP)
-	@for file in $(CLOSED_FILES) $(if $(filter me_tile,$(KEEP)),$(CLOSED_VIEWS_me_tile)); do \
-	  xz -6 -T4 -c build/$(KEEP)/$$file > closed/$(KEEP)/$$file.xz || exit 1; \
+	@echo "== $(KEEP_LEVEL) $(KEEP_STAGE) kept in $(KEEP_DIR)"
+	@rm -rf $(KEEP_DIR)
+	@mkdir -p $(KEEP_DIR)
+	@for file in $(CLOSED_FILES_$(KEEP_STAGE)) $(KEEP_VIEWS); do \
+	  xz -6 -T4 -c build/$(KEEP_LEVEL)/$$file > $(KEEP_DIR)/$$file.xz || exit 1; \
 	done
-	@cd build/$(KEEP) && md5sum $(CLOSED_FILES) final.def > $(CURDIR)/closed/$(KEEP)/MD5SUMS
-	@if [ $(KEEP) = me_tile ]; then \
-	  cd build/me_tile && md5sum $(CLOSED_VIEWS_me_tile) > $(CURDIR)/closed/me_tile/VIEWS.md5; \
+	@cd build/$(KEEP_LEVEL) && md5sum $(CLOSED_SUMS_$(KEEP_STAGE)) > $(CURDIR)/$(KEEP_DIR)/MD5SUMS
+	@if [ -n "$(KEEP_VIEWS)" ]; then \
+	  cd build/$(KEEP_LEVEL) && md5sum $(KEEP_VIEWS) > $(CURDIR)/$(KEEP_DIR)/VIEWS.md5; \
 	fi
-	@du -sh closed/$(KEEP)
+	@du -sh $(KEEP_DIR)
 
-# The restore on three damaged copies of the tile's kept database, each of
-# which must fail (flow/closed_damaged.sh)
+# The restore on three damaged copies of the tile's kept final database,
+# each of which must fail (flow/closed_damaged.sh)
 .PHONY: closed-damaged
 closed-damaged:
 	@bash flow/closed_damaged.sh

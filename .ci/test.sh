@@ -54,7 +54,7 @@ step bench_top bash -c "make --no-print-directory coburg_me-mend-sources \
 
 # The tile's closed database read back from the tree, with its own checks,
 # and the same restore on four damaged copies, each of which must fail
-step closed bash -c "make --no-print-directory CLOSED=me_tile build/me_tile/final.odb THREADS=1 \
+step closed bash -c "make --no-print-directory CLOSED=me_tile:final build/me_tile/final.odb THREADS=1 \
   && make --no-print-directory closed-damaged" &
 
 wait

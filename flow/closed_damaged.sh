@@ -6,9 +6,9 @@
 #
 # Usage: flow/closed_damaged.sh
 #
-# Copies closed/me_tile three times into scratch roots under
+# Copies closed/me_tile/final three times into scratch roots under
 # build/closed_damaged, damages each copy in one way, and runs the restore
-# (make CLOSED=me_tile build/me_tile/final.odb) in each root. Every restore
+# (make CLOSED=me_tile:final build/me_tile/final.odb) in each root. Every restore
 # must fail, with the message that names its damage, and leave no database:
 #   changed  a line of the kept scan chains changed, its sum not: md5sum
 #            names the file
@@ -20,7 +20,7 @@
 set -u
 
 repo=$(pwd)
-kept=closed/me_tile
+kept=closed/me_tile/final
 scratch=$repo/build/closed_damaged
 
 if [ ! -f "$kept/MD5SUMS" ]; then
@@ -32,11 +32,11 @@ failed=0
 for case in changed missing def; do
   root=$scratch/$case
   rm -rf "$root"
-  mkdir -p "$root/closed" "$root/build"
+  mkdir -p "$root/closed/me_tile" "$root/build"
   for item in Makefile checks.mk verif.mk flow; do
     ln -s "$repo/$item" "$root/$item"
   done
-  cp -r "$kept" "$root/closed/"
+  cp -r "$kept" "$root/closed/me_tile/"
   case $case in
     changed)
       xz -dc "$root/$kept/chains.txt.xz" | sed '1s/./X/' | xz -c > "$root/chains.txt.xz"
@@ -45,7 +45,7 @@ for case in changed missing def; do
       ;;
     missing)
       rm "$root/$kept/final.v.xz"
-      expected="No rule to make target 'closed/me_tile/final.v.xz'"
+      expected="No rule to make target 'closed/me_tile/final/final.v.xz'"
       ;;
     def)
       sed -i 's/^[0-9a-f]\{32\}  final.def$/00000000000000000000000000000000  final.def/' "$root/$kept/MD5SUMS"
@@ -53,7 +53,7 @@ for case in changed missing def; do
       ;;
   esac
   log=$scratch/$case.log
-  if (cd "$root" && make --no-print-directory CLOSED=me_tile build/me_tile/final.odb THREADS=1) > "$log" 2>&1; then
+  if (cd "$root" && make --no-print-directory CLOSED=me_tile:final build/me_tile/final.odb THREADS=1) > "$log" 2>&1; then
     echo "FAIL $case: the restore passed a damaged copy"
     failed=1
   elif [ -e "$root/build/me_tile/final.odb" ]; then

@@ -113,4 +113,13 @@ r20a    coburg_me  global route      -96.3     -7,162      -72.9   5,685     n/a
                    (release 1.0
                    rebuilt, route
                    running)
+r21     me_tile    final (release    +5.2      0           +6.7    0         328     n/a         r21_closed_databases
+                   1.0 rebuilt
+                   again, kept in
+                   the tree)
+r21a    coburg_me  global route      -96.3     -7,162      -72.9   5,685     n/a     n/a         r21_closed_databases
+                   (release 1.0
+                   rebuilt again,
+                   kept in the
+                   tree)
 ======  =========  ================  ========  ==========  ======  ========  ======  ==========  ======================

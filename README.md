@@ -60,9 +60,12 @@ the top's at commit c9ad1a1:
 | coburg_me | `signoff run signoff/coburg_me.eco.toml --release` (r16a) | SIGNOFF FAIL coburg_me-eco (not signed off): 22 passed; failed: placement, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, faults (4,794 s at 8 jobs) |
 
 `make test` (CI's command, through `.ci/run` with an empty HOME) passed
-all eleven steps in 29 minutes on a clean clone of commit d21ae33, alone on
-the machine. Later commits change the documents only. The bench, coverage
-and mutant figures below come from its earlier run at commit e55f930,
+all twelve steps in 36 minutes on a clean clone of commit 4a43923, beside
+the top's flow of run r21; the later commits keep the tile's database under
+`closed/me_tile/final` and the top's global route database, and change
+documents, and CI's step `closed` passed on them in a clean copy of the
+tree. The bench, coverage
+and mutant figures below come from CI's earlier run at commit e55f930,
 whose code is the same.
 
 ## Targets and results
@@ -127,14 +130,18 @@ The mend's layout stands as follows. Its one full run (r19,
 `runs/r19_mend_repair.rst`, with the patch before commit 6aff7ae) was on
 r18a, a rebuild of release 1.0 on an AMD EPYC machine that did not come out
 as release 1.0 and missed its sign-off figures; that run stopped at the
-route (`ODB-0370`, since mended in the script). In run r20
-(`runs/r20_mend_route.rst`), on an Intel Xeon machine with the same
-OpenROAD binary, `make coburg_me-final THREADS=14` from an empty build
-folder rebuilt the tile as release 1.0's (the same netlist, LEF and
-Liberty files) and the top's global route with release 1.0's report to the
-last digit; the top's detailed route was still running at the commit that
-records it. The mend ECO has not run on that rebuild, so no mended
-database has been routed, extracted or judged.
+route (`ODB-0370`, since mended in the script). Release 1.0 was then
+rebuilt twice from an empty build folder on Intel Xeon machines with the
+same OpenROAD binary, by `make coburg_me-final THREADS=14` (runs r20,
+`runs/r20_mend_route.rst`, and r21, `runs/r21_closed_databases.rst`): both times
+the tile's netlist, LEF and Liberty files were release 1.0's, and r20's top
+global route report equalled release 1.0's to the last digit. r20's build
+folder was lost with its machine before the mend started, and r21's top had
+not reached its final stage at the commit that records it. The tile's
+final database and the top's global route database of r21 are kept in the
+tree (`closed/`, section Using the repository), so that a new build runs
+only the top's detailed route and the stages after it before the mend. The mend ECO has not run on either rebuild, so no mended database has
+been routed, extracted or judged.
 
 ## RTL freeze
 
@@ -158,9 +165,27 @@ tile's RTL has not changed.
 The tools needed are the installed `signoff` command (the project's
 sign-off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus
 Verilog, SymbiYosys with z3, KLayout's Python module, Python 3 with pytest,
-and the ASAP7 platform of OpenROAD-flow-scripts at
+xz, and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and may be
 a link to a cache folder.
+
+`closed/` holds closed databases of run r21, each written by `make
+closed-keep KEEP=LEVEL:STAGE` from that build and kept as generated data:
+`closed/me_tile/final`, the tile's final database (release 1.0's tile: its
+netlist, LEF and Liberty views have release 1.0's sums) with its netlists,
+SDC, SPEF, report, scan chains and abstract views, and
+`closed/coburg_me/global_route`, the top's global route database with its
+report and scan chains. Each file is compressed with xz, beside the sums of
+every file (for the final stage, of its DEF too). `make
+CLOSED="me_tile:final coburg_me:global_route" TARGET` restores the named
+stages into `build/` instead of running them and the stages before them,
+writes a final stage's DEF again from its database, and stops unless every
+file has its kept sum: `make CLOSED="me_tile:final coburg_me:global_route"
+coburg_me-final THREADS=14` runs only the top's detailed route and the
+stages after it. Without `CLOSED` every level is built from its sources.
+The databases hold the kit's technology and cell abstracts as read from
+`$FLOW_HOME`, as every database of the flow does; no file of the kit is in
+the tree.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -174,8 +199,10 @@ latency check on both synthesised netlists (each also on a damaged input,
 which must fail), the tile's views from its placed database, the top's flow
 through detailed placement on those views with the floorplan check (`make
 ci-top`, also on a copy with one SRAM unmirrored and on one with a cell in
-the keep-out, each of which must fail), and `signoff run --early` on both
-levels. CI does not route the top, so the floorplan check's `keepout_wires`
+the keep-out, each of which must fail), `signoff run --early` on both
+levels, and the restore of the tile's kept final database
+(`CLOSED=me_tile:final`) with the same restore on three damaged copies,
+each of which must fail (`make closed-damaged`). CI does not route the top, so the floorplan check's `keepout_wires`
 item finds no signal wire to judge there, and signal wires below M6 in the
 keep-out are caught only by `make signoff`. This miss is listed in
 `signoff/pending`. Other targets:
@@ -204,6 +231,9 @@ keep-out are caught only by `make signoff`. This miss is listed in
 | `make coburg_me-mend-sources`, `coburg_me-mend-synth` | the patched copy of the window control and bench in `build/coburg_me/mend/src`, and its synthesis |
 | `make coburg_me-mend`, `coburg_me-mend-gds` | the reference port mend as an ECO on the top's `final.odb` (`doc/signoff.rst` section 5): `mend.odb` with its DEF, netlist, SDC, SPEF, timing and marker reports, and its GDS |
 | `make release` | after the final databases and the mend: the Vt recovery of both levels (the top's from `mend.odb`), its reports and hand-off sets, the own checks on the recovery databases, `fourstate-final`, and `signoff run --release` on both recovery configurations, with a verdict table in `build/signoff/release.md` |
+| `make closed-keep KEEP=LEVEL:STAGE` | keeps a level's global route or final database with the files that later steps read (and the tile's abstract views) in `closed/LEVEL/STAGE`, compressed, with their sums |
+| `make CLOSED="LEVEL:STAGE ..." TARGET` | takes each named stage's database and files from `closed/LEVEL/STAGE`, checked against the kept sums, instead of running it and the stages before it |
+| `make closed-damaged` | the restore on three damaged copies of `closed/me_tile/final`, each of which must fail (`flow/closed_damaged.sh`) |
 | `make handoff-BLOCK` | hand-off views from the Vt recovery database into `build/handoff/BLOCK`: LEF and Liberty at SS, TT and FF, GDS, netlist, SPEF and the resolved SDC of each mode |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases` |
 | `python3 flow/coburg_me/bumps.py` | regenerates the top's feed points in `signoff/coburg_me.bumps.toml` |
@@ -231,13 +261,14 @@ Closed:
 - Own checks with damaged inputs that fail them (`make checks-damaged`), among them the flat timing check, which now applies the functional mode's exception on the tiles' scan inputs through their hierarchical pins.
 - Mutant 107: every step of its equivalence checked by machine, step 7h by k-induction (`make prove-batch-refill`).
 - Reference port mend, in RTL and bench: `eco/reference_port_mend.patch` mends both faults, and the bench runs full_flush and strip_restart and the interface monitor's full-window rule fail without it and pass with it (`doc/verification.rst` sections 3.6 and 3.7). The ECO stage that carries it into the routed top (`make coburg_me-mend`) and its sign-off configuration are in place.
+- The tile's final database and the top's global route database of run r21 in the tree, restored byte for byte by `make CLOSED=...`, with a CI step that restores the tile and runs three damaged copies that must fail.
 - CI holds coverage and mutants on both levels and the top's floorplan targets (keep-outs, pin sides, SRAM and tile orientation, spine channel) on the top placed on the tile's placed views, with two damaged copies that must fail.
 - Interface document: the APB access answered before the clk domain enters reset, the values of jobs accepted around a register write, the cycle in which `job_ready` returns after a held write, CTRL bits beside FLUSH, failed writes, STATUS idle, withdrawing valid, and the start of a held job, each checked against the RTL in simulation.
 
 Open (the block is not signed off; each miss stands in `signoff/pending` with its best figure and cause):
-- Reference port mend in a routed database: the last finished layout is release 1.0's (flow stages of commit fcaa555, release pieces of commit e600b68), and its views carry both faults. The mend ECO's one full run (r19, on the rebuild r18a) stopped at the route; its rerun on r20's rebuild of release 1.0 has not started, since that rebuild's top route was still running. No mended database has been routed or judged, and the Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
+- Reference port mend in a routed database: the last finished layout is release 1.0's (flow stages of commit fcaa555, release pieces of commit e600b68), and its views carry both faults. The mend ECO's one full run (r19, on the rebuild r18a) stopped at the route, and it has not run on the rebuilds r20 and r21 of release 1.0, whose tops had not reached or kept their final stage when their records were written. No mended database has been routed or judged, and the Vt recovery, sign-off runs, own checks, four-state run, hand-off set and release with the mend are not yet run.
 - The `[frozen]` table of `signoff/coburg_me.mend.toml` lists no exception yet, so its placement and clock tree items will fail on the cells that the mend removes or moves (the ECO writes them to `build/coburg_me/mend/removed_cells.txt` and `moved_cells.txt`) until they are listed with their reason; no sign-off run has judged a mended database.
-- Release 1.0 rebuilds from the committed files on one machine and not on another: on an Intel Xeon (r20) the tile's netlist, LEF and Liberty views are release 1.0's files and the top's global route report equals release 1.0's, while on an AMD EPYC with the same OpenROAD binary (r18) the tile's ECO route and every top stage from global route on differed. The cause beyond the processor is not traced, and r20's top was not yet routed.
+- Release 1.0 rebuilds from the committed files on one machine and not on another: on Intel Xeon machines (r20, r21) the tile's netlist, LEF and Liberty views are release 1.0's files and r20's top global route report equals release 1.0's, while on an AMD EPYC with the same OpenROAD binary (r18) the tile's ECO route and every top stage from global route on differed. The cause beyond the processor is not traced. The top's final database of neither Intel rebuild has been read.
 - Top timing, routing, clock and drop after three routed attempts on the current floorplan (r13a, r14a, r15a; r16a repeats r15a). Best figures: setup -76.9 ps (r14a, with the tiles' scan inputs out of setup), hold at FF -57.2 ps (r15a, r16a), port register skew 84.3 ps at SS (r13a), 2,169 router markers (r14a), 73 shorts (r15a, r16a), drop at VSS 1.501% (r15a). What limits them: the clock arrivals of regions whose tree branches run long wires across the SRAM bank and the north tile row (the job port's registers and the spine's repeaters), which the tree builder balances on placement estimates and then buffers after its balance, and the routing congestion in the band at the SRAM bank's east end, where the band's cut carries 931 nets on 735 tracks (127%). The top has no repair after its route, because an ECO's reroute would start from the route's 3,460 markers.
 - Top DRC: 2,216 breaks in 16 rules in the 269 windows read (r16a). 1,339 of them are M6 shapes over the deck's maximum vertical width of 640 nm (such as one 54 nm wide and 1.97 um high), spread over the die, whose cause is not traced; most of the rest lie in the band over the SRAM bank's east part, where the router markers are.
 - The tile's ECO leaves 328 router markers against the requirement of none, though sign-off's routing, drc and lvs items pass on its database.
@@ -249,4 +280,4 @@ Open (the block is not signed off; each miss stands in `signoff/pending` with it
 - The bench's sources never withdraw valid before acceptance, which the interface allows, and the full-window rule of the interface monitor never checks that `ref_ready` returns to 1 after a release (`doc/verification.rst` sections 3 and 3.6).
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, and the block LEF obstructs the keep-out below M6 too.
 - The top's own cells (33,454 at sign-off) exceed the plan's estimate of 15,000 and the 30,000 planned in the limits, within the limit of 45,000.
-- A clean run takes seven hours of machine time or more: to the top's global route 4.4 hours at 14 threads on r20's machine (the tile's route and ECO 2.5 hours of it), then the top's route (about 3 hours at 11 threads in release 1.0), and each sign-off run about 50 to 90 minutes.
+- A clean run takes seven hours of machine time or more: the tile's stages 2.8 hours at 14 threads on r21's machine (its route and ECO 2.4 hours of it), the top's stages to global route about 1 hour and its route about 3 hours, and each sign-off run about 50 to 90 minutes. With the tile's final and the top's global route databases restored from `closed/`, the top's detailed route and the stages after it are what is left; the top's final database is not yet kept in the tree.
