@@ -109,10 +109,13 @@ r19     coburg_me  mend ECO on       -162.6    -2,182      -77.3   n/a       n/a
 r20     me_tile    final (release    +5.2      0           +6.7    0         328     n/a         r20_mend_route
                    1.0 rebuilt on
                    an Intel Xeon)
-r20a    coburg_me  global route      -96.3     -7,162      -72.9   5,685     n/a     n/a         r20_mend_route
+r20a    coburg_me  detailed route    -96.3     -7,162      -72.9   5,685     3,460   n/a         r20_mend_route
                    (release 1.0
-                   rebuilt, route
-                   running)
+                   rebuilt; timing
+                   of its global
+                   route; folder
+                   lost before the
+                   final stage)
 r21     me_tile    final (release    +5.2      0           +6.7    0         328     n/a         r21_closed_databases
                    1.0 rebuilt
                    again, kept in

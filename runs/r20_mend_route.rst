@@ -151,7 +151,8 @@ top global route  1,382       1,010
 The top's detailed route started at 04:40 UTC; release 1.0's took about
 11,120 s at 11 threads. Its first pass ended with 33,361 markers, as
 release 1.0's did, in 30 minutes (peak 20.0 GB), and its second and third
-with 11,684 and 9,139. The route had not ended when this section was
-written, so the top's final database, its figures and the mend ECO are not
-recorded here.
+with 11,684 and 9,139. The route ended after eight passes with 3,460
+markers, release 1.0's count, and the build folder was lost with its
+machine before the final stage's figures were read, so the top's final
+database, its figures and the mend ECO are not recorded here.
 

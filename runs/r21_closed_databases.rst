@@ -159,9 +159,10 @@ tune and final stages for ``coburg_me-final``.
 5 Where the mend stands
 =======================
 
-The top's detailed route of this rebuild started at 11:14 UTC and had not
-ended at the commit that records this section; its final database is not
-recorded here. No mend ECO has run since r19, no mended database has been
+The top's detailed route of this rebuild started at 11:14 UTC. Its first
+pass ended with 33,361 markers, release 1.0's and r20's count; the route
+had not ended at the commit that records this section, and its final
+database is not recorded here. No mend ECO has run since r19, no mended database has been
 routed, extracted or judged, and the ``[frozen]`` table of the mend's
 configuration lists no exception. The last finished layout is still
 release 1.0's (run r16a), whose views carry both faults.

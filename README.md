@@ -278,6 +278,7 @@ Open (the block is not signed off; each miss stands in `signoff/pending` with it
 - Mutant 107: the proofs reach RTL internals by hierarchical name, the mapping of the refill proof's row order onto the tile's buses is argued, and the steps are put together in prose (`doc/verification.rst` section 6.3).
 - Interface facts found in simulation and not yet written in the interface document: with no job outstanding, a held LAMBDA, RATE or PATTERN write still lowers `job_ready` for one cycle and a FLUSH for three; and with no reference data the port takes three jobs and a beat of one-batch jobs, but two jobs and a beat of two-batch jobs.
 - The bench's sources never withdraw valid before acceptance, which the interface allows, and the full-window rule of the interface monitor never checks that `ref_ready` returns to 1 after a release (`doc/verification.rst` sections 3 and 3.6).
+- CI's step `early_top` runs beside the tile's flow and has so far ended before the step `tile_views` writes the tile's placed views, so it judges the top's constraints without the tile's timing (its note: no Liberty yet for me_tile). Run after `tile_views`, on those views, its exceptions item fails: the functional mode's `set_false_path -setup` to the tiles' scan inputs matches no path (seen on a clean clone of commit f5ef6c5, whose other CI steps passed). The step's verdict thus depends on the order in which the steps end.
 - The views have known limits (`doc/integration.rst` section 9): the Liberty views are written with `scan_en` free, and the block LEF obstructs the keep-out below M6 too.
 - The top's own cells (33,454 at sign-off) exceed the plan's estimate of 15,000 and the 30,000 planned in the limits, within the limit of 45,000.
 - A clean run takes seven hours of machine time or more: the tile's stages 2.8 hours at 14 threads on r21's machine (its route and ECO 2.4 hours of it), the top's stages to global route about 1 hour and its route about 3 hours, and each sign-off run about 50 to 90 minutes. With the tile's final and the top's global route databases restored from `closed/`, the top's detailed route and the stages after it are what is left; the top's final database is not yet kept in the tree.
