@@ -39,19 +39,24 @@ coburg_me_GDS   := build/me_tile/final.gds
 # A word LEVEL:STAGE in CLOSED (make CLOSED="me_tile:final
 # coburg_me:global_route" ...) takes that stage's database and files from
 # closed/LEVEL/STAGE instead of running the stage, so that the stages before
-# it do not run either. The folder holds the stage's database and the files
-# that later steps read from it, compressed, and the sums of every file that
-# the restore gives; a final stage's DEF is written again from the database
-# (flow/lib/closed.tcl) and checked against its sum too. The tile's final
+# it do not run either. The stages are a level's global route and final
+# stage and the top's mend ECO. The folder holds the stage's database and the
+# files that later steps read from it, compressed, and the sums of every
+# file that the restore gives; the DEF of a final or mended database is
+# written again from it (flow/lib/closed.tcl) and checked against its sum
+# too. The tile's final
 # folder also holds its abstract views, from which the top is built. `make
 # closed-keep KEEP=LEVEL:STAGE` writes the folder from a build. Without
 # CLOSED every level is built from its sources.
 CLOSED        ?=
-CLOSED_STAGES := global_route final
+CLOSED_STAGES := global_route final mend
 CLOSED_FILES_global_route := global_route.odb global_route.rpt chains.txt
 CLOSED_FILES_final        := final.odb final.v final_pg.v final.sdc final.spef final.rpt chains.txt
+CLOSED_FILES_mend         := mend.odb mend.v mend.sdc mend.spef mend.rpt mend_timing.rpt mend_markers.rpt \
+  mend/removed_cells.txt mend/moved_cells.txt mend/route_drc.rpt mend/antennas.rpt
 CLOSED_SUMS_global_route   = $(CLOSED_FILES_global_route)
 CLOSED_SUMS_final          = $(CLOSED_FILES_final) final.def
+CLOSED_SUMS_mend           = $(CLOSED_FILES_mend) mend.def
 
 # The tile's abstract views, written from its final database, are kept
 # with it, since the top is built on them
@@ -71,17 +76,18 @@ build/$(1)/$(2).odb: $(addprefix closed/$(1)/$(2)/,$(addsuffix .xz,$(CLOSED_FILE
 	@mkdir -p build/$(1)
 	@rm -f $$@
 	@for file in $(CLOSED_FILES_$(2)); do \
-	  xz -dc closed/$(1)/$(2)/$$$$file.xz > build/$(1)/$$$$file.new && mv build/$(1)/$$$$file.new build/$(1)/$$$$file \
+	  mkdir -p $$$$(dirname build/$(1)/$$$$file) \
+	  && xz -dc closed/$(1)/$(2)/$$$$file.xz > build/$(1)/$$$$file.new && mv build/$(1)/$$$$file.new build/$(1)/$$$$file \
 	    || { rm -f build/$(1)/$$$$file.new $$@; exit 1; }; \
 	done
-	@if [ $(2) = final ]; then \
-	  BLOCK=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(LIB)/closed.tcl \
+	@if [ $(2) != global_route ]; then \
+	  BLOCK=$(1) STAGE=$(2) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(LIB)/closed.tcl \
 	    > build/$(1)/closed_$(2).log 2>&1 || { tail -20 build/$(1)/closed_$(2).log; rm -f $$@; exit 1; }; \
 	fi
 	@(cd build/$(1) && md5sum --check --strict --quiet $(CURDIR)/closed/$(1)/$(2)/MD5SUMS) || { rm -f $$@; exit 1; }
 	@echo "$(1): $(CLOSED_SUMS_$(2)) restored, each equal to the kept build's"
 
-build/$(1)/chains.txt: build/$(1)/$(2).odb ;
+$(if $(filter $(2),global_route final),build/$(1)/chains.txt: build/$(1)/$(2).odb ;)
 endef
 
 # ----------------------------------------------------------------------------
@@ -299,14 +305,16 @@ KEEP_VIEWS  = $(if $(filter me_tile:final,$(KEEP)),$(CLOSED_VIEWS_me_tile))
 .PHONY: closed-keep
 closed-keep:
 	@if [ -z "$(filter $(KEEP_LEVEL),$(BLOCKS))" ] || [ -z "$(filter $(KEEP_STAGE),$(CLOSED_STAGES))" ] \
-	    || [ $(words $(KEEP)) -ne 1 ]; then \
-	  echo "closed-keep: KEEP must be LEVEL:STAGE, a level of $(BLOCKS) and a stage of $(CLOSED_STAGES)"; exit 1; \
+	    || [ $(words $(KEEP)) -ne 1 ] || [ $(KEEP) = me_tile:mend ]; then \
+	  echo "closed-keep: KEEP must be LEVEL:STAGE, a level of $(BLOCKS) and a stage of $(CLOSED_STAGES)"; \
+	  echo "(mend for the top only)"; exit 1; \
 	fi
 	@echo "== $(KEEP_LEVEL) $(KEEP_STAGE) kept in $(KEEP_DIR)"
 	@rm -rf $(KEEP_DIR)
 	@mkdir -p $(KEEP_DIR)
 	@for file in $(CLOSED_FILES_$(KEEP_STAGE)) $(KEEP_VIEWS); do \
-	  xz -6 -T4 -c build/$(KEEP_LEVEL)/$$file > $(KEEP_DIR)/$$file.xz || exit 1; \
+	  mkdir -p $$(dirname $(KEEP_DIR)/$$file) \
+	  && xz -6 -T4 -c build/$(KEEP_LEVEL)/$$file > $(KEEP_DIR)/$$file.xz || exit 1; \
 	done
 	@cd build/$(KEEP_LEVEL) && md5sum $(CLOSED_SUMS_$(KEEP_STAGE)) > $(CURDIR)/$(KEEP_DIR)/MD5SUMS
 	@if [ -n "$(KEEP_VIEWS)" ]; then \
@@ -533,12 +541,16 @@ build/coburg_me/mend.md5: build/coburg_me/final.odb build/coburg_me/synth.v $(ME
   $(coburg_me_SDC) FORCE
 	$(signature)
 
+ifeq ($(filter coburg_me:mend,$(CLOSED)),)
 build/coburg_me/mend.odb: build/coburg_me/mend.md5
 	@echo "== coburg_me mend"
 	@start=$$(date +%s); \
 	BLOCK=coburg_me THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  eco/mend.tcl > build/coburg_me/mend.log 2>&1 || { tail -20 build/coburg_me/mend.log; exit 1; }; \
 	echo "mend $$(( $$(date +%s) - start )) s $(THREADS) threads" >> build/coburg_me/runtimes.txt
+else
+$(eval $(call closed_restore,coburg_me,mend))
+endif
 
 build/coburg_me/mend.def build/coburg_me/mend.v build/coburg_me/mend.spef: build/coburg_me/mend.odb ;
 

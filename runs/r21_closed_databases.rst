@@ -97,6 +97,12 @@ tile's global route database, kept in a scratch copy and not in the tree,
 gave the kept database byte for byte, and ``make -n`` then listed only the
 tile's route, ECO, tune and final stages.
 
+The top's mend ECO is a stage that can be kept the same way
+(``KEEP=coburg_me:mend``). Its keep and restore were run in a scratch copy
+on stand-in files only (the top's global route database under the mended
+database's name, and one-line text files for the rest), which came back
+with their sums; no mended database exists to keep.
+
 ``make closed-damaged`` (``flow/closed_damaged.sh``) runs the restore on
 three damaged copies of ``closed/me_tile/final``, and each failed as
 required:
@@ -171,4 +177,6 @@ From the tree, ``make CLOSED="me_tile:final coburg_me:global_route"
 coburg_me-final THREADS=14`` runs the top's detailed route and last stages
 (about 3.5 hours on this machine); ``make closed-keep KEEP=coburg_me:final``
 then keeps the top's final database too, and ``make CLOSED="me_tile:final
-coburg_me:final" coburg_me-mend THREADS=14`` starts the mend from it.
+coburg_me:final" coburg_me-mend THREADS=14`` starts the mend from it, whose
+result ``make closed-keep KEEP=coburg_me:mend`` keeps for the sign-off runs
+and the release.

@@ -176,7 +176,10 @@ netlist, LEF and Liberty views have release 1.0's sums) with its netlists,
 SDC, SPEF, report, scan chains and abstract views, and
 `closed/coburg_me/global_route`, the top's global route database with its
 report and scan chains. Each file is compressed with xz, beside the sums of
-every file (for the final stage, of its DEF too). `make
+every file (for a final stage, of its DEF too). The top's mend ECO can be
+kept the same way (`KEEP=coburg_me:mend`: the mended database, netlist,
+SDC, SPEF, reports and the lists of removed and moved cells); no mended
+database has been kept yet. `make
 CLOSED="me_tile:final coburg_me:global_route" TARGET` restores the named
 stages into `build/` instead of running them and the stages before them,
 writes a final stage's DEF again from its database, and stops unless every
@@ -231,7 +234,7 @@ keep-out are caught only by `make signoff`. This miss is listed in
 | `make coburg_me-mend-sources`, `coburg_me-mend-synth` | the patched copy of the window control and bench in `build/coburg_me/mend/src`, and its synthesis |
 | `make coburg_me-mend`, `coburg_me-mend-gds` | the reference port mend as an ECO on the top's `final.odb` (`doc/signoff.rst` section 5): `mend.odb` with its DEF, netlist, SDC, SPEF, timing and marker reports, and its GDS |
 | `make release` | after the final databases and the mend: the Vt recovery of both levels (the top's from `mend.odb`), its reports and hand-off sets, the own checks on the recovery databases, `fourstate-final`, and `signoff run --release` on both recovery configurations, with a verdict table in `build/signoff/release.md` |
-| `make closed-keep KEEP=LEVEL:STAGE` | keeps a level's global route or final database with the files that later steps read (and the tile's abstract views) in `closed/LEVEL/STAGE`, compressed, with their sums |
+| `make closed-keep KEEP=LEVEL:STAGE` | keeps a level's global route or final database, or the top's mended one (`coburg_me:mend`), with the files that later steps read (and the tile's abstract views) in `closed/LEVEL/STAGE`, compressed, with their sums |
 | `make CLOSED="LEVEL:STAGE ..." TARGET` | takes each named stage's database and files from `closed/LEVEL/STAGE`, checked against the kept sums, instead of running it and the stages before it |
 | `make closed-damaged` | the restore on three damaged copies of `closed/me_tile/final`, each of which must fail (`flow/closed_damaged.sh`) |
 | `make handoff-BLOCK` | hand-off views from the Vt recovery database into `build/handoff/BLOCK`: LEF and Liberty at SS, TT and FF, GDS, netlist, SPEF and the resolved SDC of each mode |
