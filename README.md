@@ -61,10 +61,11 @@ the top's at commit c9ad1a1:
 
 `make test` (CI's command, through `.ci/run` with an empty HOME) passed
 all twelve steps in 36 minutes on a clean clone of commit 4a43923, beside
-the top's flow of run r21; the later commits keep the tile's database under
-`closed/me_tile/final` and the top's global route database, and change
-documents, and CI's step `closed` passed on them in a clean copy of the
-tree. The bench, coverage
+the top's flow of run r21. On a clean clone of commit 2a1d508, run beside
+the top's detailed route, eleven steps passed and `bench_top` failed: the
+kernel's out-of-memory killer ended the Yosys of its mutant item (6.8 GB),
+while its bench and coverage items passed. The commits after 2a1d508
+change documents only. The bench, coverage
 and mutant figures below come from CI's earlier run at commit e55f930,
 whose code is the same.
 
